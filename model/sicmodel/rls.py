@@ -1,0 +1,261 @@
+from dataclasses import dataclass, field
+
+from sicmodel.fixed import rne, sat
+
+TERMS = 12
+ROWS_PER_BANK = TERMS // 2
+WORDS_PER_BANK = ROWS_PER_BANK * TERMS
+P_ONE = 1 << 21
+P_BITS = 24
+W_BITS = 18
+
+# schedule in clk cycles, counted from the capture cycle (frame_start of a window whose
+# index is 3 modulo 16, cycle 0)
+CAPTURE_WINDOW_MOD16 = 3
+FREEZE_SAMPLE_CYCLE = -1
+THRESH_DECISION_CYCLE = 17
+D_READ_WINDOW_OFFSET = 8
+D_READ_FRAME_CYCLE = 8
+D_READ_CYCLE = 16 * D_READ_WINDOW_OFFSET + D_READ_FRAME_CYCLE
+OBS_READ_LATENCY = 3
+D_DECISION_CYCLE = D_READ_CYCLE + OBS_READ_LATENCY + 1
+Q_DECISION_CYCLE = 102
+E_START_OFF_CAP = 141
+E_START_AT_CAP = 163
+E_LAST_WRITE_OFFSET = 82
+UPDATE_CYCLES_OFF_CAP = E_START_OFF_CAP + E_LAST_WRITE_OFFSET
+UPDATE_CYCLES_AT_CAP = E_START_AT_CAP + E_LAST_WRITE_OFFSET
+DONE_CYCLE_OFFSET = 1
+
+INIT_WRITES = WORDS_PER_BANK
+RESTART_TAKE_DELAY = 1
+INIT_FIRST_WRITE_DELAY = 1
+OBS_DELAY_MAX = 240
+
+
+def satsym(value, bits):
+    high = (1 << (bits - 1)) - 1
+    return max(-high, min(high, value))
+
+
+def bitlen(value):
+    return abs(value).bit_length()
+
+
+def clamp_s(s):
+    return max(4, min(12, s))
+
+
+def norm(value, bits):
+    """Round a positive integer to a mantissa in [2^(bits-1), 2^bits); return (m, e)."""
+    shift = value.bit_length() - bits
+    m = rne(value, shift)
+    if m >> bits:
+        m >>= 1
+        shift += 1
+    return m, shift
+
+
+def fp_add(a, b, bits=24):
+    """Correctly rounded sum of two positive floats (m, e)."""
+    low = min(a[1], b[1])
+    total = (a[0] << (a[1] - low)) + (b[0] << (b[1] - low))
+    m, shift = norm(total, bits)
+    return m, low + shift
+
+
+def recip(f):
+    """1/f for f = (m, e), m in [2^23, 2^24): mantissa in [2^16, 2^17), rounded half to even."""
+    m, e = f
+    quotient, remainder = divmod(1 << 40, m)
+    if 2 * remainder > m or (2 * remainder == m and quotient & 1):
+        quotient += 1
+    exponent = -40 - e
+    if quotient >> 17:
+        quotient >>= 1
+        exponent += 1
+    return quotient, exponent
+
+
+def cmul(x, y):
+    return (x[0] * y[0] - x[1] * y[1], x[0] * y[1] + x[1] * y[0])
+
+
+def cmul_conj_y(x, y):
+    """x * conj(y)."""
+    return (x[0] * y[0] + x[1] * y[1], x[1] * y[0] - x[0] * y[1])
+
+
+def cround(z, shift):
+    return (rne(z[0], shift), rne(z[1], shift))
+
+
+@dataclass
+class UpdateResult:
+    status: str
+    cycles: int = 0
+    at_cap: bool = False
+    q: int = 0
+    q_exponent: int = 0
+
+
+@dataclass
+class RlsEngine:
+    delta_exp: int = 8
+    p: list = field(default_factory=list)
+    p_exp: int = 0
+    lz: int = 0
+    w: list = field(default_factory=list)
+    reloads: int = 0
+
+    def __post_init__(self):
+        self.init(self.delta_exp)
+
+    @property
+    def cap_exp(self):
+        return self.delta_exp - 21
+
+    def init(self, delta_exp, keep_w=False):
+        self.delta_exp = delta_exp
+        self.p = [[(P_ONE if i == j else 0, 0) for j in range(TERMS)] for i in range(TERMS)]
+        self.p_exp = self.cap_exp
+        self.lz = 0
+        if not keep_w:
+            self.w = [(0, 0)] * TERMS
+
+    def p_read(self):
+        return [[cround(self.p[i][j], -self.lz) for j in range(TERMS)] for i in range(TERMS)]
+
+    def p_value(self, i, j):
+        re, im = self.p[i][j]
+        scale = 2.0 ** self.p_exp
+        return complex(re * scale, im * scale)
+
+    def is_hermitian(self):
+        for i in range(TERMS):
+            if self.p[i][i][1] != 0:
+                return False
+            for j in range(i + 1, TERMS):
+                a = self.p[i][j]
+                b = self.p[j][i]
+                if a[0] != b[0] or a[1] != -b[1]:
+                    return False
+        return True
+
+    def pa_output(self, u):
+        """w^H u in units of 2^-32."""
+        re = 0
+        im = 0
+        for wj, uj in zip(self.w, u):
+            re += wj[0] * uj[0] + wj[1] * uj[1]
+            im += wj[0] * uj[1] - wj[1] * uj[0]
+        return re, im
+
+    def update(self, u, d_valid, d, s, thresh, adapt=True):
+        s = clamp_s(s)
+
+        # capture checks
+        if not adapt:
+            return UpdateResult("frozen")
+        uu = sum(x * x + y * y for x, y in u)
+        if (uu >> 18) < thresh:
+            return UpdateResult("skip")
+
+        # pass a
+        lz = self.lz
+        a_exp = self.p_exp - lz
+        at_cap = a_exp >= self.cap_exp
+        p_shifted = self.p_read()
+        acc = []
+        for i in range(TERMS):
+            re = 0
+            im = 0
+            for j in range(TERMS):
+                pr, pi_ = cmul(p_shifted[i][j], u[j])
+                re += pr
+                im += pi_
+            acc.append((re, im))
+        largest = 0
+        for re, im in acc:
+            largest |= abs(re) | abs(im)
+        pi_shift = largest.bit_length() - 23
+        pi = [(satsym(rne(re, pi_shift), 24), satsym(rne(im, pi_shift), 24)) for re, im in acc]
+        pi_exp = a_exp - 17 + pi_shift
+        y_re, y_im = self.pa_output(u)
+
+        # step b
+        q_sum = sum(cmul_conj_y(u[i], pi[i])[0] for i in range(TERMS))
+        if q_sum <= 0:
+            self.init(self.delta_exp, keep_w=True)
+            self.reloads += 1
+            return UpdateResult("reload", at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+        q_m, q_shift = norm(q_sum, 24)
+        q_float = (q_m, pi_exp - 17 + q_shift)
+        lam = (((1 << s) - 1) << (24 - s), -24)
+        gamma = fp_add(lam, q_float)
+
+        # step c
+        r_m, r_exp = recip(gamma)
+        if at_cap:
+            t_m, t_exp = recip(q_float)
+            a_shift = max(-2, min(18, s - 18 - t_exp))
+            a_fix = min(1 << 18, rne(t_m, a_shift))
+            alpha = (1 << 18) - a_fix
+            product = r_m * alpha
+            if product == 0:
+                c_m, c_exp = 0, r_exp
+            else:
+                c_m, c_shift = norm(product, 17)
+                c_exp = r_exp - 18 + c_shift
+        else:
+            c_m, c_exp = r_m, r_exp
+
+        # observation sample
+        if not d_valid:
+            return UpdateResult("abandon", at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+
+        # step d
+        k = [(satsym(rne(x * c_m, 23), 18), satsym(rne(y * c_m, 23), 18)) for x, y in pi]
+        k_exp = pi_exp + c_exp + 23
+
+        # pass e
+        t_shift = max(16, min(44, a_exp - (k_exp + pi_exp)))
+        s3 = 3 * s
+        largest = 0
+        for i in range(TERMS):
+            for j in range(i, TERMS):
+                t = cround(cmul_conj_y(k[i], pi[j]), t_shift)
+                x = (p_shifted[i][j][0] - t[0], p_shifted[i][j][1] - t[1])
+                if at_cap:
+                    y = x
+                else:
+                    series = (1 << s3) + (1 << (2 * s)) + (1 << s) + 1
+                    y = (rne(x[0] * series, s3), rne(x[1] * series, s3))
+                y = (satsym(y[0], P_BITS), satsym(y[1], P_BITS))
+                if i == j:
+                    y = (y[0], 0)
+                self.p[i][j] = y
+                self.p[j][i] = (y[0], -y[1])
+                largest |= abs(y[0]) | abs(y[1])
+        self.p_exp = a_exp
+        self.lz = max(22 - largest.bit_length(), a_exp - self.cap_exp)
+
+        # step f
+        e_re = satsym(rne((d[0] << 17) - y_re, 16), 18)
+        e_im = satsym(rne((d[1] << 17) - y_im, 16), 18)
+        rho = (rne(e_re * r_m, 17), rne(-e_im * r_m, 17))
+        w_shift = max(-20, min(44, -(pi_exp + r_exp + 16)))
+        w_new = []
+        for j in range(TERMS):
+            step = cround(cmul(pi[j], rho), w_shift)
+            w_new.append((sat(self.w[j][0] + sat(step[0], 20), W_BITS),
+                          sat(self.w[j][1] + sat(step[1], 20), W_BITS)))
+        self.w = w_new
+
+        cycles = UPDATE_CYCLES_AT_CAP if at_cap else UPDATE_CYCLES_OFF_CAP
+        return UpdateResult("done", cycles=cycles, at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+
+
+def obs_window(capture_index, obs_delay):
+    """Window number of the observation entry paired with the capture in window capture_index."""
+    return (capture_index + 4 - min(obs_delay, OBS_DELAY_MAX)) % 256
