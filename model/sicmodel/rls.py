@@ -9,37 +9,44 @@ P_ONE = 1 << 21
 P_BITS = 24
 W_BITS = 18
 
-# schedule in clk cycles, counted from the capture cycle (frame_start of a window whose
-# index is 3 modulo 16, cycle 0)
+# schedule in clk cycles, counted from the capture cycle (cycle 0, the frame_start of a
+# window whose index is 3 modulo 16)
 CAPTURE_WINDOW_MOD16 = 3
 FREEZE_SAMPLE_CYCLE = -1
-THRESH_DECISION_CYCLE = 17
+THRESH_DECISION_CYCLE = 18
+Q_DECISION_CYCLE = 97
 D_READ_WINDOW_OFFSET = 8
 D_READ_FRAME_CYCLE = 8
 D_READ_CYCLE = 16 * D_READ_WINDOW_OFFSET + D_READ_FRAME_CYCLE
 OBS_READ_LATENCY = 3
 D_DECISION_CYCLE = D_READ_CYCLE + OBS_READ_LATENCY + 1
-Q_DECISION_CYCLE = 102
 E_START_OFF_CAP = 141
-E_START_AT_CAP = 163
-E_LAST_WRITE_OFFSET = 82
+E_START_AT_CAP = 155
+E_LAST_WRITE_OFFSET = 83
 UPDATE_CYCLES_OFF_CAP = E_START_OFF_CAP + E_LAST_WRITE_OFFSET
 UPDATE_CYCLES_AT_CAP = E_START_AT_CAP + E_LAST_WRITE_OFFSET
-DONE_CYCLE_OFFSET = 1
+W_LAST_UPDATE_CYCLE = 164
 
+# status pulses are seen one cycle after their decision
+SKIP_PULSE_AT_CAPTURE = 1
+SKIP_PULSE_THRESHOLD = THRESH_DECISION_CYCLE + 1
+SKIP_PULSE_RELOAD = Q_DECISION_CYCLE + 1
+SKIP_PULSE_OBSERVATION = D_DECISION_CYCLE + 1
+DONE_PULSE_OFFSET = 1
+
+# initialisation pass, counted from the cycle of the restart pulse; the core reset acts as a
+# restart pulse in its last cycle, and a reload takes the pass at Q_DECISION_CYCLE
 INIT_WRITES = WORDS_PER_BANK
 RESTART_TAKE_DELAY = 1
-INIT_FIRST_WRITE_DELAY = 1
+INIT_FIRST_WRITE_AFTER_TAKE = 2
+INIT_LAST_WRITE_AFTER_TAKE = INIT_FIRST_WRITE_AFTER_TAKE + INIT_WRITES - 1
+INIT_BUSY_AFTER_TAKE = INIT_WRITES
 OBS_DELAY_MAX = 240
 
 
 def satsym(value, bits):
     high = (1 << (bits - 1)) - 1
     return max(-high, min(high, value))
-
-
-def bitlen(value):
-    return abs(value).bit_length()
 
 
 def clamp_s(s):
@@ -98,6 +105,12 @@ class UpdateResult:
     q: int = 0
     q_exponent: int = 0
 
+    @property
+    def decision_cycle(self):
+        """Last cycle in which a restart take still abandons this update."""
+        return {"done": self.cycles, "skip": THRESH_DECISION_CYCLE, "reload": Q_DECISION_CYCLE,
+                "abandon": D_DECISION_CYCLE}.get(self.status, 0)
+
 
 @dataclass
 class RlsEngine:
@@ -124,7 +137,10 @@ class RlsEngine:
             self.w = [(0, 0)] * TERMS
 
     def p_read(self):
-        return [[cround(self.p[i][j], -self.lz) for j in range(TERMS)] for i in range(TERMS)]
+        if self.lz >= 0:
+            scale = 1 << self.lz
+            return [[(re * scale, im * scale) for re, im in row] for row in self.p]
+        return [[cround(z, -self.lz) for z in row] for row in self.p]
 
     def p_value(self, i, j):
         re, im = self.p[i][j]
@@ -167,13 +183,12 @@ class RlsEngine:
         at_cap = a_exp >= self.cap_exp
         p_shifted = self.p_read()
         acc = []
-        for i in range(TERMS):
+        for row in p_shifted:
             re = 0
             im = 0
-            for j in range(TERMS):
-                pr, pi_ = cmul(p_shifted[i][j], u[j])
-                re += pr
-                im += pi_
+            for (pr, pi_), (ur, ui) in zip(row, u):
+                re += pr * ur - pi_ * ui
+                im += pr * ui + pi_ * ur
             acc.append((re, im))
         largest = 0
         for re, im in acc:
@@ -229,7 +244,7 @@ class RlsEngine:
                 if at_cap:
                     y = x
                 else:
-                    series = (1 << s3) + (1 << (2 * s)) + (1 << s) + 1
+                    series = ((1 << s) + 1) * ((1 << (2 * s)) + 1)
                     y = (rne(x[0] * series, s3), rne(x[1] * series, s3))
                 y = (satsym(y[0], P_BITS), satsym(y[1], P_BITS))
                 if i == j:

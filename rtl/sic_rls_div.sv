@@ -1,0 +1,74 @@
+module sic_rls_div (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               kill,
+  input  logic               start,
+  input  logic [23:0]        mant,
+  input  logic signed [11:0] expo,
+  output logic [16:0]        quot_mant,
+  output logic signed [11:0] quot_expo
+);
+
+  logic               busy;
+  logic [23:0]        divisor;
+  logic [25:0]        remainder;
+  logic [17:0]        quotient;
+  logic [4:0]         count;
+  logic signed [11:0] base_expo;
+  logic               rounding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      busy <= 1'b0;
+      rounding <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+      rounding <= 1'b0;
+    end else if (busy && count == 5'd17) begin
+      busy <= 1'b0;
+      rounding <= 1'b1;
+    end else begin
+      rounding <= 1'b0;
+    end
+  end
+
+  // one quotient bit a cycle, from 2^17 down to 2^0
+  always_ff @(posedge clk) begin
+    if (start) begin
+      divisor <= mant;
+      remainder <= 26'd8388608;
+      quotient <= '0;
+      count <= '0;
+      base_expo <= 12'(-12'sd40 - expo);
+    end else if (busy) begin
+      if (remainder >= 26'(divisor)) begin
+        remainder <= (remainder - 26'(divisor)) << 1;
+        quotient <= {quotient[16:0], 1'b1};
+      end else begin
+        remainder <= remainder << 1;
+        quotient <= {quotient[16:0], 1'b0};
+      end
+      count <= count + 5'd1;
+    end
+  end
+
+  // round half to even on the doubled remainder
+  logic        round_up;
+  logic [18:0] rounded;
+
+  assign round_up = remainder > 26'(divisor) || (remainder == 26'(divisor) && quotient[0]);
+  assign rounded = 19'(quotient) + 19'(round_up);
+
+  always_ff @(posedge clk) begin
+    if (rounding) begin
+      if (rounded[17]) begin
+        quot_mant <= 17'd65536;
+        quot_expo <= base_expo + 12'sd1;
+      end else begin
+        quot_mant <= rounded[16:0];
+        quot_expo <= base_expo;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,635 @@
+module sic_rls_scalar (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                kill,
+
+  input  logic                capture,
+  input  logic [3:0]          s_in,
+  input  logic [15:0]         thresh_in,
+  input  logic [215:0]        u_i,
+  input  logic [215:0]        u_q,
+
+  input  logic                init_take,
+  input  logic                init_keep_w,
+  input  logic [5:0]          delta_exp,
+  input  logic                cap_check,
+  input  logic                uu_issue,
+  input  logic                y_issue,
+  input  logic [3:0]          term,
+  input  logic                peak_take,
+  input  logic                shift_take,
+  input  logic                q_take,
+  input  logic                c_issue,
+  input  logic                c_from_r,
+  input  logic                c_take,
+  input  logic                d_take,
+  input  logic                rho_issue,
+  input  logic                w_issue,
+  input  logic                commit,
+
+  input  logic [47:0]         a_peak0,
+  input  logic [47:0]         a_peak1,
+  input  logic signed [47:0]  q_part0,
+  input  logic signed [47:0]  q_part1,
+  input  logic [22:0]         y_peak0,
+  input  logic [22:0]         y_peak1,
+  input  logic [47:0]         pi_word,
+
+  input  logic [16:0]         t_mant,
+  input  logic signed [11:0]  t_expo,
+  input  logic [16:0]         r_mant,
+  input  logic signed [11:0]  r_expo,
+  output logic [23:0]         q_mant,
+  output logic signed [11:0]  q_expo,
+  output logic [23:0]         gamma_mant,
+  output logic signed [11:0]  gamma_expo,
+
+  input  logic                obs_valid,
+  input  logic [15:0]         obs_i,
+  input  logic [15:0]         obs_q,
+
+  output logic                at_cap,
+  output logic                below_thresh,
+  output logic                q_nonpositive,
+  output logic                d_valid,
+  output logic [3:0]          s,
+  output logic signed [5:0]   lz,
+  output logic signed [5:0]   pi_shift,
+  output logic [5:0]          t_shift,
+  output logic [16:0]         c_mant,
+  output logic [215:0]        w_i,
+  output logic [215:0]        w_q
+);
+
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_UU = 3'd1;
+  localparam logic [2:0] OP_Y = 3'd2;
+  localparam logic [2:0] OP_C = 3'd3;
+  localparam logic [2:0] OP_RHO = 3'd4;
+  localparam logic [2:0] OP_W = 3'd5;
+
+  function automatic logic [6:0] bit_length(input logic [71:0] value);
+    logic [6:0] length;
+    length = '0;
+    for (int n = 0; n < 72; n++) begin
+      if (value[n]) begin
+        length = 7'(n + 1);
+      end
+    end
+    return length;
+  endfunction
+
+  function automatic logic signed [17:0] satsym18(input logic signed [63:0] value);
+    if (value > 64'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -64'sd131071) begin
+      return -18'sd131071;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [19:0] sat20(input logic signed [63:0] value);
+    if (value > 64'sd524287) begin
+      return 20'sd524287;
+    end
+    if (value < -64'sd524288) begin
+      return -20'sd524288;
+    end
+    return value[19:0];
+  endfunction
+
+  function automatic logic signed [17:0] sat18(input logic signed [20:0] value);
+    if (value > 21'sd131071) begin
+      return 18'sd131071;
+    end
+    if (value < -21'sd131072) begin
+      return -18'sd131072;
+    end
+    return value[17:0];
+  endfunction
+
+  function automatic logic signed [11:0] clamp12(input logic signed [11:0] value,
+                                                 input logic signed [11:0] low,
+                                                 input logic signed [11:0] high);
+    if (value < low) begin
+      return low;
+    end
+    if (value > high) begin
+      return high;
+    end
+    return value;
+  endfunction
+
+  // settings copied at capture
+  logic [15:0] thresh;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      s <= s_in < 4'd4 ? 4'd4 : (s_in > 4'd12 ? 4'd12 : s_in);
+      thresh <= thresh_in;
+    end
+  end
+
+  // exponent state
+  logic [5:0]         delta_latched;
+  logic signed [11:0] p_expo;
+  logic signed [11:0] cap_expo;
+  logic signed [11:0] a_expo;
+  logic signed [11:0] pi_expo;
+  logic signed [11:0] c_expo;
+  logic signed [5:0]  w_shift;
+
+  assign cap_expo = 12'(delta_latched) - 12'sd21;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      delta_latched <= '0;
+    end else if (init_take && !init_keep_w) begin
+      delta_latched <= delta_exp;
+    end
+  end
+
+  logic [6:0]         y_length;
+  logic signed [11:0] lz_natural;
+  logic signed [11:0] lz_floor;
+
+  assign y_length = bit_length(72'(y_peak0 | y_peak1));
+  assign lz_natural = 12'sd22 - $signed({5'd0, y_length});
+  assign lz_floor = a_expo - cap_expo;
+
+  always_ff @(posedge clk) begin
+    if (init_take) begin
+      p_expo <= init_keep_w ? cap_expo : 12'(delta_exp) - 12'sd21;
+      lz <= '0;
+    end else if (commit) begin
+      p_expo <= a_expo;
+      lz <= 6'(lz_natural > lz_floor ? lz_natural : lz_floor);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cap_check) begin
+      a_expo <= p_expo - 12'(lz);
+      at_cap <= p_expo - 12'(lz) >= cap_expo;
+    end
+  end
+
+  // multiplier operands
+  logic signed [23:0] y_re;
+  logic signed [23:0] y_im;
+  logic signed [17:0] x_re;
+  logic signed [17:0] x_im;
+  logic [2:0]         m_op [3];
+  logic [3:0]         m_term [3];
+  logic signed [17:0] u_re;
+  logic signed [17:0] u_im;
+  logic signed [17:0] w_re [12];
+  logic signed [17:0] w_im [12];
+  logic signed [17:0] e_re;
+  logic signed [17:0] e_im;
+  logic signed [17:0] rho_re;
+  logic signed [17:0] rho_im;
+  logic [18:0]        alpha;
+
+  assign u_re = u_i[18*term +: 18];
+  assign u_im = u_q[18*term +: 18];
+
+  always_ff @(posedge clk) begin
+    if (uu_issue) begin
+      y_re <= 24'(u_re);
+      y_im <= 24'(u_im);
+      x_re <= u_re;
+      x_im <= u_im;
+    end else if (y_issue) begin
+      y_re <= 24'(u_re);
+      y_im <= 24'(u_im);
+      x_re <= w_re[term];
+      x_im <= w_im[term];
+    end else if (c_issue) begin
+      y_re <= 24'(alpha);
+      y_im <= '0;
+      x_re <= 18'(r_mant);
+      x_im <= '0;
+    end else if (rho_issue) begin
+      y_re <= 24'(e_re);
+      y_im <= 24'(-e_im);
+      x_re <= 18'(r_mant);
+      x_im <= '0;
+    end else begin
+      y_re <= pi_word[23:0];
+      y_im <= pi_word[47:24];
+      x_re <= rho_re;
+      x_im <= rho_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      for (int n = 0; n < 3; n++) begin
+        m_op[n] <= OP_NONE;
+      end
+    end else begin
+      if (uu_issue) begin
+        m_op[0] <= OP_UU;
+      end else if (y_issue) begin
+        m_op[0] <= OP_Y;
+      end else if (c_issue) begin
+        m_op[0] <= OP_C;
+      end else if (rho_issue) begin
+        m_op[0] <= OP_RHO;
+      end else if (w_issue) begin
+        m_op[0] <= OP_W;
+      end else begin
+        m_op[0] <= OP_NONE;
+      end
+      m_op[1] <= m_op[0];
+      m_op[2] <= m_op[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_term[0] <= term;
+    m_term[1] <= m_term[0];
+    m_term[2] <= m_term[1];
+  end
+
+  logic signed [41:0] prod_rr;
+  logic signed [41:0] prod_ii;
+  logic signed [41:0] prod_ri;
+  logic signed [41:0] prod_ir;
+
+  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .p(prod_rr));
+  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .p(prod_ii));
+  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .p(prod_ri));
+  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .p(prod_ir));
+
+  // conj(x) times y for the sums, x times y otherwise
+  logic signed [42:0] conj_re;
+  logic signed [42:0] conj_im;
+  logic signed [42:0] sum_re;
+  logic signed [42:0] sum_im;
+
+  assign conj_re = 43'(prod_rr) + 43'(prod_ii);
+  assign conj_im = 43'(prod_ri) - 43'(prod_ir);
+  assign sum_re = 43'(prod_rr) - 43'(prod_ii);
+  assign sum_im = 43'(prod_ri) + 43'(prod_ir);
+
+  logic [47:0]        uu;
+  logic signed [47:0] pa_re;
+  logic signed [47:0] pa_im;
+  logic signed [42:0] prod_re;
+  logic signed [42:0] prod_im;
+  logic               w_step_valid;
+  logic [3:0]         w_step_term;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      uu <= '0;
+      pa_re <= '0;
+      pa_im <= '0;
+    end else if (m_op[2] == OP_UU) begin
+      uu <= uu + 48'(conj_re);
+    end else if (m_op[2] == OP_Y) begin
+      pa_re <= pa_re + 48'(conj_re);
+      pa_im <= pa_im + 48'(conj_im);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prod_re <= sum_re;
+    prod_im <= sum_im;
+    w_step_term <= m_term[2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      w_step_valid <= 1'b0;
+    end else begin
+      w_step_valid <= m_op[2] == OP_W;
+    end
+  end
+
+  // threshold
+  always_ff @(posedge clk) begin
+    below_thresh <= uu[47:18] < 30'(thresh);
+  end
+
+  // block exponent of pi
+  logic [47:0] a_peak;
+
+  always_ff @(posedge clk) begin
+    if (peak_take) begin
+      a_peak <= a_peak0 | a_peak1;
+    end
+    if (shift_take) begin
+      pi_shift <= 6'(bit_length(72'(a_peak))) - 6'sd23;
+      pi_expo <= a_expo - 12'sd17 + 12'(bit_length(72'(a_peak))) - 12'sd23;
+    end
+  end
+
+  // q and its 24-bit float
+  logic signed [47:0] q_sum;
+  logic [6:0]         q_length;
+  logic [25:0]        q_keep;
+  logic               q_sticky;
+  logic [71:0]        q_wide;
+  logic [71:0]        q_mask;
+
+  always_ff @(posedge clk) begin
+    if (q_take) begin
+      q_sum <= q_part0 + q_part1;
+    end
+  end
+
+  assign q_wide = {q_sum, 24'd0};
+  assign q_mask = ~({72{1'b1}} << (q_length - 7'd1));
+
+  always_ff @(posedge clk) begin
+    q_length <= bit_length(72'(q_sum));
+    q_nonpositive <= q_sum[47] || q_sum == '0;
+    q_keep <= 26'(q_wide >> (q_length - 7'd1));
+    q_sticky <= |(q_wide & q_mask);
+  end
+
+  logic [24:0]        q_rounded;
+
+  assign q_rounded = 25'(q_keep >> 1) + 25'(q_keep[0] & (q_sticky | q_keep[1]));
+
+  always_ff @(posedge clk) begin
+    if (q_rounded[24]) begin
+      q_mant <= 24'd8388608;
+      q_expo <= pi_expo - 12'sd17 + 12'(q_length) - 12'sd24 + 12'sd1;
+    end else begin
+      q_mant <= q_rounded[23:0];
+      q_expo <= pi_expo - 12'sd17 + 12'(q_length) - 12'sd24;
+    end
+  end
+
+  // gamma = lambda + q, rounded to 24 bits
+  logic [23:0]        lambda_mant;
+  logic [23:0]        greater;
+  logic [23:0]        lesser;
+  logic [11:0]        distance;
+  logic signed [11:0] greater_expo;
+  logic signed [11:0] q_offset;
+
+  assign lambda_mant = 24'((24'd1 << s) - 24'd1) << (5'd24 - 5'(s));
+  assign q_offset = q_expo + 12'sd24;
+
+  always_ff @(posedge clk) begin
+    if (!q_offset[11]) begin
+      greater <= q_mant;
+      lesser <= lambda_mant;
+      distance <= 12'(q_offset);
+      greater_expo <= q_expo;
+    end else begin
+      greater <= lambda_mant;
+      lesser <= q_mant;
+      distance <= 12'(-q_offset);
+      greater_expo <= -12'sd24;
+    end
+  end
+
+  logic [26:0] lesser_wide;
+  logic [4:0]  align;
+  logic [27:0] g_sum;
+  logic        g_sticky;
+  logic signed [11:0] g_expo;
+
+  assign lesser_wide = {lesser, 3'd0};
+  assign align = distance > 12'd27 ? 5'd27 : 5'(distance);
+
+  always_ff @(posedge clk) begin
+    g_sum <= {1'b0, greater, 3'd0} + 28'(lesser_wide >> align);
+    g_sticky <= |(lesser_wide & ~({27{1'b1}} << align));
+    g_expo <= greater_expo;
+  end
+
+  logic [23:0] g_top;
+  logic        g_guard;
+  logic        g_rest;
+  logic [24:0] g_rounded;
+  logic signed [11:0] g_top_expo;
+
+  always_comb begin
+    if (g_sum[27]) begin
+      g_top = g_sum[27:4];
+      g_guard = g_sum[3];
+      g_rest = |g_sum[2:0] || g_sticky;
+      g_top_expo = g_expo - 12'sd3 + 12'sd4;
+    end else begin
+      g_top = g_sum[26:3];
+      g_guard = g_sum[2];
+      g_rest = |g_sum[1:0] || g_sticky;
+      g_top_expo = g_expo - 12'sd3 + 12'sd3;
+    end
+    g_rounded = 25'(g_top) + 25'(g_guard & (g_rest | g_top[0]));
+  end
+
+  always_ff @(posedge clk) begin
+    if (g_rounded[24]) begin
+      gamma_mant <= 24'd8388608;
+      gamma_expo <= g_top_expo + 12'sd1;
+    end else begin
+      gamma_mant <= g_rounded[23:0];
+      gamma_expo <= g_top_expo;
+    end
+  end
+
+  // alpha = 1 - 2^-s / q at the cap, 18 fraction bits
+  logic signed [11:0] a_shift;
+  logic [17:0]        a_wide;
+  logic [17:0]        a_keep;
+  logic               a_sticky;
+  logic [19:0]        a_value;
+
+  assign a_shift = clamp12(12'(s) - 12'sd18 - t_expo, -12'sd2, 12'sd18);
+  assign a_wide = {t_mant, 1'b0};
+  assign a_keep = a_wide >> 5'(a_shift);
+  assign a_sticky = |(a_wide & ~({18{1'b1}} << 5'(a_shift)));
+
+  always_ff @(posedge clk) begin
+    if (a_shift[11]) begin
+      a_value <= 20'(t_mant) << 5'(-a_shift);
+    end else begin
+      a_value <= 20'(a_keep >> 1) + 20'(a_keep[0] & (a_sticky | a_keep[1]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alpha <= a_value >= 20'd262144 ? 19'd0 : 19'(20'd262144 - a_value);
+  end
+
+  // c = r alpha, normalised to 17 bits
+  logic [6:0]  c_length;
+  logic [6:0]  c_length_now;
+  logic [42:0] c_product;
+  logic [18:0] c_keep;
+  logic        c_sticky;
+  logic [17:0] c_rounded;
+  logic [6:0]  c_drop;
+
+  assign c_product = prod_re;
+  assign c_length_now = bit_length(72'(c_product));
+  assign c_drop = c_length_now > 7'd18 ? c_length_now - 7'd18 : 7'd0;
+
+  always_ff @(posedge clk) begin
+    c_length <= c_length_now;
+    c_keep <= 19'(c_product >> c_drop);
+    c_sticky <= |(c_product & ~({43{1'b1}} << c_drop));
+  end
+
+  // a product of 17 bits is already normalised and is kept as it is
+  assign c_rounded = c_length > 7'd17 ? 18'(c_keep >> 1) + 18'(c_keep[0] & (c_sticky | c_keep[1])) : 18'(c_keep);
+
+  always_ff @(posedge clk) begin
+    if (c_from_r) begin
+      c_mant <= r_mant;
+      c_expo <= r_expo;
+    end else if (c_take) begin
+      if (c_length == 7'd0) begin
+        c_mant <= '0;
+        c_expo <= r_expo;
+      end else if (c_rounded[17]) begin
+        c_mant <= 17'd65536;
+        c_expo <= r_expo - 12'sd18 + 12'(c_length) - 12'sd17 + 12'sd1;
+      end else begin
+        c_mant <= c_rounded[16:0];
+        c_expo <= r_expo - 12'sd18 + 12'(c_length) - 12'sd17;
+      end
+    end
+  end
+
+  // shifts for pass e and the coefficient step
+  always_ff @(posedge clk) begin
+    t_shift <= 6'(clamp12(a_expo - (pi_expo + c_expo + 12'sd23 + pi_expo), 12'sd16, 12'sd44));
+    w_shift <= 6'(clamp12(-(pi_expo + r_expo + 12'sd16), -12'sd20, 12'sd44));
+  end
+
+  // error against the observation
+  logic signed [15:0] d_re;
+  logic signed [15:0] d_im;
+  logic signed [47:0] e_diff_re;
+  logic signed [47:0] e_diff_im;
+
+  always_ff @(posedge clk) begin
+    if (d_take) begin
+      d_valid <= obs_valid;
+      d_re <= obs_i;
+      d_im <= obs_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    e_diff_re <= (48'(d_re) <<< 17) - pa_re;
+    e_diff_im <= (48'(d_im) <<< 17) - pa_im;
+  end
+
+  always_ff @(posedge clk) begin
+    e_re <= satsym18(64'(e_diff_re >>> 16) + $signed(64'(e_diff_re[15] & ((|e_diff_re[14:0]) | e_diff_re[16]))));
+    e_im <= satsym18(64'(e_diff_im >>> 16) + $signed(64'(e_diff_im[15] & ((|e_diff_im[14:0]) | e_diff_im[16]))));
+  end
+
+  // rho = conj(e) / gamma
+  logic rho_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      rho_ready <= 1'b0;
+    end else begin
+      rho_ready <= m_op[2] == OP_RHO;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rho_ready) begin
+      rho_re <= 18'((prod_re >>> 17) + $signed(43'(prod_re[16] & ((|prod_re[15:0]) | prod_re[17]))));
+      rho_im <= 18'((prod_im >>> 17) + $signed(43'(prod_im[16] & ((|prod_im[15:0]) | prod_im[17]))));
+    end
+  end
+
+  // coefficient step
+  logic signed [63:0] step_keep_re;
+  logic signed [63:0] step_keep_im;
+  logic               step_sticky_re;
+  logic               step_sticky_im;
+  logic               step_left;
+  logic               step_valid;
+  logic [3:0]         step_term;
+  logic [63:0]        step_mask;
+  logic [5:0]         step_shift;
+  logic signed [63:0] step_wide_re;
+  logic signed [63:0] step_wide_im;
+
+  assign step_shift = w_shift[5] ? 6'd0 : 6'(w_shift);
+  assign step_mask = ~({64{1'b1}} << step_shift);
+  assign step_wide_re = 64'(prod_re) <<< 1;
+  assign step_wide_im = 64'(prod_im) <<< 1;
+
+  always_ff @(posedge clk) begin
+    step_left <= w_shift[5];
+    if (w_shift[5]) begin
+      step_keep_re <= 64'(prod_re) <<< 6'(-w_shift);
+      step_keep_im <= 64'(prod_im) <<< 6'(-w_shift);
+      step_sticky_re <= 1'b0;
+      step_sticky_im <= 1'b0;
+    end else begin
+      step_keep_re <= step_wide_re >>> step_shift;
+      step_keep_im <= step_wide_im >>> step_shift;
+      step_sticky_re <= |(step_wide_re & step_mask);
+      step_sticky_im <= |(step_wide_im & step_mask);
+    end
+    step_term <= w_step_term;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      step_valid <= 1'b0;
+    end else begin
+      step_valid <= w_step_valid;
+    end
+  end
+
+  logic signed [19:0] step_re;
+  logic signed [19:0] step_im;
+
+  always_comb begin
+    if (step_left) begin
+      step_re = sat20(step_keep_re);
+      step_im = sat20(step_keep_im);
+    end else begin
+      step_re = sat20((step_keep_re >>> 1) + $signed(64'(step_keep_re[0] & (step_sticky_re | step_keep_re[1]))));
+      step_im = sat20((step_keep_im >>> 1) + $signed(64'(step_keep_im[0] & (step_sticky_im | step_keep_im[1]))));
+    end
+  end
+
+  // clear w one cycle after the take, so that a step still in flight cannot land after it
+  logic clear_w;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_w <= 1'b1;
+    end else begin
+      clear_w <= init_take && !init_keep_w;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear_w) begin
+      for (int j = 0; j < 12; j++) begin
+        w_re[j] <= '0;
+        w_im[j] <= '0;
+      end
+    end else if (step_valid) begin
+      w_re[step_term] <= sat18(21'(w_re[step_term]) + 21'(step_re));
+      w_im[step_term] <= sat18(21'(w_im[step_term]) + 21'(step_im));
+    end
+  end
+
+  for (genvar j = 0; j < 12; j++) begin : g_w_out
+    assign w_i[18*j +: 18] = w_re[j];
+    assign w_q[18*j +: 18] = w_im[j];
+  end
+
+endmodule

@@ -1,0 +1,390 @@
+module sic_rls_seq (
+  input  logic        clk,
+  input  logic        gclk,
+  input  logic        rst_n,
+
+  input  logic        frame_run,
+  input  logic        frame_start,
+  input  logic [3:0]  frame_cycle,
+  input  logic [7:0]  frame_index,
+  input  logic        adapt_en,
+  input  logic        restart,
+  input  logic [7:0]  obs_delay,
+
+  input  logic        at_cap,
+  input  logic        below_thresh,
+  input  logic        q_nonpositive,
+  input  logic        d_valid,
+
+  output logic        engine_en,
+  output logic        div_en,
+  output logic        capture,
+  output logic        kill,
+  output logic        init_take,
+  output logic        init_keep_w,
+
+  output logic        uu_issue,
+  output logic        y_issue,
+  output logic [3:0]  term,
+  output logic        peak_take,
+  output logic        shift_take,
+  output logic        q_take,
+  output logic        div_start,
+  output logic        div_gamma,
+  output logic        c_from_r,
+  output logic        c_issue,
+  output logic        c_take,
+  output logic        d_take,
+  output logic        rho_issue,
+  output logic        w_issue,
+  output logic        commit,
+
+  output logic        a_issue,
+  output logic        norm_issue,
+  output logic        q_issue,
+  output logic        k_issue,
+  output logic        e_issue,
+  output logic        init_write,
+  output logic [1:0]  e_phase,
+  output logic        e_half,
+  output logic [2:0]  slot_row,
+  output logic [3:0]  slot_col,
+  output logic [2:0]  q_row,
+
+  output logic        rd_req,
+  output logic [7:0]  rd_window,
+
+  output logic        busy,
+  output logic        reload,
+  output logic        update_done,
+  output logic        update_skip,
+  output logic [8:0]  update_cycles_max
+);
+
+  localparam logic [1:0] MODE_IDLE = 2'd0;
+  localparam logic [1:0] MODE_UPDATE = 2'd1;
+  localparam logic [1:0] MODE_INIT = 2'd2;
+
+  localparam logic [1:0] PHASE_PAIRS = 2'd0;
+  localparam logic [1:0] PHASE_DIAG = 2'd1;
+  localparam logic [1:0] PHASE_CROSS = 2'd2;
+
+  // update schedule, cycles after the capture
+  localparam int A_FIRST = 2;
+  localparam int UU_FIRST = 2;
+  localparam int Y_FIRST = 14;
+  localparam int THRESH_CYCLE = 18;
+  localparam int PEAK_CYCLE = 81;
+  localparam int SHIFT_CYCLE = 82;
+  localparam int NORM_FIRST = 83;
+  localparam int Q_FIRST = 86;
+  localparam int Q_TAKE_CYCLE = 95;
+  localparam int Q_CYCLE = 97;
+  localparam int DIV_Q_CYCLE = 99;
+  localparam int DIV_GAMMA_OFF_CAP = 102;
+  localparam int DIV_GAMMA_AT_CAP = 119;
+  localparam int C_FROM_R_CYCLE = 122;
+  localparam int C_ISSUE_CYCLE = 139;
+  localparam int C_TAKE_CYCLE = 144;
+  localparam int K_FIRST_OFF_CAP = 123;
+  localparam int K_FIRST_AT_CAP = 145;
+  localparam int D_REQ_CYCLE = 136;
+  localparam int D_TAKE_CYCLE = 139;
+  localparam int D_CYCLE = 140;
+  localparam int RHO_CYCLE = 142;
+  localparam int W_FIRST = 147;
+  localparam int E_FIRST_OFF_CAP = 141;
+  localparam int E_FIRST_AT_CAP = 155;
+  localparam int E_SLOTS = 72;
+  localparam int E_TO_LAST_WRITE = 83;
+  localparam int INIT_WRITES = 72;
+
+  // ungated control
+  logic       pre_capture;
+  logic       capture_window;
+  logic       armed;
+  logic       restart_pending;
+  logic [1:0] mode;
+  logic [8:0] cnt;
+  logic [1:0] mode_next;
+  logic [8:0] cnt_next;
+  logic       take_restart;
+  logic       finish;
+  logic       skip_threshold;
+  logic       skip_reload;
+  logic       skip_observation;
+
+  assign pre_capture = frame_run && frame_cycle == 4'd15 && frame_index[3:0] == 4'd2;
+  assign capture_window = frame_run && frame_start && frame_index[3:0] == 4'd3;
+  assign capture = capture_window && armed && mode == MODE_IDLE && !restart_pending;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (pre_capture) begin
+      armed <= adapt_en;
+    end else if (capture_window) begin
+      armed <= 1'b0;
+    end
+  end
+
+  // the core reset starts the initialisation pass like a restart
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b1;
+    end else if (restart) begin
+      restart_pending <= 1'b1;
+    end else if (take_restart) begin
+      restart_pending <= 1'b0;
+    end
+  end
+
+  assign take_restart = restart_pending && !restart;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_en <= 1'b1;
+    end else begin
+      engine_en <= mode_next != MODE_IDLE || mode != MODE_IDLE || (pre_capture && adapt_en) || restart || restart_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      div_en <= 1'b1;
+    end else begin
+      div_en <= mode_next == MODE_UPDATE && cnt_next >= 9'(DIV_Q_CYCLE - 1) && cnt_next <= 9'(C_ISSUE_CYCLE);
+    end
+  end
+
+  // status pulses
+  logic [8:0] last_write;
+
+  assign last_write = at_cap ? 9'(E_FIRST_AT_CAP + E_TO_LAST_WRITE) : 9'(E_FIRST_OFF_CAP + E_TO_LAST_WRITE);
+  assign finish = mode == MODE_UPDATE && cnt == last_write;
+  assign skip_threshold = mode == MODE_UPDATE && cnt == 9'(THRESH_CYCLE) && below_thresh;
+  assign skip_reload = mode == MODE_UPDATE && cnt == 9'(Q_CYCLE) && q_nonpositive;
+  assign skip_observation = mode == MODE_UPDATE && cnt == 9'(D_CYCLE) && !d_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_done <= 1'b0;
+      update_skip <= 1'b0;
+      reload <= 1'b0;
+    end else begin
+      update_done <= finish && !take_restart;
+      update_skip <= (capture_window && !capture) || skip_threshold || skip_reload || skip_observation
+                     || (take_restart && mode == MODE_UPDATE);
+      reload <= skip_reload && !take_restart;
+    end
+  end
+
+  assign busy = mode != MODE_IDLE || restart_pending;
+
+  // mode and cycle count
+  always_comb begin
+    mode_next = mode;
+    cnt_next = cnt + 9'd1;
+    if (take_restart) begin
+      mode_next = MODE_INIT;
+      cnt_next = 9'd1;
+    end else if (mode == MODE_IDLE) begin
+      cnt_next = 9'd0;
+      if (capture) begin
+        mode_next = MODE_UPDATE;
+        cnt_next = 9'd1;
+      end
+    end else if (mode == MODE_INIT) begin
+      if (cnt == 9'(INIT_WRITES)) begin
+        mode_next = MODE_IDLE;
+        cnt_next = 9'd0;
+      end
+    end else begin
+      if (skip_threshold || skip_observation || finish) begin
+        mode_next = MODE_IDLE;
+        cnt_next = 9'd0;
+      end else if (skip_reload) begin
+        mode_next = MODE_INIT;
+        cnt_next = 9'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      mode <= MODE_IDLE;
+      cnt <= '0;
+    end else begin
+      mode <= mode_next;
+      cnt <= cnt_next;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      update_cycles_max <= '0;
+    end else if (finish && !take_restart && last_write > update_cycles_max) begin
+      update_cycles_max <= last_write;
+    end
+  end
+
+  assign init_take = take_restart || skip_reload;
+  assign init_keep_w = !take_restart;
+
+  // settings copied at capture
+  logic [7:0] window_at_capture;
+  logic [7:0] obs_delay_copy;
+
+  always_ff @(posedge gclk) begin
+    if (capture) begin
+      window_at_capture <= frame_index;
+      obs_delay_copy <= obs_delay > 8'd240 ? 8'd240 : obs_delay;
+    end
+  end
+
+  // strobes, registered from the next state so that each is seen in its own cycle
+  logic upd;
+  logic cap_now;
+  logic [8:0] e_first;
+  logic [8:0] k_first;
+
+  assign upd = mode_next == MODE_UPDATE;
+  assign cap_now = at_cap;
+  assign e_first = cap_now ? 9'(E_FIRST_AT_CAP) : 9'(E_FIRST_OFF_CAP);
+  assign k_first = cap_now ? 9'(K_FIRST_AT_CAP) : 9'(K_FIRST_OFF_CAP);
+
+  function automatic logic in_window(input logic [8:0] value, input int first, input int count);
+    return value >= 9'(first) && value < 9'(first + count);
+  endfunction
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      kill <= 1'b0;
+      uu_issue <= 1'b0;
+      y_issue <= 1'b0;
+      peak_take <= 1'b0;
+      shift_take <= 1'b0;
+      q_take <= 1'b0;
+      div_start <= 1'b0;
+      div_gamma <= 1'b0;
+      c_from_r <= 1'b0;
+      c_issue <= 1'b0;
+      c_take <= 1'b0;
+      d_take <= 1'b0;
+      rho_issue <= 1'b0;
+      w_issue <= 1'b0;
+      commit <= 1'b0;
+      a_issue <= 1'b0;
+      norm_issue <= 1'b0;
+      q_issue <= 1'b0;
+      k_issue <= 1'b0;
+      e_issue <= 1'b0;
+      init_write <= 1'b0;
+      rd_req <= 1'b0;
+    end else begin
+      kill <= init_take || skip_threshold || skip_observation;
+      uu_issue <= upd && in_window(cnt_next, UU_FIRST, 12);
+      y_issue <= upd && in_window(cnt_next, Y_FIRST, 12);
+      peak_take <= upd && cnt_next == 9'(PEAK_CYCLE);
+      shift_take <= upd && cnt_next == 9'(SHIFT_CYCLE);
+      q_take <= upd && cnt_next == 9'(Q_TAKE_CYCLE);
+      div_start <= upd && ((cap_now && cnt_next == 9'(DIV_Q_CYCLE))
+                           || (cap_now && cnt_next == 9'(DIV_GAMMA_AT_CAP))
+                           || (!cap_now && cnt_next == 9'(DIV_GAMMA_OFF_CAP)));
+      div_gamma <= !(cap_now && cnt_next == 9'(DIV_Q_CYCLE));
+      c_from_r <= upd && !cap_now && cnt_next == 9'(C_FROM_R_CYCLE);
+      c_issue <= upd && cap_now && cnt_next == 9'(C_ISSUE_CYCLE);
+      c_take <= upd && cap_now && cnt_next == 9'(C_TAKE_CYCLE);
+      d_take <= upd && cnt_next == 9'(D_TAKE_CYCLE);
+      rho_issue <= upd && cnt_next == 9'(RHO_CYCLE);
+      w_issue <= upd && in_window(cnt_next, W_FIRST, 12);
+      commit <= upd && cnt_next == e_first + 9'(E_TO_LAST_WRITE);
+      a_issue <= upd && in_window(cnt_next, A_FIRST, 72);
+      norm_issue <= upd && in_window(cnt_next, NORM_FIRST, 6);
+      q_issue <= upd && in_window(cnt_next, Q_FIRST, 6);
+      k_issue <= upd && cnt_next >= k_first && cnt_next < k_first + 9'd6;
+      e_issue <= upd && cnt_next >= e_first && cnt_next < e_first + 9'(E_SLOTS);
+      init_write <= mode_next == MODE_INIT && cnt_next <= 9'(INIT_WRITES);
+      rd_req <= upd && cnt_next == 9'(D_REQ_CYCLE);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    rd_window <= window_at_capture + 8'd4 - obs_delay_copy;
+  end
+
+  // operand indices
+  always_ff @(posedge gclk) begin
+    if (upd && in_window(cnt_next, UU_FIRST, 12)) begin
+      term <= 4'(cnt_next - 9'(UU_FIRST));
+    end else if (upd && in_window(cnt_next, Y_FIRST, 12)) begin
+      term <= 4'(cnt_next - 9'(Y_FIRST));
+    end else begin
+      term <= 4'(cnt_next - 9'(W_FIRST));
+    end
+    q_row <= 3'(cnt_next - 9'(Q_FIRST));
+  end
+
+  // slot counters for passes a and e, normalisation, gains and the initialisation pass
+  always_ff @(posedge gclk) begin
+    if ((upd && cnt_next == 9'(A_FIRST)) || (mode_next == MODE_INIT && cnt_next == 9'd1)) begin
+      slot_row <= '0;
+      slot_col <= '0;
+    end else if (a_issue || init_write) begin
+      if (slot_col == 4'd11) begin
+        slot_col <= '0;
+        slot_row <= slot_row + 3'd1;
+      end else begin
+        slot_col <= slot_col + 4'd1;
+      end
+    end else if (upd && in_window(cnt_next, NORM_FIRST, 6)) begin
+      slot_row <= 3'(cnt_next - 9'(NORM_FIRST));
+    end else if (upd && cnt_next >= k_first && cnt_next < k_first + 9'd6) begin
+      slot_row <= 3'(cnt_next - k_first);
+    end else if (upd && cnt_next == e_first) begin
+      slot_row <= 3'd0;
+      slot_col <= 4'd1;
+      e_phase <= PHASE_PAIRS;
+      e_half <= 1'b0;
+    end else if (e_issue) begin
+      case (e_phase)
+        PHASE_PAIRS: begin
+          e_half <= !e_half;
+          if (e_half) begin
+            if (slot_col == 4'd5) begin
+              if (slot_row == 3'd4) begin
+                e_phase <= PHASE_DIAG;
+                slot_row <= 3'd0;
+                slot_col <= 4'd0;
+              end else begin
+                slot_row <= slot_row + 3'd1;
+                slot_col <= 4'(slot_row) + 4'd2;
+              end
+            end else begin
+              slot_col <= slot_col + 4'd1;
+            end
+          end
+        end
+        PHASE_DIAG: begin
+          if (slot_row == 3'd5) begin
+            e_phase <= PHASE_CROSS;
+            slot_row <= 3'd0;
+            slot_col <= 4'd0;
+          end else begin
+            slot_row <= slot_row + 3'd1;
+            slot_col <= slot_col + 4'd1;
+          end
+        end
+        default: begin
+          if (slot_col == 4'd5) begin
+            slot_col <= 4'd0;
+            slot_row <= slot_row + 3'd1;
+          end else begin
+            slot_col <= slot_col + 4'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
