@@ -59,9 +59,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=frozen",
+      "+test=idle",
+      "+test=bursts",
+      "+test=commit_phases",
+      "+test=collisions",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=delay_after_reset",
+      "+test=rls_phases",
+      "+test=saturation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,8 @@ x_c(f) = entry(f - D) for D from 0 to 255. D = 0 reads the entry written in the
 same window. A fill count, cleared by the core reset and saturating at 256,
 counts the entries written. The read returns zero unless D is below the fill
 count after the write, so a word not written since the reset never reaches
-the output. Window 0 has no entry to write and leaves the ring unchanged.
+the output. No entry comes before window 0, so the ring is first written
+in window 1, with the entry of window 0.
 
 Fractional delay
 ~~~~~~~~~~~~~~~~

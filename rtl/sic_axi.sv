@@ -153,7 +153,9 @@ module sic_axi #(
   end
 
   always_ff @(posedge aclk) begin
-    if (done & ~req_write)
+    if (!axi_rst_n)
+      s_axi_rdata <= '0;
+    else if (done & ~req_write)
       s_axi_rdata <= read_data;
   end
 

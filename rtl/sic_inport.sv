@@ -25,8 +25,6 @@ module sic_inport (
   output logic              obs_entry_valid,
   output logic signed [15:0] obs_entry_i,
   output logic signed [15:0] obs_entry_q,
-  output logic              tx_next_nonzero,
-  output logic              obs_next_valid,
   output logic              tx_overrun,
   output logic              obs_overrun,
   output logic              tx_misaligned
@@ -53,6 +51,17 @@ module sic_inport (
   logic               tx_hold_clk;
   logic               obs_hold_clk;
   logic               entry_open;
+  logic               entry_take;
+  logic signed [15:0] tx_next_i;
+  logic signed [15:0] tx_next_q;
+  logic signed [15:0] tx_stored_i;
+  logic signed [15:0] tx_stored_q;
+  logic               obs_next_valid;
+  logic signed [15:0] obs_next_i;
+  logic signed [15:0] obs_next_q;
+  logic               obs_stored_valid;
+  logic signed [15:0] obs_stored_i;
+  logic signed [15:0] obs_stored_q;
   logic               entry_clk;
 
   // port registers
@@ -125,11 +134,43 @@ module sic_inport (
   end
 
   // window entries
+  always_comb begin
+    if (tx_valid_port) begin
+      tx_next_i = tx_i_port;
+      tx_next_q = tx_q_port;
+    end else if (tx_held) begin
+      tx_next_i = tx_hold_i;
+      tx_next_q = tx_hold_q;
+    end else begin
+      tx_next_i = '0;
+      tx_next_q = '0;
+    end
+  end
+
+  always_comb begin
+    if (obs_accept) begin
+      obs_next_valid = 1'b1;
+      obs_next_i     = obs_i_entered;
+      obs_next_q     = obs_q_port;
+    end else if (obs_held) begin
+      obs_next_valid = 1'b1;
+      obs_next_i     = obs_hold_i;
+      obs_next_q     = obs_hold_q;
+    end else begin
+      obs_next_valid = 1'b0;
+      obs_next_i     = '0;
+      obs_next_q     = '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       entry_open <= 1'b1;
-    else
+      entry_take <= 1'b0;
+    end else begin
       entry_open <= frame_run & (frame_cycle == 4'd15);
+      entry_take <= frame_run & (frame_cycle == 4'd15);
+    end
   end
 
   sic_clkgate u_entry_gate (
@@ -141,43 +182,26 @@ module sic_inport (
 
   always_ff @(posedge entry_clk) begin
     if (!rst_n) begin
-      tx_entry_i <= '0;
-      tx_entry_q <= '0;
-    end else if (tx_valid_port) begin
-      tx_entry_i <= tx_i_port;
-      tx_entry_q <= tx_q_port;
-    end else if (tx_held) begin
-      tx_entry_i <= tx_hold_i;
-      tx_entry_q <= tx_hold_q;
+      tx_stored_i      <= '0;
+      tx_stored_q      <= '0;
+      obs_stored_valid <= 1'b0;
+      obs_stored_i     <= '0;
+      obs_stored_q     <= '0;
     end else begin
-      tx_entry_i <= '0;
-      tx_entry_q <= '0;
+      tx_stored_i      <= tx_next_i;
+      tx_stored_q      <= tx_next_q;
+      obs_stored_valid <= obs_next_valid;
+      obs_stored_i     <= obs_next_i;
+      obs_stored_q     <= obs_next_q;
     end
   end
 
-  always_ff @(posedge entry_clk) begin
-    if (!rst_n) begin
-      obs_entry_valid <= 1'b0;
-      obs_entry_i     <= '0;
-      obs_entry_q     <= '0;
-    end else if (obs_accept) begin
-      obs_entry_valid <= 1'b1;
-      obs_entry_i     <= obs_i_entered;
-      obs_entry_q     <= obs_q_port;
-    end else if (obs_held) begin
-      obs_entry_valid <= 1'b1;
-      obs_entry_i     <= obs_hold_i;
-      obs_entry_q     <= obs_hold_q;
-    end else begin
-      obs_entry_valid <= 1'b0;
-      obs_entry_i     <= '0;
-      obs_entry_q     <= '0;
-    end
-  end
-
-  // the entries as they will stand from the next cycle, for the quiet gating at the window start
-  assign tx_next_nonzero = tx_valid_port ? |{tx_i_port, tx_q_port} : (tx_held & |{tx_hold_i, tx_hold_q});
-  assign obs_next_valid  = obs_accept | obs_held;
+  // entry f shows from cycle 0 of window f + 1, passed around its register in that cycle
+  assign tx_entry_i      = entry_take ? tx_next_i : tx_stored_i;
+  assign tx_entry_q      = entry_take ? tx_next_q : tx_stored_q;
+  assign obs_entry_valid = entry_take ? obs_next_valid : obs_stored_valid;
+  assign obs_entry_i     = entry_take ? obs_next_i : obs_stored_i;
+  assign obs_entry_q     = entry_take ? obs_next_q : obs_stored_q;
 
   // flags
   assign tx_overrun    = tx_valid_port & tx_held;

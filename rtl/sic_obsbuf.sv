@@ -24,7 +24,6 @@ module sic_obsbuf (
 
   logic               reset_tail;
   logic               clear;
-  logic        started;
   logic [8:0]  invalid_run;
   logic [8:0]  fill;
   logic        quiet;
@@ -52,22 +51,19 @@ module sic_obsbuf (
   end
 
   // ring state and quiet state
-  // Window 0 has no entry to write, so the ring starts at the first frame_start after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started <= 1'b0;
       invalid_run <= 9'd256;
       fill <= 9'd0;
       write_window <= 1'b0;
     end else if (frame_start) begin
-      started <= 1'b1;
-      write_window <= started && (entry_valid || !quiet);
-      if (started && entry_valid) begin
+      write_window <= (entry_valid || !quiet);
+      if (entry_valid) begin
         invalid_run <= 9'd0;
-      end else if (started && !quiet) begin
+      end else if (!quiet) begin
         invalid_run <= invalid_run + 9'd1;
       end
-      if (started && (entry_valid || !quiet) && !fill[8]) begin
+      if ((entry_valid || !quiet) && !fill[8]) begin
         fill <= fill + 9'd1;
       end
     end

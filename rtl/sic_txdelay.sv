@@ -20,7 +20,6 @@ module sic_txdelay (
 
   logic               reset_tail;
   logic               clear;
-  logic        started;
   logic        entry_zero;
   logic [8:0]  zero_run;
   logic [8:0]  fill;
@@ -39,20 +38,17 @@ module sic_txdelay (
   assign sram_wdata = {entry_i, entry_q};
 
   // ring state and quiet gating
-  // Window 0 has no entry to write, so the ring starts at the first frame_start after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      started <= 1'b0;
       zero_run <= 9'd256;
       fill <= 9'd0;
     end else if (frame_start) begin
-      started <= 1'b1;
-      if (started && !entry_zero) begin
+      if (!entry_zero) begin
         zero_run <= 9'd0;
-      end else if (started && !quiet) begin
+      end else if (!quiet) begin
         zero_run <= zero_run + 9'd1;
       end
-      if (started && (!entry_zero || !quiet) && !fill[8]) begin
+      if ((!entry_zero || !quiet) && !fill[8]) begin
         fill <= fill + 9'd1;
       end
     end
@@ -73,7 +69,7 @@ module sic_txdelay (
       output_en <= 1'b1;
     end else begin
       if (frame_start) begin
-        unit_on <= started && (!entry_zero || !quiet);
+        unit_on <= (!entry_zero || !quiet);
       end else if (!frame_run) begin
         unit_on <= 1'b0;
       end

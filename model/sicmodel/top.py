@@ -73,6 +73,7 @@ class Control:
         self.obs_held = 0
         self.obs_hold = (0, 0)
         self.entry_open = 1
+        self.entry_take = 0
         self.tx_entry = (0, 0)
         self.obs_entry = (0, 0, 0)
 
@@ -135,6 +136,26 @@ class Control:
         self.arready = 0
 
     # derived signals
+    def entries_shown(self):
+        """Entries at the outputs of the port unit, passed around their registers in cycle 0 of a window."""
+        if not self.entry_take:
+            return self.tx_entry, self.obs_entry
+        run = self.frame_run
+        obs_accept = self.obs_valid_port and (run or self.tx_valid_port)
+        if self.tx_valid_port:
+            tx = (self.tx_i_port, self.tx_q_port)
+        elif self.tx_held:
+            tx = self.tx_hold
+        else:
+            tx = (0, 0)
+        if obs_accept:
+            obs = (1, INVALID_I + 1 if self.obs_i_port == INVALID_I else self.obs_i_port, self.obs_q_port)
+        elif self.obs_held:
+            obs = (1,) + self.obs_hold
+        else:
+            obs = (0, 0, 0)
+        return tx, obs
+
     @property
     def core_running(self):
         return self.port_rst_n & self.stage_rst_n & self.unit_rst_n
@@ -267,6 +288,7 @@ class Control:
                 else:
                     self.obs_entry = (0, 0, 0)
         self.entry_open = int(not unit or (run and cycle == 15))
+        self.entry_take = int(bool(unit and run and cycle == 15))
 
         # holding registers
         if self.tx_valid_port or scan_en:
@@ -416,7 +438,9 @@ class Control:
         write_busy_next = (req_next and req_write_next) or bvalid_next
         read_busy_next = (req_next and not req_write_next) or rvalid_next
 
-        if done and not self.req_write:
+        if not self.axi_rst_n:
+            self.rdata = 0
+        elif done and not self.req_write:
             self.rdata = self.read_data
         if issue_write:
             self.req_addr = self.aw_addr
@@ -510,6 +534,7 @@ class Engine:
         skip_observation = mode == self.UPDATE and count == D_CYCLE and self.status == "abandon"
 
         clear_w = self.clear_w
+        w_next = self.w_next
         if not unit:
             self.armed = 0
             self.restart_pending = 1
@@ -573,7 +598,7 @@ class Engine:
             if not pa_unit or self.reset_tail:
                 self.coef = [(0, 0)] * rls.TERMS
             else:
-                self.coef = list(self.w_next)
+                self.coef = list(w_next)
         self.reset_tail = int(not pa_unit)
         self.load_en = int(bool(not pa_unit or capture_window))
 

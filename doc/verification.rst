@@ -1,0 +1,225 @@
+Verification
+============
+
+The top-level testbench ``sic_tb`` drives ``sic`` only at its pins and
+checks only its pins. It instantiates the block once as ``dut`` with its
+default parameters and holds ``scan_en`` and ``scan_in`` at zero. Every run
+reads its stimulus and its expected results from case files that
+``tests/gen_cases.py`` writes with the reference model, so the testbench
+holds no arithmetic of the design, and the same files serve the RTL and every
+netlist.
+
+Testbench
+---------
+
+``clk`` runs at the period given by ``+period_ns`` (1.01725 ns by default).
+``aclk`` has twice that period and rises with the even-numbered rising edges
+of ``clk``, counted from zero. Cycles are counted as in the interface
+description, so cycle n ends with the n-th rising edge of ``clk``. The
+testbench drives the inputs of cycle n and samples the outputs of cycle n at
+the falling edge inside cycle n.
+
+A stimulus record applies in one cycle. It drives one sample on one of the
+three input streams (the valid is high for that cycle only, and the data keep
+their last value), sets ``rst_n`` or ``aresetn``, queues an AXI4-Lite write or
+read, switches checking on or off, opens or closes the measurement window, or
+ends the run.
+
+The AXI4-Lite master steps at every rising edge of ``aclk``. It keeps one
+write and one read in flight, independently of each other, each in the order
+of the stimulus. A write raises AWVALID and WVALID, each after its own delay
+of 0 to 3 ``aclk`` cycles, and drops each on its handshake. BREADY is high
+unless the write asks for a late response, in which case it rises 0 to 3
+cycles after BVALID. Reads use ARVALID and RREADY in the same way. When
+``aresetn`` falls, the master drops every valid in the same cycle and
+abandons the transfers in flight. Transfers still queued start at the first
+``aclk`` edge after the reset ends, which gives an access in the first cycle
+after the reset.
+
+While checking is on, every cycle is compared with the model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Check
+   * - ``rx_out_valid``
+     - high exactly in the cycles that the model gives, never unknown
+   * - ``rx_out_i``, ``rx_out_q``
+     - equal to the model in every cycle, valid or not
+   * - B channel
+     - every handshake (BVALID and BREADY high at an ``aclk`` edge) in the
+       cycle that the model gives, with its BRESP
+   * - R channel
+     - every handshake in the cycle that the model gives, with its RRESP and
+       RDATA
+
+A handshake that the model does not give, or one that does not come, is an
+error. The ready outputs are therefore checked through the cycles of the
+responses, including AWREADY, WREADY and ARREADY held low during a reset or a
+pending commit. Checking starts 6 cycles after the first reset ends, because
+the outputs are not defined before the reset has reached them.
+
+A run passes when it reaches its end record with every expected output and
+response seen and no error, and then prints ``BENCH PASS`` as its last line.
+It prints ``BENCH FAIL`` at the tenth error, when a case file is missing or
+does not match its header, or when the watchdog finds the end record overdue.
+
+Case files
+----------
+
+``tests/gen_cases.py`` builds the stimulus of each run from fixed seeds and
+steps the cycle-level model of the block (``sicmodel.top``) with the same pin
+values, driven by the same AXI4-Lite master written again in Python. It
+writes three files for each run into ``tests/cases``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``NAME.stim.hex``
+     - stimulus records in cycle order
+   * - ``NAME.rx.hex``
+     - every valid receive output, and every cycle in which the receive
+       output data change while the valid is low
+   * - ``NAME.axi.hex``
+     - every B and R handshake, with its cycle, response and read data
+
+Each file is read with ``$readmemh``. It opens with a comment line that names
+the generator, followed by a header record with the number of records, which
+the testbench checks. A record is 96 bits: the cycle in [95:64], the kind in
+[63:56], an argument in [55:32] and the data in [31:0]. Stream samples carry
+I in [31:16] and Q in [15:0]. For an AXI4-Lite transfer the argument holds the
+address in [11:0], WSTRB in [15:12], the AWVALID or ARVALID delay in [17:16],
+the WVALID delay in [19:18], the BREADY or RREADY delay in [21:20], and in
+[22] a mark on the read whose data give the ``update_cycles`` figure. The
+files are regenerated from the project's root with ``python3
+tests/gen_cases.py``, which takes a few seconds and writes about 2 MB.
+
+The transmit stream is complex Gaussian noise shaped by a 9-tap Hann window
+and scaled to -20 dBFS. A memory polynomial of orders 1, 3 and 5 with one
+sample of memory stands in for the PA, and its output, 13 windows later, is
+the observation stream. The receive stream is the PA output through a 16-tap
+leakage channel, 15 windows later, plus a wanted signal at -60 dBFS. The
+same channel, rounded to Q1.17, is loaded as the leakage taps, so the RLS
+engine has a real PA model to fit. In the ``workload`` run the receive output
+is 26 dB below the receive input from window 300 on, and 30 dB below it in
+the last 1,000 windows.
+
+Runs
+----
+
+Every run starts with both resets asserted for 32 cycles, except
+``reset_min``. Unless the table says otherwise, all three streams carry one
+sample a window, the observation and receive samples 5 and 9 cycles after the
+transmit sample, and the block runs with a coarse delay of 3, phase 2,
+``g3`` 5, ``g5`` 10, s = 8, δ = 2^8 and a threshold of 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 14
+
+   * - Run (``+test=``)
+     - Stimulus
+     - Review rows
+   * - ``workload``
+     - 3,000 windows with adaptation on, observation gaps of 4 windows and
+       of 1 window, and one observation sample with I = -32768. The status,
+       counters and coefficients are read every 500 windows and at the end.
+       Prints the three figures.
+     - R2, R3, R9, C3, S2
+   * - ``frozen``
+     - 2,000 windows, adaptation frozen after 500. Counters and
+       coefficients are read before and during the frozen part.
+     - partial load
+   * - ``idle``
+     - Idle from reset, with observation samples before the first transmit
+       sample, then one burst of 80 windows, 600 quiet windows, and a
+       receive probe that must pass unchanged.
+     - C1, C9
+   * - ``bursts``
+     - Transmit bursts with gaps of 30 and 320 windows, observation bursts
+       with other gaps, observation samples in the last cycle of their
+       window, a burst off the grid of the first sample in four different
+       cycles, and a transmit and an observation overrun, each flag cleared
+       by W1C.
+     - R1, C2
+   * - ``commit_phases``
+     - A commit followed at once by writes of the next tap and delay set,
+       with the commit landing in each of the 16 cycles of a window. The two
+       segments start the frame in an even and in an odd cycle.
+     - R5
+   * - ``collisions``
+     - Reset values and unmapped addresses. A read and a write of one address
+       in the same ``aclk`` cycle and one or two cycles apart, for every kind
+       of register, with channel delays. Partial byte strobes. Writes while a
+       commit is pending. ``STATUS`` cleared in each cycle around the
+       hardware setting it.
+     - R5, R6
+   * - ``resets``
+     - Each reset alone and both together in mid-traffic, with accesses
+       during each reset and in the first cycle after it, and two core
+       resets that end in cycles of different parity.
+     - R6, S1
+   * - ``reset_min``
+     - Both resets at their minimum length from the start, then each reset
+       alone and both together at the minimum length, started in each of
+       the 12 cycles of a write in flight.
+     - R6
+   * - ``delay_after_reset``
+     - A coarse delay of 100 with ``obs_delay`` 240 committed right after
+       the reset, and after a second reset a delay of 255 with
+       ``obs_delay`` 0.
+     - R7, C4
+   * - ``rls_phases``
+     - A restart, a λ change, a threshold change and a freeze in each of the
+       16 windows of an update, a restart with a capture and during the
+       initialisation pass, adaptation enabled in each cycle from 18 before
+       to 13 after a capture (in two segments of different parity),
+       ``obs_delay`` and λ values beyond their limits, and a restart while
+       frozen with a new δ.
+     - R4, C6, C8, S5
+   * - ``saturation``
+     - Full-scale transmit, observation and receive values, a receive
+       sample in every cycle, taps and gain shifts at their limits, and
+       s = 4.
+     - saturation
+
+Figures
+-------
+
+The ``workload`` run prints the figures that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+   * - ``sample_cycles``
+     - ``clk`` cycles per receive output over the measurement window
+       (windows 400 to 2,990)
+   * - ``update_cycles``
+     - ``UPDATE_CYCLES`` read at the end of the run
+   * - ``rx_latency_cycles``
+     - cycles from a receive sample at the input pins to its output at the
+       pins, measured by the testbench over the window. The run fails if it
+       is not the same for every sample.
+   * - ``power_from_ns``, ``power_to_ns``
+     - bounds of the measurement window, also printed by ``frozen`` and
+       ``idle`` for the power at partial load and idle
+
+Every run was also seen to fail once with one expected receive output and
+one expected response changed in a scratch copy of its case files.
+
+Not covered
+-----------
+
+The testbench does not check ``scan_out`` or scan shift, which the scan
+simulation covers, and WSTRB is 0xF except in the strobe part of
+``collisions``. The convergence of the RLS engine over thousands of updates,
+the zero-input case of R8 and the single-tone limit of C5 need far more
+cycles than the testbench can spend and are left to the model's own tests.
+The rounding carries of the γ mantissa and of the divider quotient are not
+reached. The expected values are only as right as the model, so a fault that
+the model shares with the RTL is not found here.
