@@ -1,5 +1,5 @@
 module sic_axi #(
-  parameter int LEAK_TAPS = 16
+  parameter int LEAK_TAPS = 12
 ) (
   input  logic        aclk,
   input  logic        axi_rst_n,

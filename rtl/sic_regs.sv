@@ -1,5 +1,5 @@
 module sic_regs #(
-  parameter int LEAK_TAPS = 16
+  parameter int LEAK_TAPS = 12
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

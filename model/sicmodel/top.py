@@ -41,7 +41,7 @@ def sign_extend(value, bits):
 class Control:
     """Reset pipeline, frame counter, port registers, register file and AXI front end."""
 
-    def __init__(self, leak_taps=16):
+    def __init__(self, leak_taps=12):
         self.leak_taps = leak_taps
 
         # reset pipeline, all replicas equal
@@ -604,7 +604,7 @@ class Engine:
 
 
 class Sic:
-    def __init__(self, leak_taps=16):
+    def __init__(self, leak_taps=12):
         self.leak_taps = leak_taps
         self.control = Control(leak_taps)
         self.engine = Engine()
@@ -765,7 +765,7 @@ class Master:
 
 
 def simulate(cycles, streams, transactions=(), rst_n_low=(), aresetn_low=(), aclk_phase=0, ready=None,
-             leak_taps=16):
+             leak_taps=12):
     """Run the block for a number of clk cycles.
 
     streams(c) gives the stream pins of cycle c as a dict. transactions are dicts with kind ("write" or "read"),
