@@ -1,0 +1,13 @@
+Prizzi-SIC
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   datapath
+   rls
+   implementation
+   verification
+   design_review
