@@ -2,9 +2,8 @@ Prizzi-SIC interface
 ====================
 
 The block has three sample streams on ``clk``, a register file on ``clk``
-behind an AXI4-Lite front end on ``aclk``, and two synchronous resets. This
-document gives what is seen at the ports: the timing of the streams, the
-registers and their access, and the effect of each reset.
+behind an AXI4-Lite front end on ``aclk``, and one synchronous reset for each
+clock.
 
 Ports
 -----
@@ -117,9 +116,10 @@ synthesis.
 Cycle n of ``clk`` begins at rising edge n and ends at edge n + 1. An input
 in cycle n is sampled by its port register at the edge that ends cycle n, and
 an output in cycle n changes at the edge that starts it. Every output is
-driven straight from a flop, and every input goes into a flop through at most
-a load enable. An aclk edge is always also a clk edge, so aclk cycles are
-counted in clk edges below.
+driven straight from a flop. The stream inputs and both resets go straight
+into flops, and the AXI inputs pass only the handshake logic of the front end.
+An aclk edge is always also a clk edge, so aclk edges are numbered as clk
+edges below.
 
 Streams
 -------
@@ -434,8 +434,8 @@ With ``rst_n`` low at the pin in cycles L to R:
 * The ready outputs are low in every aclk cycle that starts at an edge from
   L + 2 to R + 4, which covers every cycle in which the register file is in
   reset. They are high again from the first aclk edge at R + 5 or later.
-* A transfer that was accepted before the ready outputs fell waits in the
-  front end and is issued after the core reset, at the first aclk edge from
+* A transfer that the front end holds but has not issued by edge L + 1
+  waits and is issued after the core reset, at the first aclk edge from
   R + 5 on. It acts on the registers as they stand after the reset, and its
   response is OKAY.
 * A request is only issued when the register file is out of reset for the

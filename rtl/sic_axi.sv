@@ -70,7 +70,7 @@ module sic_axi #(
   assign ar_take = s_axi_arvalid & s_axi_arready;
   assign done    = req & ack;
 
-  // A write to a shadowed register waits here while a commit is pending, so it cannot join that commit.
+  // a write to a shadowed register waits here while a commit is pending, so it cannot join that commit.
   function automatic logic shadowed(input logic [11:0] address);
     shadowed = (address[11:2] == 10'd8) || (address[11:2] == 10'd9)
             || ((address[11:8] == 4'h1) && (address[7:3] < 5'(LEAK_TAPS)));

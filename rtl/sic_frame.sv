@@ -8,7 +8,7 @@ module sic_frame (
   output logic [7:0] frame_index
 );
 
-  // The first transmit sample leaves the port register in cycle 1 of window 0, so the counter starts at 2
+  // the first transmit sample leaves the port register in cycle 1 of window 0, so the counter starts at 2
   // and cycle 0 then falls on the first pin cycle of every window.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -88,7 +88,7 @@ module sic_inport (
 
   assign tx_seen = tx_valid_port;
 
-  // The last pin cycle of a window reaches the port register in cycle 0 of the next one, which is where the
+  // the last pin cycle of a window reaches the port register in cycle 0 of the next one, which is where the
   // entry is taken.
   assign take = frame_run & (frame_cycle == 4'd0);
 

@@ -25,7 +25,7 @@ module sic_reset #(
     unit_rst_n  <= stage_rst_n;
   end
 
-  // The front end samples every stage, so that its ready outputs are low in any aclk cycle in which a unit
+  // the front end samples every stage, so that its ready outputs are low in any aclk cycle in which a unit
   // is in reset, and a request it passes on always completes before the next reset reaches the units.
   always_ff @(posedge clk) begin
     front_stage_rst_n <= port_rst_n;

@@ -213,7 +213,7 @@ class Control:
         return 0
 
     def edge(self, pins, aclk_edge, scan_en, engine):
-        """Advance every control register by one clk edge; engine holds the engine's outputs before it."""
+        """Advance every control register by one clk edge, with the engine outputs as they stood before it."""
         unit = self.unit_rst_n
         run = self.frame_run
         cycle = self.frame_cycle
@@ -411,7 +411,7 @@ class Control:
             self.ack = req
 
     def _axi_edge(self, pins):
-        """aclk edge of the front end; sees the clk registers as they stand before this edge."""
+        """aclk edge of the front end, which sees the clk registers as they stand before it."""
         awvalid = int(bool(pins.get("s_axi_awvalid", 0)))
         wvalid = int(bool(pins.get("s_axi_wvalid", 0)))
         arvalid = int(bool(pins.get("s_axi_arvalid", 0)))
@@ -622,7 +622,7 @@ class Sic:
         self.registers = {"u": [(0, 0)] * rls.TERMS, "est": (0, 0)}
 
     def step(self, pins):
-        """Apply the input pins of one clk cycle; return the output pins of the next cycle."""
+        """Apply the input pins of one clk cycle and return the output pins of the next cycle."""
         control = self.control
         engine = self.engine
         unit = control.unit_rst_n
@@ -650,8 +650,9 @@ class Sic:
                 if self.windows > 0:
                     valid, i, q = control.obs_entry
                     self.ring.write(valid, (i, q))
+                taps = [(wrap(i, 18), wrap(q, 18)) for i, q in zip(control.taps_i, control.taps_q)]
                 self.registers = self.chain.step(entry, control.delay, control.phase, control.g3, control.g5,
-                                                 engine.coef, [(wrap(i, 18), wrap(q, 18)) for i, q in zip(control.taps_i, control.taps_q)])
+                                                 engine.coef, taps)
                 self.windows += 1
             if not control.cancel_en:
                 estimate_next = (0, 0)
