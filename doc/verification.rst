@@ -13,11 +13,12 @@ Testbench
 ---------
 
 ``clk`` runs at the period given by ``+period_ns`` (1.01725 ns by default).
-``aclk`` has twice that period and rises with the even-numbered rising edges
-of ``clk``, counted from zero. Cycles are counted as in the interface
-description, so cycle n ends with the n-th rising edge of ``clk``. The
+``aclk`` has twice that period and rises with every second rising edge of
+``clk``, starting with the first. Cycles are counted as in the interface
+description, and cycle 0 ends with the first rising edge of ``clk``. The
 testbench drives the inputs of cycle n and samples the outputs of cycle n at
-the falling edge inside cycle n.
+the falling edge inside cycle n, so ``aclk`` rises at the end of every
+even-numbered cycle.
 
 A stimulus record applies in one cycle. It drives one sample on one of the
 three input streams (the valid is high for that cycle only, and the data keep
@@ -100,10 +101,10 @@ tests/gen_cases.py``, which takes a few seconds and writes about 2 MB.
 The transmit stream is complex Gaussian noise shaped by a 9-tap Hann window
 and scaled to -20 dBFS. A memory polynomial of orders 1, 3 and 5 with one
 sample of memory stands in for the PA, and its output, 13 windows later, is
-the observation stream. The receive stream is the PA output through a 16-tap
-leakage channel, 15 windows later, plus a wanted signal at -60 dBFS. The
-same channel, rounded to Q1.17, is loaded as the leakage taps, so the RLS
-engine has a real PA model to fit. In the ``workload`` run the receive output
+the observation stream. The receive stream is the PA output through a
+leakage channel with as many taps as the leakage FIR, 15 windows later, plus
+a wanted signal at -60 dBFS. The same channel, rounded to Q1.17, is loaded as
+the leakage taps, so the RLS engine has a real PA model to fit. In the ``workload`` run the receive output
 is 26 dB below the receive input from window 300 on, and 30 dB below it in
 the last 1,000 windows.
 
@@ -210,7 +211,9 @@ The ``workload`` run prints the figures that sign-off reads.
        ``idle`` for the power at partial load and idle
 
 Every run was also seen to fail once with one expected receive output and
-one expected response changed in a scratch copy of its case files.
+one expected response changed in a scratch copy of its case files, and every
+run passes on the RTL from random and all-ones starting states of its flops
+and memories (Verilator with ``--x-initial unique``).
 
 Not covered
 -----------

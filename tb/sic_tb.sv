@@ -594,7 +594,7 @@ module sic_tb;
       run_clocks();
     join_none
 
-    // aclk rises with the even clk edges, so the master samples before them and drives after them
+    // aclk rises at the end of even cycles, so the master samples before those edges and drives after them
     forever begin
       if (checking)
         check_rx_out();

@@ -642,7 +642,7 @@ def resets(case):
     # core reset alone, then again ending one cycle later
     for n, window in enumerate((120, 300)):
         start = t0 + WINDOW * window + 5 + n
-        length = CORE_RESET_MIN + 3 + n
+        length = CORE_RESET_MIN + 3
         case.write(start - 6, OBS_DELAY, 7)
         case.core_reset(start, 0)
         case.write(start + 4, RLS_THRESH, 99)
@@ -769,6 +769,7 @@ def rls_phases(case):
     for k in range(16):
         start = capture_cycle(t0, update) + WINDOW * k + (11 * k) % 16 - 10
         case.write(start, RLS_THRESH, (0xFFFF, THRESH)[k % 2])
+        case.write(capture_cycle(t0, update) + 2 * (k % 6), RLS_THRESH, (THRESH, 0xFFFF)[k % 2])
         update += 1
     case.write(capture_cycle(t0, update) - 60, RLS_THRESH, THRESH)
     read_all(case, capture_cycle(t0, update) - 40, [UPDATE_COUNT, SKIP_COUNT])
