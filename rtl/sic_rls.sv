@@ -172,22 +172,27 @@ module sic_rls (
   logic signed [47:0] q_part1;
   logic [22:0]        y_peak0;
   logic [22:0]        y_peak1;
-  logic [47:0]        pi_selected0;
-  logic [47:0]        pi_selected1;
-  logic [215:0]       u_held0_i;
-  logic [215:0]       u_held0_q;
-  logic [215:0]       u_held1_i;
-  logic [215:0]       u_held1_q;
+  logic [287:0]       pi_i;
+  logic [287:0]       pi_q;
+  logic               pi_valid0;
+  logic               pi_valid1;
+  logic [47:0]        pi_new0;
+  logic [47:0]        pi_new1;
+  logic [215:0]       u_ring_i;
+  logic [215:0]       u_ring_q;
 
   sic_rls_scalar u_scalar (
     .clk           (engine_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .kill          (kill),
     .capture       (capture),
     .s_in          (s),
     .thresh_in     (thresh),
-    .u_i           (u_held0_i),
-    .u_q           (u_held0_q),
+    .u_i           (u_i),
+    .u_q           (u_q),
+    .u_ring_i      (u_ring_i),
+    .u_ring_q      (u_ring_q),
     .init_take     (init_take),
     .init_keep_w   (init_keep_w),
     .delta_exp     (delta_exp),
@@ -211,7 +216,11 @@ module sic_rls (
     .q_part1       (q_part1),
     .y_peak0       (y_peak0),
     .y_peak1       (y_peak1),
-    .pi_word       (pi_selected0),
+    .pi_valid      (pi_valid0),
+    .pi_new0       (pi_new0),
+    .pi_new1       (pi_new1),
+    .pi_i          (pi_i),
+    .pi_q          (pi_q),
     .t_mant        (quot_mant),
     .t_expo        (quot_expo),
     .r_mant        (quot_mant),
@@ -248,22 +257,17 @@ module sic_rls (
   );
 
   // p-units, one beside each bank
-  logic        pi_valid0;
-  logic [2:0]  pi_row0;
-  logic [47:0] pi_new0;
   logic [47:0] y_word0;
-  logic        pi_valid1;
-  logic [2:0]  pi_row1;
-  logic [47:0] pi_new1;
   logic [47:0] y_word1;
 
   sic_rls_punit #(.BANK(0)) u_punit0 (
     .clk            (punit0_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .kill           (kill),
     .capture        (capture),
-    .u_i            (u_i),
-    .u_q            (u_q),
+    .u_ring_i       (u_ring_i),
+    .u_ring_q       (u_ring_q),
     .a_issue        (a_issue),
     .norm_issue     (norm_issue),
     .q_issue        (q_issue),
@@ -281,21 +285,15 @@ module sic_rls (
     .s              (s_copy),
     .at_cap         (at_cap),
     .c_mant         (c_mant),
-    .other_pi_valid (pi_valid1),
-    .other_pi_row   (pi_row1),
-    .other_pi       (pi_new1),
+    .pi_i           (pi_i),
+    .pi_q           (pi_q),
     .other_y        (y_word1),
     .pi_valid       (pi_valid0),
-    .pi_row         (pi_row0),
     .pi_new         (pi_new0),
     .y_word         (y_word0),
     .a_peak         (a_peak0),
     .q_part         (q_part0),
     .y_peak         (y_peak0),
-    .pi_select      (term),
-    .pi_selected    (pi_selected0),
-    .u_held_i       (u_held0_i),
-    .u_held_q       (u_held0_q),
     .ren            (cov0_ren),
     .raddr          (cov0_raddr),
     .rdata          (cov0_rdata),
@@ -307,10 +305,11 @@ module sic_rls (
   sic_rls_punit #(.BANK(1)) u_punit1 (
     .clk            (punit1_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .kill           (kill),
     .capture        (capture),
-    .u_i            (u_i),
-    .u_q            (u_q),
+    .u_ring_i       (u_ring_i),
+    .u_ring_q       (u_ring_q),
     .a_issue        (a_issue),
     .norm_issue     (norm_issue),
     .q_issue        (q_issue),
@@ -328,21 +327,15 @@ module sic_rls (
     .s              (s_copy),
     .at_cap         (at_cap),
     .c_mant         (c_mant),
-    .other_pi_valid (pi_valid0),
-    .other_pi_row   (pi_row0),
-    .other_pi       (pi_new0),
+    .pi_i           (pi_i),
+    .pi_q           (pi_q),
     .other_y        (y_word0),
     .pi_valid       (pi_valid1),
-    .pi_row         (pi_row1),
     .pi_new         (pi_new1),
     .y_word         (y_word1),
     .a_peak         (a_peak1),
     .q_part         (q_part1),
     .y_peak         (y_peak1),
-    .pi_select      (term),
-    .pi_selected    (pi_selected1),
-    .u_held_i       (u_held1_i),
-    .u_held_q       (u_held1_q),
     .ren            (cov1_ren),
     .raddr          (cov1_raddr),
     .rdata          (cov1_rdata),

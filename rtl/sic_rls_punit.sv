@@ -3,11 +3,12 @@ module sic_rls_punit #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                kill,
 
   input  logic                capture,
-  input  logic [215:0]        u_i,
-  input  logic [215:0]        u_q,
+  input  logic [215:0]        u_ring_i,
+  input  logic [215:0]        u_ring_q,
 
   input  logic                a_issue,
   input  logic                norm_issue,
@@ -28,22 +29,16 @@ module sic_rls_punit #(
   input  logic                at_cap,
   input  logic [16:0]         c_mant,
 
-  input  logic                other_pi_valid,
-  input  logic [2:0]          other_pi_row,
-  input  logic [47:0]         other_pi,
+  input  logic [287:0]        pi_i,
+  input  logic [287:0]        pi_q,
   input  logic [47:0]         other_y,
   output logic                pi_valid,
-  output logic [2:0]          pi_row,
   output logic [47:0]         pi_new,
   output logic [47:0]         y_word,
 
   output logic [47:0]         a_peak,
   output logic signed [47:0]  q_part,
   output logic [22:0]         y_peak,
-  input  logic [3:0]          pi_select,
-  output logic [47:0]         pi_selected,
-  output logic [215:0]        u_held_i,
-  output logic [215:0]        u_held_q,
 
   output logic                ren,
   output logic [6:0]          raddr,
@@ -69,55 +64,56 @@ module sic_rls_punit #(
 
   localparam int E_DEPTH = 11;
 
-  function automatic logic signed [23:0] satsym24(input logic signed [65:0] value);
-    if (value > 66'sd8388607) begin
+  function automatic logic signed [23:0] satsym24(input logic signed [29:0] value);
+    if (value > 30'sd8388607) begin
       return 24'sd8388607;
     end
-    if (value < -66'sd8388607) begin
+    if (value < -30'sd8388607) begin
       return -24'sd8388607;
     end
     return value[23:0];
   endfunction
 
-  function automatic logic signed [17:0] satsym18(input logic signed [47:0] value);
-    if (value > 48'sd131071) begin
+  function automatic logic signed [17:0] satsym18(input logic signed [20:0] value);
+    if (value > 21'sd131071) begin
       return 18'sd131071;
     end
-    if (value < -48'sd131071) begin
+    if (value < -21'sd131071) begin
       return -18'sd131071;
     end
     return value[17:0];
   endfunction
 
-  function automatic logic [47:0] magnitude(input logic signed [47:0] value);
-    return value[47] ? 48'(-value) : 48'(value);
+  function automatic logic [45:0] magnitude(input logic signed [45:0] value);
+    return value[45] ? 46'(-value) : 46'(value);
   endfunction
 
-  // operand store
-  logic signed [17:0] u_re [12];
-  logic signed [17:0] u_im [12];
-  logic signed [23:0] pi_re [12];
-  logic signed [23:0] pi_im [12];
+  // gain rows and rows of A
   logic signed [17:0] k_re [6];
   logic signed [17:0] k_im [6];
-  logic signed [47:0] a_re [6];
-  logic signed [47:0] a_im [6];
+  logic signed [45:0] a_re [6];
+  logic signed [45:0] a_im [6];
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int j = 0; j < 12; j++) begin
-        u_re[j] <= u_i[18*j +: 18];
-        u_im[j] <= u_q[18*j +: 18];
-      end
-    end
+  // basis terms from the ring, entry 8 for pass a and entry q_row + BANK - 1 for q
+  logic signed [17:0] u_pass_re;
+  logic signed [17:0] u_pass_im;
+  logic signed [17:0] u_q_re;
+  logic signed [17:0] u_q_im;
+  logic [3:0]         q_entry;
+
+  assign u_pass_re = u_ring_i[18*8 +: 18];
+  assign u_pass_im = u_ring_q[18*8 +: 18];
+  assign q_entry = 4'((4'(q_row) + 4'(BANK) + 4'd11) % 12);
+  assign u_q_re = u_ring_i[18*q_entry +: 18];
+  assign u_q_im = u_ring_q[18*q_entry +: 18];
+
+  logic signed [23:0] pi_re [12];
+  logic signed [23:0] pi_im [12];
+
+  for (genvar j = 0; j < 12; j++) begin : g_pi
+    assign pi_re[j] = pi_i[24*j +: 24];
+    assign pi_im[j] = pi_q[24*j +: 24];
   end
-
-  for (genvar j = 0; j < 12; j++) begin : g_u_out
-    assign u_held_i[18*j +: 18] = u_re[j];
-    assign u_held_q[18*j +: 18] = u_im[j];
-  end
-
-  assign pi_selected = {pi_im[pi_select], pi_re[pi_select]};
 
   // pass e slot decode
   logic       slot_active;
@@ -197,9 +193,8 @@ module sic_rls_punit #(
   end
 
   // bank read
-  logic       a_valid [3];
-  logic [2:0] a_row [3];
-  logic [3:0] a_col [3];
+  logic        a_valid [3];
+  logic [3:0]  a_col [3];
   logic [47:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -231,10 +226,8 @@ module sic_rls_punit #(
   end
 
   always_ff @(posedge clk) begin
-    a_row[0] <= slot_row;
     a_col[0] <= slot_col;
     for (int n = 1; n < 3; n++) begin
-      a_row[n] <= a_row[n-1];
       a_col[n] <= a_col[n-1];
     end
   end
@@ -278,27 +271,45 @@ module sic_rls_punit #(
   logic [2:0]         m_op [3];
   logic               m_first [3];
   logic               m_last [3];
-  logic [2:0]         m_row [3];
+
+  // the pi bus is in chain order, and q reads each row at the head as it arrives
+  // q and pass e take conj(pi), which is safe to negate because pi saturates symmetrically
+  logic [3:0]         pi_index;
+  logic signed [23:0] pi_sel_re;
+  logic signed [23:0] pi_sel_im;
+
+  always_comb begin
+    if (e_issue) begin
+      pi_index = 4'(4'd10 - {slot_pi_col[3:1], 1'b0} + 4'(slot_pi_col[0]));
+    end else if (q_issue) begin
+      pi_index = 4'(BANK);
+    end else begin
+      pi_index = 4'(4'd10 - 4'(2 * slot_row) + 4'(BANK));
+    end
+  end
+
+  assign pi_sel_re = pi_re[pi_index];
+  assign pi_sel_im = pi_im[pi_index];
 
   always_ff @(posedge clk) begin
     if (a_valid[2]) begin
       y_re <= shifted_re;
       y_im <= shifted_im;
-      x_re <= u_re[a_col[2]];
-      x_im <= u_im[a_col[2]];
+      x_re <= u_pass_re;
+      x_im <= u_pass_im;
     end else if (e_issue) begin
-      y_re <= pi_re[slot_pi_col];
-      y_im <= pi_im[slot_pi_col];
-      x_re <= k_re[slot_k_row];
-      x_im <= k_im[slot_k_row];
+      y_re <= pi_sel_re;
+      y_im <= -pi_sel_im;
+      x_re <= k_re[3'd5 - slot_k_row];
+      x_im <= k_im[3'd5 - slot_k_row];
     end else if (q_issue) begin
-      y_re <= pi_re[2*q_row+BANK];
-      y_im <= pi_im[2*q_row+BANK];
-      x_re <= u_re[2*q_row+BANK];
-      x_im <= u_im[2*q_row+BANK];
+      y_re <= pi_sel_re;
+      y_im <= -pi_sel_im;
+      x_re <= u_q_re;
+      x_im <= u_q_im;
     end else begin
-      y_re <= pi_re[2*slot_row+BANK];
-      y_im <= pi_im[2*slot_row+BANK];
+      y_re <= pi_sel_re;
+      y_im <= pi_sel_im;
       x_re <= 18'(c_mant);
       x_im <= '0;
     end
@@ -329,48 +340,60 @@ module sic_rls_punit #(
   always_ff @(posedge clk) begin
     m_first[0] <= a_col[2] == 4'd0;
     m_last[0] <= a_col[2] == 4'd11;
-    m_row[0] <= a_valid[2] ? a_row[2] : slot_row;
     for (int n = 1; n < 3; n++) begin
       m_first[n] <= m_first[n-1];
       m_last[n] <= m_last[n-1];
-      m_row[n] <= m_row[n-1];
     end
   end
 
-  // complex multiplier
-  logic signed [41:0] prod_rr;
-  logic signed [41:0] prod_ii;
-  logic signed [41:0] prod_ri;
-  logic signed [41:0] prod_ir;
+  // complex sum from the carry-save halves, where the two free carry bits add the
+  // ones that complete the negation of ii
+  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
 
-  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .p(prod_rr));
-  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .p(prod_ii));
-  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .p(prod_ri));
-  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .p(prod_ir));
+  logic [42:0] rr_sum;
+  logic [42:0] rr_carry;
+  logic [42:0] ii_sum;
+  logic [42:0] ii_carry;
+  logic [42:0] ri_sum;
+  logic [42:0] ri_carry;
+  logic [42:0] ir_sum;
+  logic [42:0] ir_carry;
 
-  // x times y for pass a and gain, x times conj(y) for q and pass e
+  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .sum(rr_sum), .carry(rr_carry));
+  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .sum(ii_sum), .carry(ii_carry));
+  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .sum(ri_sum), .carry(ri_carry));
+  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .sum(ir_sum), .carry(ir_carry));
+
+  logic [85:0]        re_first;
+  logic [85:0]        re_second;
+  logic [85:0]        im_first;
+  logic [85:0]        im_second;
   logic signed [42:0] sum_re;
   logic signed [42:0] sum_im;
-  logic signed [42:0] conj_re;
-  logic signed [42:0] conj_im;
 
-  assign sum_re = 43'(prod_rr) - 43'(prod_ii);
-  assign sum_im = 43'(prod_ri) + 43'(prod_ir);
-  assign conj_re = 43'(prod_rr) + 43'(prod_ii);
-  assign conj_im = 43'(prod_ir) - 43'(prod_ri);
-
-  // pass a accumulation
-  logic signed [47:0] acc_re;
-  logic signed [47:0] acc_im;
-  logic               acc_done;
-  logic [2:0]         acc_row;
+  assign re_first = compress(rr_sum, rr_carry, ~ii_sum);
+  assign re_second = compress(re_first[42:0], re_first[85:43] | 43'd1, ~ii_carry);
+  assign im_first = compress(ri_sum, ri_carry, ir_sum);
+  assign im_second = compress(im_first[42:0], im_first[85:43], ir_carry);
 
   always_ff @(posedge clk) begin
-    if (m_op[2] == OP_A) begin
-      acc_re <= (m_first[2] ? 48'sd0 : acc_re) + 48'(sum_re);
-      acc_im <= (m_first[2] ? 48'sd0 : acc_im) + 48'(sum_im);
-    end
-    acc_row <= m_row[2];
+    sum_re <= re_second[42:0] + (re_second[85:43] | 43'd1);
+    sum_im <= im_second[42:0] + im_second[85:43];
+  end
+
+  // pass a accumulation
+  logic signed [45:0] acc_re;
+  logic signed [45:0] acc_im;
+  logic               acc_done;
+  logic               acc_clk;
+
+  sic_clkgate u_gate_acc (.clk(clk), .en(m_op[2] == OP_A), .test_en(scan_en), .gclk(acc_clk));
+
+  always_ff @(posedge acc_clk) begin
+    acc_re <= (m_first[2] ? 46'sd0 : acc_re) + 46'(sum_re);
+    acc_im <= (m_first[2] ? 46'sd0 : acc_im) + 46'(sum_im);
   end
 
   always_ff @(posedge clk) begin
@@ -381,10 +404,17 @@ module sic_rls_punit #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_done) begin
-      a_re[acc_row] <= acc_re;
-      a_im[acc_row] <= acc_im;
+  // rows of A leave in the order they arrive, so they queue in a chain read at its end
+  logic chain_clk;
+
+  sic_clkgate u_gate_chain (.clk(clk), .en(acc_done || norm_issue), .test_en(scan_en), .gclk(chain_clk));
+
+  always_ff @(posedge chain_clk) begin
+    a_re[0] <= acc_re;
+    a_im[0] <= acc_im;
+    for (int n = 1; n < 6; n++) begin
+      a_re[n] <= a_re[n-1];
+      a_im[n] <= a_im[n-1];
     end
   end
 
@@ -392,7 +422,7 @@ module sic_rls_punit #(
     if (capture) begin
       a_peak <= '0;
     end else if (acc_done) begin
-      a_peak <= a_peak | magnitude(acc_re) | magnitude(acc_im);
+      a_peak <= a_peak | 48'(magnitude(acc_re)) | 48'(magnitude(acc_im));
     end
   end
 
@@ -401,71 +431,52 @@ module sic_rls_punit #(
     if (capture) begin
       q_part <= '0;
     end else if (m_op[2] == OP_Q) begin
-      q_part <= q_part + 48'(conj_re);
+      q_part <= q_part + 48'(sum_re);
     end
   end
 
-  // gain rows and pass e products
-  logic signed [42:0] t_re;
-  logic signed [42:0] t_im;
-  logic               k_done;
-  logic [2:0]         k_row;
+  // gain rows
+  logic signed [20:0] k_round_re;
+  logic signed [20:0] k_round_im;
 
-  always_ff @(posedge clk) begin
-    if (m_op[2] == OP_K) begin
-      t_re <= sum_re;
-      t_im <= sum_im;
-    end else begin
-      t_re <= conj_re;
-      t_im <= conj_im;
-    end
-    k_row <= m_row[2];
-  end
+  assign k_round_re = 21'(sum_re >>> 23) + 21'(sum_re[22] & ((|sum_re[21:0]) | sum_re[23]));
+  assign k_round_im = 21'(sum_im >>> 23) + 21'(sum_im[22] & ((|sum_im[21:0]) | sum_im[23]));
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || kill) begin
-      k_done <= 1'b0;
-    end else begin
-      k_done <= m_op[2] == OP_K;
-    end
-  end
+  // rows arrive in order, so row r ends at entry 5 - r
+  logic gain_clk;
 
-  logic signed [47:0] k_round_re;
-  logic signed [47:0] k_round_im;
+  sic_clkgate u_gate_gain (.clk(clk), .en(m_op[2] == OP_K), .test_en(scan_en), .gclk(gain_clk));
 
-  assign k_round_re = 48'(t_re >>> 23) + 48'(t_re[22] & ((|t_re[21:0]) | t_re[23]));
-  assign k_round_im = 48'(t_im >>> 23) + 48'(t_im[22] & ((|t_im[21:0]) | t_im[23]));
-
-  always_ff @(posedge clk) begin
-    if (k_done) begin
-      k_re[k_row] <= satsym18(k_round_re);
-      k_im[k_row] <= satsym18(k_round_im);
+  always_ff @(posedge gain_clk) begin
+    k_re[0] <= satsym18(k_round_re);
+    k_im[0] <= satsym18(k_round_im);
+    for (int n = 1; n < 6; n++) begin
+      k_re[n] <= k_re[n-1];
+      k_im[n] <= k_im[n-1];
     end
   end
 
   // normalise pi
-  logic signed [71:0] norm_in_re;
-  logic signed [71:0] norm_in_im;
+  logic signed [69:0] norm_in_re;
+  logic signed [69:0] norm_in_im;
   logic [5:0]         norm_shift;
   logic signed [25:0] norm_keep_re;
   logic signed [25:0] norm_keep_im;
   logic               norm_sticky_re;
   logic               norm_sticky_im;
   logic               norm_valid;
-  logic [2:0]         norm_row;
-  logic [71:0]        norm_mask;
+  logic [45:0]        norm_mask;
 
-  assign norm_in_re = {a_re[slot_row], 24'd0};
-  assign norm_in_im = {a_im[slot_row], 24'd0};
+  assign norm_in_re = {a_re[5], 24'd0};
+  assign norm_in_im = {a_im[5], 24'd0};
   assign norm_shift = 6'(pi_shift + 6'sd23);
-  assign norm_mask = ~({72{1'b1}} << norm_shift);
+  assign norm_mask = ~({46{1'b1}} << (norm_shift - 6'd24));
 
   always_ff @(posedge clk) begin
     norm_keep_re <= 26'(norm_in_re >>> norm_shift);
     norm_keep_im <= 26'(norm_in_im >>> norm_shift);
-    norm_sticky_re <= |(norm_in_re & norm_mask);
-    norm_sticky_im <= |(norm_in_im & norm_mask);
-    norm_row <= slot_row;
+    norm_sticky_re <= norm_shift > 6'd24 && |(a_re[5] & norm_mask);
+    norm_sticky_im <= norm_shift > 6'd24 && |(a_im[5] & norm_mask);
   end
 
   always_ff @(posedge clk) begin
@@ -478,115 +489,115 @@ module sic_rls_punit #(
     end
   end
 
-  logic signed [65:0] norm_round_re;
-  logic signed [65:0] norm_round_im;
+  logic signed [29:0] norm_round_re;
+  logic signed [29:0] norm_round_im;
 
-  assign norm_round_re = 66'(norm_keep_re >>> 1) + 66'(norm_keep_re[0] & (norm_sticky_re | norm_keep_re[1]));
-  assign norm_round_im = 66'(norm_keep_im >>> 1) + 66'(norm_keep_im[0] & (norm_sticky_im | norm_keep_im[1]));
+  assign norm_round_re = 30'(norm_keep_re >>> 1) + 30'(norm_keep_re[0] & (norm_sticky_re | norm_keep_re[1]));
+  assign norm_round_im = 30'(norm_keep_im >>> 1) + 30'(norm_keep_im[0] & (norm_sticky_im | norm_keep_im[1]));
 
   always_ff @(posedge clk) begin
     pi_new <= {satsym24(norm_round_im), satsym24(norm_round_re)};
-    pi_row <= norm_row;
-  end
-
-  always_ff @(posedge clk) begin
-    if (pi_valid) begin
-      pi_re[2*pi_row+BANK] <= pi_new[23:0];
-      pi_im[2*pi_row+BANK] <= pi_new[47:24];
-    end
-    if (other_pi_valid) begin
-      pi_re[2*other_pi_row+1-BANK] <= other_pi[23:0];
-      pi_im[2*other_pi_row+1-BANK] <= other_pi[47:24];
-    end
   end
 
   // align k pi^H to the grid of P
-  logic [43:0]        t_mask;
-  logic signed [43:0] t_keep_re;
-  logic signed [43:0] t_keep_im;
+  logic [4:0]         t_fine;
+  logic signed [27:0] t_high_re;
+  logic signed [27:0] t_high_im;
+  logic [27:0]        t_mask;
+  logic signed [27:0] t_keep_re;
+  logic signed [27:0] t_keep_im;
   logic               t_sticky_re;
   logic               t_sticky_im;
-  logic signed [43:0] t_wide_re;
-  logic signed [43:0] t_wide_im;
 
-  assign t_wide_re = {t_re, 1'b0};
-  assign t_wide_im = {t_im, 1'b0};
-  assign t_mask = ~({44{1'b1}} << t_shift);
-
-  always_ff @(posedge clk) begin
-    t_keep_re <= t_wide_re >>> t_shift;
-    t_keep_im <= t_wide_im >>> t_shift;
-    t_sticky_re <= |(t_wide_re & t_mask);
-    t_sticky_im <= |(t_wide_im & t_mask);
-  end
-
-  logic signed [27:0] tg_re;
-  logic signed [27:0] tg_im;
+  assign t_fine = 5'(t_shift - 6'd16);
+  assign t_high_re = sum_re[42:15];
+  assign t_high_im = sum_im[42:15];
+  assign t_mask = ~({28{1'b1}} << t_fine);
 
   always_ff @(posedge clk) begin
-    tg_re <= 28'(t_keep_re >>> 1) + 28'(t_keep_re[0] & (t_sticky_re | t_keep_re[1]));
-    tg_im <= 28'(t_keep_im >>> 1) + 28'(t_keep_im[0] & (t_sticky_im | t_keep_im[1]));
+    t_keep_re <= t_high_re >>> t_fine;
+    t_keep_im <= t_high_im >>> t_fine;
+    t_sticky_re <= |sum_re[14:0] || |(t_high_re & t_mask);
+    t_sticky_im <= |sum_im[14:0] || |(t_high_im & t_mask);
   end
 
-  // subtract and divide by lambda
+  // held one more cycle to meet the bank read
+  logic signed [26:0] tg_re [2];
+  logic signed [26:0] tg_im [2];
+  logic               tg_up_re [2];
+  logic               tg_up_im [2];
+
+  always_ff @(posedge clk) begin
+    tg_re[0] <= 27'(t_keep_re >>> 1);
+    tg_im[0] <= 27'(t_keep_im >>> 1);
+    tg_up_re[0] <= t_keep_re[0] & (t_sticky_re | t_keep_re[1]);
+    tg_up_im[0] <= t_keep_im[0] & (t_sticky_im | t_keep_im[1]);
+    tg_re[1] <= tg_re[0];
+    tg_im[1] <= tg_im[0];
+    tg_up_re[1] <= tg_up_re[0];
+    tg_up_im[1] <= tg_up_im[0];
+  end
+
+  // subtract, rounding carried in
   logic signed [27:0] x_diff_re;
   logic signed [27:0] x_diff_im;
-  logic [5:0]         s3;
-
-  assign s3 = 6'(3 * s);
 
   always_ff @(posedge clk) begin
-    x_diff_re <= 28'(p_re) - tg_re;
-    x_diff_im <= 28'(p_im) - tg_im;
+    x_diff_re <= 28'(p_re) + 28'(~tg_re[1]) + 28'(!tg_up_re[1]);
+    x_diff_im <= 28'(p_im) + 28'(~tg_im[1]) + 28'(!tg_up_im[1]);
   end
 
-  // x (2^s + 1) (2^2s + 1) is the four-term series of 1/lambda, scaled by 2^3s
-  logic signed [65:0] series_low_re;
-  logic signed [65:0] series_low_im;
-  logic signed [65:0] series_re;
-  logic signed [65:0] series_im;
-  logic [5:0]         series_shift;
+  // divide by lambda as x + (x + (x + x/2^s)/2^s)/2^s, keeping only the half and sticky bits
+  // of the fraction, because the shifts move every dropped bit further down
+  logic signed [27:0] x_keep_re [2];
+  logic signed [27:0] x_keep_im [2];
+  logic signed [28:0] w_re [3];
+  logic signed [28:0] w_im [3];
+  logic               w_half_re [3];
+  logic               w_half_im [3];
+  logic               w_sticky_re [3];
+  logic               w_sticky_im [3];
+  logic [11:0]        s_mask;
 
-  assign series_shift = at_cap ? s3 : 6'(2 * s);
+  assign s_mask = ~({12{1'b1}} << (s - 4'd1));
 
   always_ff @(posedge clk) begin
-    if (at_cap) begin
-      series_low_re <= 66'(x_diff_re);
-      series_low_im <= 66'(x_diff_im);
-    end else begin
-      series_low_re <= (66'(x_diff_re) <<< s) + 66'(x_diff_re);
-      series_low_im <= (66'(x_diff_im) <<< s) + 66'(x_diff_im);
+    x_keep_re[0] <= x_diff_re;
+    x_keep_im[0] <= x_diff_im;
+    x_keep_re[1] <= x_keep_re[0];
+    x_keep_im[1] <= x_keep_im[0];
+    w_re[0] <= 29'(x_diff_re) + (at_cap ? 29'sd0 : 29'(x_diff_re >>> s));
+    w_im[0] <= 29'(x_diff_im) + (at_cap ? 29'sd0 : 29'(x_diff_im >>> s));
+    w_half_re[0] <= !at_cap && x_diff_re[s-4'd1];
+    w_half_im[0] <= !at_cap && x_diff_im[s-4'd1];
+    w_sticky_re[0] <= !at_cap && |(12'(x_diff_re) & s_mask);
+    w_sticky_im[0] <= !at_cap && |(12'(x_diff_im) & s_mask);
+    for (int n = 1; n < 3; n++) begin
+      w_re[n] <= 29'(x_keep_re[n-1]) + (at_cap ? 29'sd0 : w_re[n-1] >>> s);
+      w_im[n] <= 29'(x_keep_im[n-1]) + (at_cap ? 29'sd0 : w_im[n-1] >>> s);
+      w_half_re[n] <= !at_cap && w_re[n-1][s-4'd1];
+      w_half_im[n] <= !at_cap && w_im[n-1][s-4'd1];
+      w_sticky_re[n] <= !at_cap && (|(12'(w_re[n-1]) & s_mask) || w_half_re[n-1] || w_sticky_re[n-1]);
+      w_sticky_im[n] <= !at_cap && (|(12'(w_im[n-1]) & s_mask) || w_half_im[n-1] || w_sticky_im[n-1]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    series_re <= (series_low_re <<< series_shift) + (at_cap ? 66'sd0 : series_low_re);
-    series_im <= (series_low_im <<< series_shift) + (at_cap ? 66'sd0 : series_low_im);
-  end
-
-  logic [65:0]        series_mask;
-  logic signed [65:0] series_keep_re;
-  logic signed [65:0] series_keep_im;
-  logic               series_sticky_re;
-  logic               series_sticky_im;
-
-  assign series_mask = ~({66{1'b1}} << (s3 - 6'd1));
-
-  always_ff @(posedge clk) begin
-    series_keep_re <= series_re >>> (s3 - 6'd1);
-    series_keep_im <= series_im >>> (s3 - 6'd1);
-    series_sticky_re <= |(series_re & series_mask);
-    series_sticky_im <= |(series_im & series_mask);
-  end
-
+  logic signed [29:0] y_round_re;
+  logic signed [29:0] y_round_im;
   logic signed [23:0] y_re_word;
   logic signed [23:0] y_im_word;
 
-  always_ff @(posedge clk) begin
-    if (e_valid[9] && e_active[9]) begin
-      y_re_word <= satsym24((series_keep_re >>> 1) + $signed(66'(series_keep_re[0] & (series_sticky_re | series_keep_re[1]))));
-      y_im_word <= e_diag[9] ? 24'sd0 : satsym24((series_keep_im >>> 1) + $signed(66'(series_keep_im[0] & (series_sticky_im | series_keep_im[1]))));
-    end
+  assign y_round_re = 30'(w_re[2]) + 30'(w_half_re[2] & (w_sticky_re[2] | w_re[2][0]));
+  assign y_round_im = 30'(w_im[2]) + 30'(w_half_im[2] & (w_sticky_im[2] | w_im[2][0]));
+
+  // held through the second slot of a pair, which writes the conjugate
+  logic word_clk;
+
+  sic_clkgate u_gate_word (.clk(clk), .en(e_valid[9] && e_active[9]), .test_en(scan_en), .gclk(word_clk));
+
+  always_ff @(posedge word_clk) begin
+    y_re_word <= satsym24(y_round_re);
+    y_im_word <= e_diag[9] ? 24'sd0 : satsym24(y_round_im);
   end
 
   assign y_word = {y_im_word, y_re_word};
@@ -595,7 +606,7 @@ module sic_rls_punit #(
     if (capture) begin
       y_peak <= '0;
     end else if (e_valid[10] && e_active[10]) begin
-      y_peak <= y_peak | 23'(magnitude(48'(y_re_word))) | 23'(magnitude(48'(y_im_word)));
+      y_peak <= y_peak | 23'(magnitude(46'(y_re_word))) | 23'(magnitude(46'(y_im_word)));
     end
   end
 

@@ -1,6 +1,7 @@
 module sic_rls_scalar (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                kill,
 
   input  logic                capture,
@@ -8,6 +9,8 @@ module sic_rls_scalar (
   input  logic [15:0]         thresh_in,
   input  logic [215:0]        u_i,
   input  logic [215:0]        u_q,
+  output logic [215:0]        u_ring_i,
+  output logic [215:0]        u_ring_q,
 
   input  logic                init_take,
   input  logic                init_keep_w,
@@ -33,7 +36,11 @@ module sic_rls_scalar (
   input  logic signed [47:0]  q_part1,
   input  logic [22:0]         y_peak0,
   input  logic [22:0]         y_peak1,
-  input  logic [47:0]         pi_word,
+  input  logic                pi_valid,
+  input  logic [47:0]         pi_new0,
+  input  logic [47:0]         pi_new1,
+  output logic [287:0]        pi_i,
+  output logic [287:0]        pi_q,
 
   input  logic [16:0]         t_mant,
   input  logic signed [11:0]  t_expo,
@@ -68,35 +75,43 @@ module sic_rls_scalar (
   localparam logic [2:0] OP_RHO = 3'd4;
   localparam logic [2:0] OP_W = 3'd5;
 
-  function automatic logic [6:0] bit_length(input logic [71:0] value);
-    logic [6:0] length;
+  function automatic logic [6:0] bit_length(input logic [45:0] value);
+    logic [63:0] rest;
+    logic [6:0]  length;
+    rest = 64'(value);
     length = '0;
-    for (int n = 0; n < 72; n++) begin
-      if (value[n]) begin
-        length = 7'(n + 1);
+    for (int step = 32; step > 0; step = step / 2) begin
+      if (|(rest >> step)) begin
+        length = length + 7'(step);
+        rest = rest >> step;
       end
     end
-    return length;
+    return length + 7'(rest[0]);
   endfunction
 
-  function automatic logic signed [17:0] satsym18(input logic signed [63:0] value);
-    if (value > 64'sd131071) begin
+  function automatic logic signed [17:0] satsym18(input logic signed [26:0] value);
+    if (value > 27'sd131071) begin
       return 18'sd131071;
     end
-    if (value < -64'sd131071) begin
+    if (value < -27'sd131071) begin
       return -18'sd131071;
     end
     return value[17:0];
   endfunction
 
-  function automatic logic signed [19:0] sat20(input logic signed [63:0] value);
-    if (value > 64'sd524287) begin
+  function automatic logic signed [19:0] sat20(input logic signed [21:0] value);
+    if (value > 22'sd524287) begin
       return 20'sd524287;
     end
-    if (value < -64'sd524288) begin
+    if (value < -22'sd524288) begin
       return -20'sd524288;
     end
     return value[19:0];
+  endfunction
+
+  // width of the shortest two's complement form
+  function automatic logic [5:0] signed_width(input logic signed [42:0] value);
+    return 6'(bit_length(46'({value[42:1] ^ value[41:0], value[0]})));
   endfunction
 
   function automatic logic signed [17:0] sat18(input logic signed [20:0] value);
@@ -138,7 +153,7 @@ module sic_rls_scalar (
   logic signed [11:0] a_expo;
   logic signed [11:0] pi_expo;
   logic signed [11:0] c_expo;
-  logic signed [5:0]  w_shift;
+  logic signed [6:0]  w_shift;
 
   assign cap_expo = 12'(delta_latched) - 12'sd21;
 
@@ -154,7 +169,7 @@ module sic_rls_scalar (
   logic signed [11:0] lz_natural;
   logic signed [11:0] lz_floor;
 
-  assign y_length = bit_length(72'(y_peak0 | y_peak1));
+  assign y_length = bit_length(46'(y_peak0 | y_peak1));
   assign lz_natural = 12'sd22 - $signed({5'd0, y_length});
   assign lz_floor = a_expo - cap_expo;
 
@@ -175,6 +190,52 @@ module sic_rls_scalar (
     end
   end
 
+  // pi is held once for both p-units, as one chain per bank
+  // the p-units deliver their rows together and in order, so entry 2n + b ends as row 5 - n of bank b
+  logic signed [23:0] pi_re [12];
+  logic signed [23:0] pi_im [12];
+  logic               pi_clk;
+
+  sic_clkgate u_gate_pi (.clk(clk), .en(pi_valid), .test_en(scan_en), .gclk(pi_clk));
+
+  always_ff @(posedge pi_clk) begin
+    pi_re[0] <= pi_new0[23:0];
+    pi_im[0] <= pi_new0[47:24];
+    pi_re[1] <= pi_new1[23:0];
+    pi_im[1] <= pi_new1[47:24];
+    for (int n = 2; n < 12; n++) begin
+      pi_re[n] <= pi_re[n-2];
+      pi_im[n] <= pi_im[n-2];
+    end
+  end
+
+  for (genvar j = 0; j < 12; j++) begin : g_pi_out
+    assign pi_i[24*j +: 24] = pi_re[j];
+    assign pi_q[24*j +: 24] = pi_im[j];
+  end
+
+  // basis ring, loaded at capture and turned by one term every cycle, so that a fixed
+  // entry presents the terms in order to each pass
+  logic signed [17:0] ring_re [12];
+  logic signed [17:0] ring_im [12];
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 12; j++) begin
+      if (capture) begin
+        ring_re[j] <= u_i[18*j +: 18];
+        ring_im[j] <= u_q[18*j +: 18];
+      end else begin
+        ring_re[j] <= ring_re[(j+1)%12];
+        ring_im[j] <= ring_im[(j+1)%12];
+      end
+    end
+  end
+
+  for (genvar j = 0; j < 12; j++) begin : g_ring_out
+    assign u_ring_i[18*j +: 18] = ring_re[j];
+    assign u_ring_q[18*j +: 18] = ring_im[j];
+  end
+
   // multiplier operands
   logic signed [23:0] y_re;
   logic signed [23:0] y_im;
@@ -191,21 +252,29 @@ module sic_rls_scalar (
   logic signed [17:0] rho_re;
   logic signed [17:0] rho_im;
   logic [18:0]        alpha;
+  logic               step_valid;
+  logic [3:0]         step_term;
+  logic [3:0]         w_index;
+  logic signed [17:0] w_sel_re;
+  logic signed [17:0] w_sel_im;
 
-  assign u_re = u_i[18*term +: 18];
-  assign u_im = u_q[18*term +: 18];
+  assign u_re = ring_re[11];
+  assign u_im = ring_im[11];
+  assign w_index = step_valid ? step_term : term;
+  assign w_sel_re = w_re[w_index];
+  assign w_sel_im = w_im[w_index];
 
   always_ff @(posedge clk) begin
     if (uu_issue) begin
       y_re <= 24'(u_re);
-      y_im <= 24'(u_im);
+      y_im <= -24'(u_im);
       x_re <= u_re;
       x_im <= u_im;
     end else if (y_issue) begin
       y_re <= 24'(u_re);
-      y_im <= 24'(u_im);
-      x_re <= w_re[term];
-      x_im <= w_im[term];
+      y_im <= -24'(u_im);
+      x_re <= w_sel_re;
+      x_im <= w_sel_im;
     end else if (c_issue) begin
       y_re <= 24'(alpha);
       y_im <= '0;
@@ -217,8 +286,8 @@ module sic_rls_scalar (
       x_re <= 18'(r_mant);
       x_im <= '0;
     end else begin
-      y_re <= pi_word[23:0];
-      y_im <= pi_word[47:24];
+      y_re <= pi_re[4'd10 - {term[3:1], 1'b0} + 4'(term[0])];
+      y_im <= pi_im[4'd10 - {term[3:1], 1'b0} + 4'(term[0])];
       x_re <= rho_re;
       x_im <= rho_im;
     end
@@ -254,26 +323,42 @@ module sic_rls_scalar (
     m_term[2] <= m_term[1];
   end
 
-  logic signed [41:0] prod_rr;
-  logic signed [41:0] prod_ii;
-  logic signed [41:0] prod_ri;
-  logic signed [41:0] prod_ir;
+  // complex sum from the carry-save halves, where the two free carry bits add the
+  // ones that complete the negation of ii
+  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
+    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
+  endfunction
 
-  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .p(prod_rr));
-  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .p(prod_ii));
-  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .p(prod_ri));
-  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .p(prod_ir));
+  logic [42:0] rr_sum;
+  logic [42:0] rr_carry;
+  logic [42:0] ii_sum;
+  logic [42:0] ii_carry;
+  logic [42:0] ri_sum;
+  logic [42:0] ri_carry;
+  logic [42:0] ir_sum;
+  logic [42:0] ir_carry;
 
-  // conj(x) times y for the sums, x times y otherwise
-  logic signed [42:0] conj_re;
-  logic signed [42:0] conj_im;
+  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .sum(rr_sum), .carry(rr_carry));
+  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .sum(ii_sum), .carry(ii_carry));
+  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .sum(ri_sum), .carry(ri_carry));
+  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .sum(ir_sum), .carry(ir_carry));
+
+  logic [85:0]        re_first;
+  logic [85:0]        re_second;
+  logic [85:0]        im_first;
+  logic [85:0]        im_second;
   logic signed [42:0] sum_re;
   logic signed [42:0] sum_im;
 
-  assign conj_re = 43'(prod_rr) + 43'(prod_ii);
-  assign conj_im = 43'(prod_ri) - 43'(prod_ir);
-  assign sum_re = 43'(prod_rr) - 43'(prod_ii);
-  assign sum_im = 43'(prod_ri) + 43'(prod_ir);
+  assign re_first = compress(rr_sum, rr_carry, ~ii_sum);
+  assign re_second = compress(re_first[42:0], re_first[85:43] | 43'd1, ~ii_carry);
+  assign im_first = compress(ri_sum, ri_carry, ir_sum);
+  assign im_second = compress(im_first[42:0], im_first[85:43], ir_carry);
+
+  always_ff @(posedge clk) begin
+    sum_re <= re_second[42:0] + (re_second[85:43] | 43'd1);
+    sum_im <= im_second[42:0] + im_second[85:43];
+  end
 
   logic [47:0]        uu;
   logic signed [47:0] pa_re;
@@ -283,17 +368,20 @@ module sic_rls_scalar (
   logic               w_step_valid;
   logic [3:0]         w_step_term;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      uu <= '0;
-      pa_re <= '0;
-      pa_im <= '0;
-    end else if (m_op[2] == OP_UU) begin
-      uu <= uu + 48'(conj_re);
-    end else if (m_op[2] == OP_Y) begin
-      pa_re <= pa_re + 48'(conj_re);
-      pa_im <= pa_im + 48'(conj_im);
-    end
+  // the sums load conj(u), so they collect conj(conj(w) u) and subtract its imaginary part
+  logic uu_clk;
+  logic pa_clk;
+
+  sic_clkgate u_gate_uu (.clk(clk), .en(capture || m_op[2] == OP_UU), .test_en(scan_en), .gclk(uu_clk));
+  sic_clkgate u_gate_pa (.clk(clk), .en(capture || m_op[2] == OP_Y), .test_en(scan_en), .gclk(pa_clk));
+
+  always_ff @(posedge uu_clk) begin
+    uu <= capture ? 48'd0 : uu + 48'(sum_re);
+  end
+
+  always_ff @(posedge pa_clk) begin
+    pa_re <= capture ? 48'sd0 : pa_re + 48'(sum_re);
+    pa_im <= capture ? 48'sd0 : pa_im - 48'(sum_im);
   end
 
   always_ff @(posedge clk) begin
@@ -316,25 +404,22 @@ module sic_rls_scalar (
   end
 
   // block exponent of pi
-  logic [47:0] a_peak;
+  logic [45:0] a_peak;
 
   always_ff @(posedge clk) begin
     if (peak_take) begin
-      a_peak <= a_peak0 | a_peak1;
+      a_peak <= 46'(a_peak0 | a_peak1);
     end
     if (shift_take) begin
-      pi_shift <= 6'(bit_length(72'(a_peak))) - 6'sd23;
-      pi_expo <= a_expo - 12'sd17 + 12'(bit_length(72'(a_peak))) - 12'sd23;
+      pi_shift <= 6'(bit_length(a_peak)) - 6'sd23;
+      pi_expo <= a_expo - 12'sd17 + 12'(bit_length(a_peak)) - 12'sd23;
     end
   end
 
   // q and its 24-bit float
   logic signed [47:0] q_sum;
   logic [6:0]         q_length;
-  logic [25:0]        q_keep;
-  logic               q_sticky;
-  logic [71:0]        q_wide;
-  logic [71:0]        q_mask;
+  logic [45:0]        q_aligned;
 
   always_ff @(posedge clk) begin
     if (q_take) begin
@@ -342,19 +427,15 @@ module sic_rls_scalar (
     end
   end
 
-  assign q_wide = {q_sum, 24'd0};
-  assign q_mask = ~({72{1'b1}} << (q_length - 7'd1));
-
   always_ff @(posedge clk) begin
-    q_length <= bit_length(72'(q_sum));
+    q_length <= bit_length(46'(q_sum));
     q_nonpositive <= q_sum[47] || q_sum == '0;
-    q_keep <= 26'(q_wide >> (q_length - 7'd1));
-    q_sticky <= |(q_wide & q_mask);
+    q_aligned <= 46'(q_sum) << (7'd46 - q_length);
   end
 
   logic [24:0]        q_rounded;
 
-  assign q_rounded = 25'(q_keep >> 1) + 25'(q_keep[0] & (q_sticky | q_keep[1]));
+  assign q_rounded = 25'(q_aligned[45:22]) + 25'(q_aligned[21] & ((|q_aligned[20:0]) | q_aligned[22]));
 
   always_ff @(posedge clk) begin
     if (q_rounded[24]) begin
@@ -464,20 +545,20 @@ module sic_rls_scalar (
   // c = r alpha, normalised to 17 bits
   logic [6:0]  c_length;
   logic [6:0]  c_length_now;
-  logic [42:0] c_product;
+  logic [35:0] c_product;
   logic [18:0] c_keep;
   logic        c_sticky;
   logic [17:0] c_rounded;
   logic [6:0]  c_drop;
 
-  assign c_product = prod_re;
-  assign c_length_now = bit_length(72'(c_product));
+  assign c_product = 36'(prod_re);
+  assign c_length_now = bit_length(46'(c_product));
   assign c_drop = c_length_now > 7'd18 ? c_length_now - 7'd18 : 7'd0;
 
   always_ff @(posedge clk) begin
     c_length <= c_length_now;
     c_keep <= 19'(c_product >> c_drop);
-    c_sticky <= |(c_product & ~({43{1'b1}} << c_drop));
+    c_sticky <= |(c_product & ~({36{1'b1}} << c_drop));
   end
 
   // a product of 17 bits is already normalised and is kept as it is
@@ -504,14 +585,14 @@ module sic_rls_scalar (
   // shifts for pass e and the coefficient step
   always_ff @(posedge clk) begin
     t_shift <= 6'(clamp12(a_expo - (pi_expo + c_expo + 12'sd23 + pi_expo), 12'sd16, 12'sd44));
-    w_shift <= 6'(clamp12(-(pi_expo + r_expo + 12'sd16), -12'sd20, 12'sd44));
+    w_shift <= 7'(clamp12(-(pi_expo + r_expo + 12'sd16), -12'sd20, 12'sd44));
   end
 
   // error against the observation
   logic signed [15:0] d_re;
   logic signed [15:0] d_im;
-  logic signed [47:0] e_diff_re;
-  logic signed [47:0] e_diff_im;
+  logic signed [41:0] e_diff_re;
+  logic signed [41:0] e_diff_im;
 
   always_ff @(posedge clk) begin
     if (d_take) begin
@@ -522,13 +603,13 @@ module sic_rls_scalar (
   end
 
   always_ff @(posedge clk) begin
-    e_diff_re <= (48'(d_re) <<< 17) - pa_re;
-    e_diff_im <= (48'(d_im) <<< 17) - pa_im;
+    e_diff_re <= (42'(d_re) <<< 17) - 42'(pa_re);
+    e_diff_im <= (42'(d_im) <<< 17) - 42'(pa_im);
   end
 
   always_ff @(posedge clk) begin
-    e_re <= satsym18(64'(e_diff_re >>> 16) + $signed(64'(e_diff_re[15] & ((|e_diff_re[14:0]) | e_diff_re[16]))));
-    e_im <= satsym18(64'(e_diff_im >>> 16) + $signed(64'(e_diff_im[15] & ((|e_diff_im[14:0]) | e_diff_im[16]))));
+    e_re <= satsym18(27'(e_diff_re >>> 16) + 27'(e_diff_re[15] & ((|e_diff_re[14:0]) | e_diff_re[16])));
+    e_im <= satsym18(27'(e_diff_im >>> 16) + 27'(e_diff_im[15] & ((|e_diff_im[14:0]) | e_diff_im[16])));
   end
 
   // rho = conj(e) / gamma
@@ -549,37 +630,35 @@ module sic_rls_scalar (
     end
   end
 
-  // coefficient step
-  logic signed [63:0] step_keep_re;
-  logic signed [63:0] step_keep_im;
+  // coefficient step as one right shift of the product placed 20 bits up
+  // the step saturates when the product is wider than the shift allows
+  logic [5:0]         step_shift;
+  logic [5:0]         step_width_re;
+  logic [5:0]         step_width_im;
+  logic [42:0]        step_mask;
+  logic signed [20:0] step_keep_re;
+  logic signed [20:0] step_keep_im;
   logic               step_sticky_re;
   logic               step_sticky_im;
-  logic               step_left;
-  logic               step_valid;
-  logic [3:0]         step_term;
-  logic [63:0]        step_mask;
-  logic [5:0]         step_shift;
-  logic signed [63:0] step_wide_re;
-  logic signed [63:0] step_wide_im;
+  logic               step_over_re;
+  logic               step_over_im;
+  logic               step_sign_re;
+  logic               step_sign_im;
 
-  assign step_shift = w_shift[5] ? 6'd0 : 6'(w_shift);
-  assign step_mask = ~({64{1'b1}} << step_shift);
-  assign step_wide_re = 64'(prod_re) <<< 1;
-  assign step_wide_im = 64'(prod_im) <<< 1;
+  assign step_shift = w_shift > 7'sd43 ? 6'd63 : 6'(w_shift + 7'sd20);
+  assign step_width_re = signed_width(prod_re);
+  assign step_width_im = signed_width(prod_im);
+  assign step_mask = ~({43{1'b1}} << (step_shift - 6'd21));
 
   always_ff @(posedge clk) begin
-    step_left <= w_shift[5];
-    if (w_shift[5]) begin
-      step_keep_re <= 64'(prod_re) <<< 6'(-w_shift);
-      step_keep_im <= 64'(prod_im) <<< 6'(-w_shift);
-      step_sticky_re <= 1'b0;
-      step_sticky_im <= 1'b0;
-    end else begin
-      step_keep_re <= step_wide_re >>> step_shift;
-      step_keep_im <= step_wide_im >>> step_shift;
-      step_sticky_re <= |(step_wide_re & step_mask);
-      step_sticky_im <= |(step_wide_im & step_mask);
-    end
+    step_keep_re <= 21'($signed({prod_re, 21'd0}) >>> step_shift);
+    step_keep_im <= 21'($signed({prod_im, 21'd0}) >>> step_shift);
+    step_sticky_re <= step_shift > 6'd21 && |(prod_re & step_mask);
+    step_sticky_im <= step_shift > 6'd21 && |(prod_im & step_mask);
+    step_over_re <= step_width_re > step_shift;
+    step_over_im <= step_width_im > step_shift;
+    step_sign_re <= prod_re[42];
+    step_sign_im <= prod_im[42];
     step_term <= w_step_term;
   end
 
@@ -595,12 +674,15 @@ module sic_rls_scalar (
   logic signed [19:0] step_im;
 
   always_comb begin
-    if (step_left) begin
-      step_re = sat20(step_keep_re);
-      step_im = sat20(step_keep_im);
+    if (step_over_re) begin
+      step_re = step_sign_re ? -20'sd524288 : 20'sd524287;
     end else begin
-      step_re = sat20((step_keep_re >>> 1) + $signed(64'(step_keep_re[0] & (step_sticky_re | step_keep_re[1]))));
-      step_im = sat20((step_keep_im >>> 1) + $signed(64'(step_keep_im[0] & (step_sticky_im | step_keep_im[1]))));
+      step_re = sat20(22'(step_keep_re >>> 1) + 22'(step_keep_re[0] & (step_sticky_re | step_keep_re[1])));
+    end
+    if (step_over_im) begin
+      step_im = step_sign_im ? -20'sd524288 : 20'sd524287;
+    end else begin
+      step_im = sat20(22'(step_keep_im >>> 1) + 22'(step_keep_im[0] & (step_sticky_im | step_keep_im[1])));
     end
   end
 
@@ -615,16 +697,26 @@ module sic_rls_scalar (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (clear_w) begin
-      for (int j = 0; j < 12; j++) begin
-        w_re[j] <= '0;
-        w_im[j] <= '0;
-      end
-    end else if (step_valid) begin
-      w_re[step_term] <= sat18(21'(w_re[step_term]) + 21'(step_re));
-      w_im[step_term] <= sat18(21'(w_im[step_term]) + 21'(step_im));
+  logic signed [17:0] w_new_re;
+  logic signed [17:0] w_new_im;
+
+  assign w_new_re = clear_w ? 18'sd0 : sat18(21'(w_sel_re) + 21'(step_re));
+  assign w_new_im = clear_w ? 18'sd0 : sat18(21'(w_sel_im) + 21'(step_im));
+
+  for (genvar j = 0; j < 12; j++) begin : g_w
+    logic               term_clk;
+    logic signed [17:0] term_re;
+    logic signed [17:0] term_im;
+
+    sic_clkgate u_gate_term (.clk(clk), .en(clear_w || (step_valid && step_term == 4'(j))), .test_en(scan_en), .gclk(term_clk));
+
+    always_ff @(posedge term_clk) begin
+      term_re <= w_new_re;
+      term_im <= w_new_im;
     end
+
+    assign w_re[j] = term_re;
+    assign w_im[j] = term_im;
   end
 
   for (genvar j = 0; j < 12; j++) begin : g_w_out
