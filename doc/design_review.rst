@@ -31,7 +31,7 @@ First review of the plan
        zero entered for a frame without a transmit sample, invalid
        observation entries, u captured at a fixed frame cycle.
      - bench run ``bursts``
-     - open
+     - passed: ``bursts``
    * - R2
      - Pass E computed (i,j) and (j,i) separately with a rounded k, so
        P - Pᴴ grows by 1/λ every update and w diverges after about 183
@@ -40,7 +40,7 @@ First review of the plan
      - Pass E computes the upper triangle only, writes the conjugate to
        (j,i) and zeroes diagonal imaginary parts.
      - model test ``test_hermitian_after_10000_updates``, bench workload
-     - open
+     - passed: model test, ``workload``
    * - R3
      - Renormalising the shared exponent in a separate pass takes about 76
        cycles and pushes an update past 256 cycles.
@@ -48,7 +48,7 @@ First review of the plan
      - Pass E records the leading zeros of its largest write, and the next
        update applies the shift as it reads. One guard bit.
      - goal ``bench_update_cycles`` at most 256
-     - open
+     - passed: 238 cycles at the cap, 224 off it
    * - R4
      - A restart during an update is overwritten by its pass E or shares a
        write port with it, and a new s between passes A and E mixes two
@@ -58,7 +58,7 @@ First review of the plan
        end of pass E. A restart abandons the update and runs the
        initialisation pass, during which captures are skipped.
      - bench run ``rls_phases``
-     - open
+     - passed: ``rls_phases``
    * - R5
      - Shadows copied 1 to 16 cycles after a commit let the first tap of
        the next set join the commit.
@@ -66,7 +66,7 @@ First review of the plan
      - Copy at the next window start, commit-pending status bit, writes to
        shadowed registers held off while pending (at most 16 cycles).
      - bench run ``commit_phases``
-     - open
+     - passed: ``commit_phases``
    * - R6
      - The register file leaves reset after the AXI front end, so a write
        in that window or during the core reset is dropped with an OKAY
@@ -76,7 +76,7 @@ First review of the plan
        holds AWREADY, WREADY and ARREADY low while it is asserted. Minimum
        reset lengths are specified.
      - bench runs ``resets`` and ``reset_min``
-     - open
+     - passed: ``resets``, ``reset_min``, ``collisions``
    * - R7
      - A coarse delay of 100 right after reset reads never-written words of
        ``u_txd``, and gate-level simulation fills memories at random.
@@ -85,7 +85,7 @@ First review of the plan
        written since the reset reads as zero (or invalid).
      - bench run ``delay_after_reset``, gate-level simulation from random
        and all-ones starts
-     - open
+     - bench passed: ``delay_after_reset``; gate-level simulation not run yet
    * - R8
      - A zero transmit input with adaptation on gives P ← P/λ every update
        and exhausts the exponent within one slot.
@@ -93,7 +93,7 @@ First review of the plan
      - Update skipped below a uᴴu threshold, and the exponent capped at
        that of δ.
      - model test ``test_zero_input_then_convergence``
-     - open
+     - passed: model test
    * - R9
      - At -20 dBFS the first- and fifth-order blocks of P span about 2^20,
        so the 24-bit mantissa loses the first-order block and the
@@ -102,7 +102,7 @@ First review of the plan
      - Gain shifts ``g3`` and ``g5`` on the third- and fifth-order terms,
        used by both the PA model and the RLS engine.
      - model test ``test_convergence_levels``, bench workload at -20 dBFS
-     - open
+     - passed: model test, ``workload`` 30 dB below the input
    * - R10
      - With complex MACs in the FIR no setting of ``LEAK_TAPS`` came near
        52,000 cells, and the RLS flop count was underestimated.
@@ -110,7 +110,7 @@ First review of the plan
      - FIR built from real MAC lanes, one per four taps (about 2,000 cells
        a step). Size table corrected.
      - first synthesis count per unit, then ``LEAK_TAPS`` set
-     - open
+     - open: 145,154 cells at 12 taps in the first synthesis, 2.8 times the plan; RLS engine reduced from 78,707 to 54,605 cells since
    * - R11
      - The flop overhead at SS is about 170 ps, not 100, so the placement
        target left 20 ps for the tree and routing.
@@ -118,7 +118,7 @@ First review of the plan
      - 770 ps of logic and wire per stage, 680 ps targeted at placement,
        24×18 multipliers in three stages.
      - placed timing at SS within 5% of the period
-     - open
+     - open: no placed timing of the current netlist yet
    * - R12
      - The south half held the RLS logic and three macros at 62 to 72%
        density, and the channel between the covariance banks was a quarter
@@ -127,14 +127,14 @@ First review of the plan
      - RLS region sized from its area, about 55% of the core height, banks
        about 70 um apart facing each other.
      - placement run, region density and congestion map
-     - open
+     - open: placement not finished
    * - R13
      - Sixteen equal chains with one on ``aclk`` alone cannot exist.
      - medium
      - 15 ``clk`` chains balanced within one flop, one shorter ``aclk``
        chain.
      - scan chain script on the scan netlist
-     - open
+     - open: chains not stitched on the current netlist
 
 Second set of cases
 -------------------
@@ -159,7 +159,7 @@ Second set of cases
        reset, so that sample is the entry of window 0.
      - bench run ``resets`` (same output after resets ending in different
        cycles)
-     - open
+     - fixed: model test ``test_frame_follows_first_transmit_sample``, ``resets``
    * - S2
      - u(n) is formed two or more windows before the observation sample
        that matches it arrives, and the ring offset could only select
@@ -168,7 +168,7 @@ Second set of cases
      - d is the entry of window f + 8 - ``obs_delay``, read during the
        update before pass E. An invalid d abandons the update.
      - bench workload with the observation stream later than u
-     - open
+     - fixed: ``workload`` (observation 13 windows after the transmit sample)
    * - S3
      - At the exponent cap the division by λ was skipped for the whole
        matrix, so with a narrowband input 1/q grew by one every update and
@@ -177,7 +177,7 @@ Second set of cases
      - Directional forgetting at the cap: P ← P - α·k·πᴴ with
        α = max(0, 1 - 2^-s/q). See C5 for its precision limit.
      - model test of a single tone at s = 8
-     - open
+     - fixed: model test ``test_directional_forgetting_single_tone``; see C5
    * - S4
      - Rounding can make P indefinite at high s and narrowband input, after
        which the gain has the wrong sign and w diverges undetected.
@@ -185,7 +185,7 @@ Second set of cases
      - If q = uᴴπ is not positive, the update is abandoned, P is reloaded
        with δ·I, w is kept and ``rls_reload`` is set.
      - model test of the reload path
-     - open
+     - fixed: model test ``test_indefinite_p_reloads_and_keeps_w``
    * - S5
      - A restart issued while frozen was either lost or used the old δ,
        because the frozen engine could not run its initialisation pass.
@@ -194,7 +194,7 @@ Second set of cases
        initialisation pass ends, with δ latched at the restart. Freeze is
        sampled outside the gated logic.
      - bench run ``rls_phases`` (restart while frozen)
-     - open
+     - fixed: ``rls_phases``
 
 Review of the changed plan
 --------------------------
@@ -217,7 +217,7 @@ Review of the changed plan
      - Quiet gating: a unit whose inputs have been zero for its whole
        history keeps its clock gate closed.
      - idle power after a burst
-     - open
+     - fixed: ``idle`` shows the gates closing; power after a burst not measured
    * - C2
      - A later burst that starts off the first sample's 16-cycle grid puts
        the estimate a fraction of a sample out, with no indication.
@@ -225,14 +225,14 @@ Review of the changed plan
      - ``tx_valid`` must stay on the grid. A sample off it sets the sticky
        flag ``tx_misaligned``.
      - bench run ``bursts``
-     - open
+     - fixed: ``bursts``
    * - C3
      - The observation ring word has no spare bit for the valid flag.
      - medium
      - Code I = -32768 marks an invalid entry. An incoming -32768 is
        entered as -32767.
      - bench workload with observation gaps
-     - open
+     - fixed: ``workload``
    * - C4
      - The cycle of the d read was not pinned against the ring write, so a
        read before the write returned an entry 256 windows old, and pass E
@@ -241,7 +241,7 @@ Review of the changed plan
      - d is read at a fixed cycle after the ring write of window f + 12,
        and pass E waits for its valid flag.
      - bench runs with ``obs_delay`` 0 and 240
-     - open
+     - fixed: ``delay_after_reset``
    * - C5
      - With a 24-bit shared-exponent P and a single tone at s = 10 to 12,
        the directional forgetting step rounds to zero before q reaches
@@ -250,7 +250,7 @@ Review of the changed plan
      - No fix in this revision. The figure is measured by the model and
        listed as a known limitation.
      - model test of a single tone at s = 12
-     - open
+     - open: at s = 12 q stays 4.7 to 9.4 times above 2^-s (model test ``test_single_tone_limit_at_long_memory``)
    * - C6
      - The gate enable was decided a cycle before the capture, from an
        earlier freeze value than the copy, so clearing freeze one cycle
@@ -259,7 +259,7 @@ Review of the changed plan
      - Freeze is sampled once, a cycle ahead in ungated logic, and that
        sample both opens the gates and is the copied value.
      - bench run ``rls_phases``
-     - open
+     - fixed: ``rls_phases``
    * - C7
      - The plan did not say which δ sets the cap and the reload after the
        δ register changes.
@@ -267,14 +267,14 @@ Review of the changed plan
      - δ is latched when the initialisation pass starts, and the cap and
        the reload use the latched value.
      - model test
-     - open
+     - fixed in RTL and model, not tested on its own
    * - C8
      - A change of ``obs_delay`` between capture and the d read pairs u and
        d under two different delays.
      - low
      - ``obs_delay`` is copied at capture.
      - bench run ``rls_phases``
-     - open
+     - fixed: ``rls_phases``
    * - C9
      - Observation samples before the first ``tx_valid`` set the overrun
        flag although nothing was lost.
@@ -282,4 +282,4 @@ Review of the changed plan
      - Observation samples before the frame runs are dropped and set no
        flag.
      - bench run ``idle``
-     - open
+     - fixed: ``idle``

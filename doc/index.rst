@@ -10,4 +10,5 @@ Prizzi-SIC
    rls
    implementation
    verification
+   checks
    design_review

@@ -23,11 +23,13 @@ The engine contains five units:
    * - P-unit, one per bank
      - ``sic_rls_punit``
      - one complex 24x18 multiplier (four ``sic_mul24x18``), bank port,
-       shift on read, copies of u, π and the unit's own rows of k
+       shift on read, the rows of A as a shift chain and the unit's own
+       rows of k as a chain
    * - scalar unit
      - ``sic_rls_scalar``
-     - one complex 24x18 multiplier, uᴴu, wᴴu, q, γ, α, e, w and the
-       exponent state
+     - one complex 24x18 multiplier, the basis ring (loaded at capture and
+       turned by one term every cycle), π as one chain per bank, uᴴu, wᴴu,
+       q, γ, α, e, w and the exponent state
    * - divider
      - ``sic_rls_div``
      - serial reciprocal, one quotient bit a cycle
@@ -153,7 +155,9 @@ Row i of P is held in bank i mod 2 (``u_cov0`` for even rows, ``u_cov1`` for
 odd rows) at word 12 · ⌊i/2⌋ + j, 72 words a bank. A word holds Re M in
 bits [23:0] and Im M in bits [47:24]. Bits [63:48] are written as zero and
 the write mask is all ones. The read data is registered in the P-unit before
-any arithmetic.
+any arithmetic. Each ``sic_mul24x18`` is a radix-4 Booth tree that leaves a
+carry-save pair after its internal stage, and the unit adds the pairs of a
+complex product in the next stage.
 
 Pass E issues 72 slots. Every slot writes one word to each bank, and no word
 is read after it has been written in the same pass.
@@ -313,7 +317,12 @@ Clock gating
 The sequencer's state, the scalar unit and each P-unit have their own
 ``sic_clkgate``, enabled from a flop one cycle ahead. The enable covers every
 update and initialisation cycle and one cycle after it, so the write enables
-return low. The divider has a gate of its own that is open for cycles 98 to
+return low. Inside these, every register group that loads in only part of an
+update has a gate of its own: in each P-unit the rows of A, the gain rows,
+the pass A accumulators and the pass E result word, and in the scalar unit π,
+uᴴu, the PA accumulation and each coefficient term. The enables of these
+group gates are flop outputs or a small function of flop outputs, not
+registered one cycle ahead. The divider has a gate of its own that is open for cycles 98 to
 139. The bank enables stay low while the engine is idle.
 
 Limits

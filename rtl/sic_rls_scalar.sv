@@ -141,7 +141,7 @@ module sic_rls_scalar (
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      s <= s_in < 4'd4 ? 4'd4 : (s_in > 4'd12 ? 4'd12 : s_in);
+      s <= s_in;
       thresh <= thresh_in;
     end
   end

@@ -238,7 +238,7 @@ module sic_rls_seq (
   always_ff @(posedge gclk) begin
     if (capture) begin
       window_at_capture <= frame_index;
-      obs_delay_copy <= obs_delay > 8'd240 ? 8'd240 : obs_delay;
+      obs_delay_copy <= obs_delay;
     end
   end
 
