@@ -11,7 +11,6 @@ module sic_reset #(
 );
 
   logic             port_rst_n;
-  logic [UNITS-1:0] stage_rst_n;
   logic             front_stage_rst_n;
   logic             front_unit_rst_n;
 
@@ -20,9 +19,18 @@ module sic_reset #(
   end
 
   // one replica per unit
-  always_ff @(posedge clk) begin
-    stage_rst_n <= {UNITS{port_rst_n}};
-    unit_rst_n  <= stage_rst_n;
+  // Each replica is a register of its own, so that synthesis can be told to keep it; a vector of equal bits
+  // would be narrowed to one flop driving every unit.
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_replica
+    logic stage_rst_n;
+    logic replica_rst_n;
+
+    always_ff @(posedge clk) begin
+      stage_rst_n   <= port_rst_n;
+      replica_rst_n <= stage_rst_n;
+    end
+
+    assign unit_rst_n[unit] = replica_rst_n;
   end
 
   // the front end samples every stage, so that its ready outputs are low in any aclk cycle in which a unit
