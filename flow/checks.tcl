@@ -1,0 +1,89 @@
+# constraints, failing on any object that a name matches nothing
+# OpenSTA only warns when a get_* query finds nothing, so each query is wrapped for
+# the time the SDC is read and an empty answer stops the flow.
+proc read_constraints {sdc} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_QUERY {*}$args]
+      if {![llength $found]} { error "constraint matches nothing: QUERY $args" }
+      return $found
+    }]
+  }
+  set failed [catch {uplevel #0 [list source $sdc]} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+  if {$failed} { error "$sdc: $message" }
+}
+
+proc fail {message} {
+  puts "FLOW FAIL: $message"
+  exit 1
+}
+
+# every endpoint timed and every clock defined
+# Before the chains are stitched, an open SI pin of a scan flop is the one
+# endpoint allowed to stay untimed.
+proc check_constrained {{chains_stitched 1}} {
+  set faults 0
+  foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
+    set objects {}
+    foreach object [lrange $error 1 end] {
+      if {!$chains_stitched && [string match */SI $object]} continue
+      lappend objects $object
+    }
+    if {![llength $objects] && [llength $error] > 1} continue
+    puts [lindex $error 0]
+    foreach object [lrange $objects 0 19] { puts "  $object" }
+    incr faults
+  }
+  if {$faults} { fail "check_setup found $faults kinds of fault" }
+}
+
+# macros placed, fixed, inside the core, on the grid and apart
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} {
+      fail "macro $name is not fixed ([$inst getPlacementStatus])"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      fail "macro $name lies outside the core"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} { fail "macro $name is off the manufacturing grid" }
+    foreach {other ox0 oy0 ox1 oy1} $boxes {
+      if {[$box xMin] < $ox1 && $ox0 < [$box xMax] && [$box yMin] < $oy1 && $oy0 < [$box yMax]} {
+        fail "macro $name overlaps $other"
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  if {[llength $boxes] != 20} { fail "expected four macros, found [expr {[llength $boxes] / 5}]" }
+}
+
+# every supply pin on its net
+proc check_supplies {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set want [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $want} {
+        fail "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $want"
+      }
+    }
+  }
+}

@@ -1,0 +1,50 @@
+set input_db $::env(BUILD)/3_grid.odb
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/checks.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/spares.tcl
+read_constraints $::env(FUNC_SDC)
+set reports $::env(BUILD)/reports
+
+# global placement
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_placement -density 0.60 -routability_driven
+
+# scan chains
+set lengths [stitch_scan_chains]
+puts "scan chains: $lengths"
+
+# spares
+puts "spare cells: [insert_spares 0.005]"
+
+# repair and legalisation
+# A fanout limit makes repair_design build buffer trees on the reset and enable
+# nets, which slew repair alone strings out as chains of 30 buffers and more.
+estimate_parasitics -placement
+set_max_fanout 24 [current_design]
+repair_design
+detailed_placement
+optimize_mirroring
+if {[catch {check_placement -verbose} message]} { fail "placement is not legal: $message" }
+
+# checks
+global_connect
+check_supplies
+check_macros
+check_constrained
+
+write_db $::env(BUILD)/4_place.odb.tmp
+file rename -force $::env(BUILD)/4_place.odb.tmp $::env(BUILD)/4_place.odb
+
+# reports
+estimate_parasitics -placement
+foreach corner {SS TT FF} {
+  puts [format "corner %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min]]
+}
+report_checks -corner SS -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+  -format full_clock_expanded > $reports/4_place_setup.rpt
+report_checks -corner FF -path_delay min -group_path_count 5 > $reports/4_place_hold.rpt
+report_design_area

@@ -1,0 +1,5 @@
+run,netlist,stage reached,setup WNS SS (ps),setup TNS SS (ns),hold WNS FF (ps),global route overflow,DRC count,cell area (um2),record
+r01,LEAK_TAPS 16 before the RLS size rework,synthesis,,,,,,18107,r01-first-synthesis.rst
+r02,LEAK_TAPS 16 before the RLS size rework,global placement (timing-driven; stopped after 50 min),,,,,,,r02-buffer-chains.rst
+r03,LEAK_TAPS 16 before the RLS size rework,detailed placement,-992.6,-1587.6,-11.7,,,20555,r02-buffer-chains.rst
+r04,LEAK_TAPS 12 after the RLS size rework,detailed placement,-1115.0,-1654.8,-11.3,,,16962,r02-buffer-chains.rst
