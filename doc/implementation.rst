@@ -1,0 +1,352 @@
+Physical design
+===============
+
+``sic`` is implemented as one flat ASAP7 hard macro with four memory macros.
+Data enters at the west edge, the transmit chain runs west to east across the
+north half, the RLS engine fills the south, and the receive output leaves at
+the east edge. Every object in the floorplan is found by query (by master name,
+instance prefix or port pattern), so the scripts in ``flow/`` follow the
+netlist without edits.
+
+Outline
+-------
+
+The die is a rectangle 1.6 times as wide (west to east) as it is tall. The
+core is inset by a margin m = 2.16 um (eight rows) on every side and is sized
+for a starting utilisation of 52%:
+
+   A_core = (A_cells + A_macros) / 0.52
+
+where A_cells is the standard-cell area after the scan flops are swapped in
+and A_macros = 1,264 um² (two 8.36 x 42.0 um and two 8.36 x 33.6 um
+macros). Since the aspect ratio applies to the die, the die height H solves
+
+   (1.6 H - 2m) (H - 2m) = A_core
+
+and the core height is then rounded up to whole rows of 0.27 um and the core
+width to whole sites of 0.054 um. The die aspect stays within 1.59 to 1.61.
+
+.. list-table:: Outline of the current netlist
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard cells after the scan swap
+     - 145,154 instances, 19,032 um²
+   * - core
+     - 251.424 x 155.520 um, 39,101 um²
+   * - die
+     - 255.744 x 159.840 um, aspect 1.600
+   * - starting utilisation
+     - 51.9%
+
+Note that this netlist is the first count of the full RTL and is 2.8 times the
+planned 52,000 cells. The outline follows the netlist, so it shrinks with the
+size work on the RTL and needs no script change.
+
+Memories
+--------
+
+Each memory has all its signal and supply pins on one edge of its master
+(M4), so every macro is placed so that this edge faces the logic that uses
+it. The origins lie on the M4 track pitch (0.048 um), so the pins land on
+tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Position
+     - Orientation
+     - Pins face
+   * - ``u_txd``
+     - ``fakeram7_256x32``
+     - north-west corner, flush with the west core edge
+     - MY
+     - east
+   * - ``u_obs``
+     - ``fakeram7_256x32``
+     - south-west corner, flush with the west core edge
+     - MY
+     - east
+   * - ``u_cov0``
+     - ``fakeregfile_128x64``
+     - south core edge, 35 um west of the core centre line
+     - MY
+     - east
+   * - ``u_cov1``
+     - ``fakeregfile_128x64``
+     - south core edge, 35 um east of the core centre line
+     - R0
+     - west
+
+The two covariance banks face each other across a 70 um channel, so that
+each P-unit is placed beside the pin edge of its bank and the scalar unit and
+sequencer between them. Rows are cut 2 um around every macro (the halo), and
+no standard cell is placed inside it.
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) are placed every 25 um in every row and
+as end caps, within the kit's 30 um rule.
+
+Pins
+----
+
+Pins on the west and east edges are on M4 and those on the north edge on M5.
+Each group is spread evenly over its stretch of edge in bit order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch
+   * - west
+     - ``tx_valid``, ``tx_i``, ``tx_q``
+     - beside ``u_txd``
+   * - west
+     - ``rx_in_valid``, ``rx_in_i``, ``rx_in_q``
+     - the gap between ``u_txd`` and ``u_obs``, clear of their halos
+   * - west
+     - ``obs_valid``, ``obs_i``, ``obs_q``
+     - beside ``u_obs``
+   * - east
+     - ``rx_out_valid``, ``rx_out_i``, ``rx_out_q``
+     - 24 um centred at 55% of the core height, where the receive path meets
+       the subtractor
+   * - north
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 12% to 40% of the die width
+   * - north
+     - ``rst_n``, ``clk``, ``aclk``
+     - 46% to 52% of the die width
+   * - north
+     - ``aresetn``, ``s_axi_*``
+     - 56% to 96% of the die width, over the register file
+
+Power grid
+----------
+
+The block is fed from its own supply pins on M9, which cover the whole M8 and
+M9 mesh. The grid is built by ``flow/grid.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - straps, and 1.08 over every memory
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - straps
+   * - M8
+     - horizontal
+     - 1.6
+     - 21.6
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 21.6
+     - mesh and block pins
+
+The M5 straps over the memories drop onto their M4 supply pins. The vias
+from M6 to M8 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch
+of 0.114 um, because pdngen's default arrays break the V6 to V8 spacing
+rules. M8 and M9 have no resistance in the platform, so the flow gives them
+8.4 and 8.9 mohm per square, the values of the extraction rules.
+
+The static drop must stay within 2% of the supply on each rail, counting
+1.2 mW in each memory. With the mesh fed at every M9 strap, the drop is
+dominated by the M1 rails between M5 straps (at most 2.7 um of rail to a strap)
+and by the via stacks down from M5. A figure of the drop on the routed block
+is given by sign-off.
+
+Timing budget
+-------------
+
+The budget is set at the slow corner (SS, 0.63 V, 100 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clock period
+     - 1017.25
+   * - setup uncertainty
+     - 30
+   * - 5% late derate on the launch clock and data, 5% early on the capture clock
+     - about 45
+   * - scan flop clock to output and setup (SDFH)
+     - about 150 to 170
+   * - local skew
+     - about 30
+   * - logic and wire per stage
+     - about 770
+   * - RTL target at placement
+     - 680
+
+The 90 ps between the available 770 ps and the 680 ps target at placement
+covers the clock tree and the routed wires. The memories have only a typical
+view and take a derate of 10%. Hold uses 8 ps of uncertainty and is met at
+the fast corner (FF).
+
+Port budgets count from the mean clock arrival at the registers, through
+``at_mean_arrival`` in the constraints, and are listed in the specification's
+limits. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees
+10 fF.
+
+Clocking
+--------
+
+``clk`` and ``aclk`` enter on the north edge near the middle. Both are
+defined on their ports and kept in one group, because ``aclk`` is divided
+from the source of ``clk`` outside the block and every path between them is
+timed. Each clock gets its own tree of LVT buffers (``BUFx4`` to ``BUFx12f``)
+routed on M4 to M7. The ``aclk`` tree is small (the AXI front end only) and is
+balanced to the insertion delay of the ``clk`` tree.
+
+The tree builder would put the memories on a macro tree of their own, clocked
+well ahead of their registers. Their clock pins are therefore taken off the
+net for the tree build and joined again to the leaf net of their clock, so
+that their insertion delay matches that of the registers beside them.
+
+Every clock gate is a ``sic_clkgate`` around ``ICGx1_ASAP7_75t_R``, with SE on
+``scan_en``. Coarse gates per unit sit high in the tree and register-group
+gates below them.
+
+After the tree is built, the constraints are read again with
+``clock_tree_built`` set, so that port budgets count from the propagated mean
+arrival.
+
+Scan
+----
+
+Synthesis maps every flop to ``DFFHQNx1`` to ``DFFHQNx3`` (``DFFHQx4`` is
+barred because it has no scan twin). Before the core is sized, each is rebuilt
+as the ``SDFHx1`` to ``SDFHx3`` of the same drive and flavour under its own
+name, with SE on ``scan_en``. ``SDFH`` has only an inverted output, so the
+chain inverts at every stage.
+
+After global placement, the scan flops are sorted along a serpentine over
+10 um bands of the core (west to east, then back) and stitched by that order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length
+   * - 0 to 14
+     - ``clk``
+     - equal within one flop (1,033 on the current netlist)
+   * - 15
+     - ``aclk``
+     - every ``aclk`` register (116 on the current netlist)
+
+No chain mixes clocks, so no lockup latch is needed. Chain n runs from
+``scan_in[n]`` to ``scan_out[n]``, whose tie to low in the RTL is replaced by
+the last flop of the chain.
+
+In ``func`` mode ``scan_en`` is held at 0 and in ``shift`` mode at 1, where
+both clocks run at 10 ns and the scan ports have 3.0 ns each way. The flow
+leaves ``scan_en`` free during the repairs after the tree, so that the shift
+paths get hold repair as well.
+
+Spare cells
+-----------
+
+About 0.5% of the cells are spare clusters for metal-only changes. Each
+cluster holds one each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``INVx2``, ``BUFx2``, ``AND2x2``, ``OR2x2`` and ``XOR2x1`` with its inputs on a
+``TIELOx1`` of its own. The clusters are spread on a regular grid over the
+core after global placement and kept from optimisation. They contain no flop,
+because a fixed flop stops the tree builder.
+
+Flow
+----
+
+The flow is driven by ``make`` from the project's root with the targets of
+``flow/flow.mk``. A stage is redone when the content of its inputs changes
+(a hash of its scripts, inputs and settings in ``build/sic/stamps/``), never
+for a date alone. OpenROAD runs on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Result
+     - Fails on
+   * - ``synth``
+     - ``flow/synth.tcl``
+     - ``build/sic/1_synth.v``
+     - a cell that is not mapped
+   * - ``synth-units``
+     - ``flow/synth.tcl``
+     - ``build/sic/reports/synth_units.txt``
+     -
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``
+     - ``build/sic/2_floorplan.odb``
+     - a constraint that matches nothing, an illegal macro, an unconstrained
+       endpoint other than an open SI pin
+   * - ``grid``
+     - ``flow/grid.tcl``
+     - ``build/sic/3_grid.odb``
+     - an unconnected supply pin or grid shape
+   * - ``place``
+     - ``flow/place.tcl``
+     - ``build/sic/4_place.odb``
+     - an illegal placement, an unconnected supply, an illegal macro, an
+       unconstrained endpoint
+   * - ``cts``
+     - ``flow/cts.tcl``
+     - ``build/sic/5_cts.odb``
+     - an illegal placement, an unconnected supply
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     -
+     - a miss against the floorplan and scan plan
+   * - ``flow-ci``
+     -
+     - ``place`` and ``check-floorplan``
+     -
+
+Synthesis uses yosys with ``read_slang``, flattens the design, maps for the
+slow corner with LVT, RVT and SLVT cells (LVT first, which gives the flops and
+tie cells), maps multipliers to Booth form and adders to a Kogge-Stone carry
+tree in place of the kit's full-adder cells, and runs ABC with the flow's
+delay script at the clock period. Register names are kept (``name_reg`` for
+each bit), and the clock gates are kept as instantiated.
+
+Global placement is routability-driven at a target density of 0.60. The
+chains and spare cells follow, then ``repair_design``, legalisation and the
+checks.
+
+``scripts/check_floorplan.tcl`` holds ``4_place.odb`` to the outline, the
+starting utilisation (51 to 54%), the memories' positions, orientations and
+halos, the pin edges and layers, the supply pins on M9, the routing layers
+(signals on M1 to M7) and the scan plan (no plain flop, SE on ``scan_en``
+through buffers only, 15 ``clk`` chains within one flop and one shorter
+``aclk`` chain, every scan flop on a chain).
