@@ -184,7 +184,10 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
    * - ``saturation``
      - Full-scale transmit, observation and receive values, a receive
        sample in every cycle, taps and gain shifts at their limits, and
-       s = 4.
+       s = 4. After a second reset, 640 windows at -10 dBFS with
+       δ = 2^12 and s = 4, in which an imaginary part of P that P-unit 1
+       writes lies exactly halfway between two results of the division
+       by λ and rounds down to the even one.
      - saturation
 
 Figures
@@ -226,3 +229,32 @@ cycles than the testbench can spend and are left to the model's own tests.
 The rounding carries of the γ mantissa and of the divider quotient are not
 reached. The expected values are only as right as the model, so a fault that
 the model shares with the RTL is not found here.
+
+Mutants
+-------
+
+The mutant check of the sign-off command passes (28 of 30 in the main draw
+and 19 of 20 in the control draw on the RTL of this revision). Three
+mutants survive, and for each the RTL shows that no input can change an
+output, so no test can catch them. The check's own proof does not finish on
+this design, so it still lists them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``sic_rls_seq``: lower bound of the pass A issue window stuck at 1
+     - The extra issue in cycle 1 reads one word and starts one product
+       whose column flag is never the last one (``slot_col`` is 0 or 5 at
+       every capture), so the next product overwrites the accumulator.
+   * - ``sic_rls_seq``: lower bound of ``term`` stuck at 1
+     - Every reader of ``term`` in cycle 1 is either not enabled then or
+       takes ``step_term`` instead.
+   * - ``sic_rls_seq``: ``shift_take`` compare stuck at 1
+     - The π shift reloads in every update cycle, but its inputs are fixed
+       from cycle 82 on, and nothing takes the earlier values before cycle 83.
+
+A fourth survivor, the write address of a sticky bit in P-unit 1, changed the
+result only on an exact rounding tie. The second segment of ``saturation``
+was added to reach that tie, and catches it.

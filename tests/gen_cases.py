@@ -826,6 +826,17 @@ def saturation(case):
     case.write(cycle, TAP_BASE, 0x20000)
     case.write(cycle, CTRL, CANCEL | ADAPT | COMMIT)
     cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS + [TAP_BASE])
+
+    # exact ties in the division by lambda
+    # this seed gives an imaginary part of P-unit 1 exactly halfway at s = 4 in update 20, with an even result
+    rng = np.random.default_rng(54)
+    windows = 16 * 40
+    cycle = boot(case, cycle + 40)
+    tx, obs, rx, taps = link(rng, windows, dbfs=-10.0)
+    cycle = program(case, cycle + 2, settings(delay=TX_DELAY, phase=TX_PHASE, taps=taps, s=4, delta=DELTA_EXP + 4))
+    t0 = even(cycle + 20)
+    streams(case, t0, tx, obs, rx)
+    cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS)
     case.end(cycle + 60)
 
 
