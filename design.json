@@ -6,6 +6,7 @@
     "rtl/sic_axi.sv",
     "rtl/sic_basis.sv",
     "rtl/sic_clkgate.sv",
+    "rtl/sic_cmul24x18.sv",
     "rtl/sic_fracdelay.sv",
     "rtl/sic_frame.sv",
     "rtl/sic_inport.sv",

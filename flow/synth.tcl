@@ -53,7 +53,7 @@ hierarchy -check -top $top
 
 # reset replicas
 # The replicas of the core reset are equal flops, which opt_merge would fold into one that drives every unit.
-setattr -set keep 1 w:*g_replica* w:front_*_rst_n %u %ci1 t:$dff %i
+setattr -set keep 1 w:*g_replica* w:front_*_rst_n %u %ci1 {t:$dff} %i
 
 # generic synthesis
 # The stock adder map (FAx1, HAxp5) is left out and adders get a Kogge-Stone carry

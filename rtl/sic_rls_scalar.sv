@@ -323,42 +323,18 @@ module sic_rls_scalar (
     m_term[2] <= m_term[1];
   end
 
-  // complex sum from the carry-save halves, where the two free carry bits add the
-  // ones that complete the negation of ii
-  function automatic logic [85:0] compress(input logic [42:0] x, input logic [42:0] y, input logic [42:0] z);
-    return {(x & y | x & z | y & z) << 1, x ^ y ^ z};
-  endfunction
-
-  logic [42:0] rr_sum;
-  logic [42:0] rr_carry;
-  logic [42:0] ii_sum;
-  logic [42:0] ii_carry;
-  logic [42:0] ri_sum;
-  logic [42:0] ri_carry;
-  logic [42:0] ir_sum;
-  logic [42:0] ir_carry;
-
-  sic_mul24x18 u_mul_rr (.clk(clk), .a(y_re), .b(x_re), .sum(rr_sum), .carry(rr_carry));
-  sic_mul24x18 u_mul_ii (.clk(clk), .a(y_im), .b(x_im), .sum(ii_sum), .carry(ii_carry));
-  sic_mul24x18 u_mul_ri (.clk(clk), .a(y_im), .b(x_re), .sum(ri_sum), .carry(ri_carry));
-  sic_mul24x18 u_mul_ir (.clk(clk), .a(y_re), .b(x_im), .sum(ir_sum), .carry(ir_carry));
-
-  logic [85:0]        re_first;
-  logic [85:0]        re_second;
-  logic [85:0]        im_first;
-  logic [85:0]        im_second;
   logic signed [42:0] sum_re;
   logic signed [42:0] sum_im;
 
-  assign re_first = compress(rr_sum, rr_carry, ~ii_sum);
-  assign re_second = compress(re_first[42:0], re_first[85:43] | 43'd1, ~ii_carry);
-  assign im_first = compress(ri_sum, ri_carry, ir_sum);
-  assign im_second = compress(im_first[42:0], im_first[85:43], ir_carry);
-
-  always_ff @(posedge clk) begin
-    sum_re <= re_second[42:0] + (re_second[85:43] | 43'd1);
-    sum_im <= im_second[42:0] + im_second[85:43];
-  end
+  sic_cmul24x18 u_cmul (
+    .clk    (clk),
+    .y_re   (y_re),
+    .y_im   (y_im),
+    .x_re   (x_re),
+    .x_im   (x_im),
+    .sum_re (sum_re),
+    .sum_im (sum_im)
+  );
 
   logic [47:0]        uu;
   logic signed [47:0] pa_re;
