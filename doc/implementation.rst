@@ -17,7 +17,8 @@ for a starting utilisation of 52%:
 
    A_core = (A_cells + A_macros) / 0.52
 
-where A_cells is the standard-cell area after the scan flops are swapped in
+where A_cells is the standard-cell area after the synthesis buffers are
+removed and the scan flops are swapped in
 and A_macros = 1,264 um² (two 8.36 x 42.0 um and two 8.36 x 33.6 um
 macros). Since the aspect ratio applies to the die, the die height H solves
 
@@ -31,17 +32,18 @@ width to whole sites of 0.054 um. The die aspect stays within 1.59 to 1.61.
 
    * - Quantity
      - Value
+   * - synthesised cells
+     - 111,425, of them 10,187 buffers that the floorplan removes
    * - standard cells after the scan swap
-     - 145,154 instances, 19,032 um²
+     - 14,438 um²
    * - core
-     - 251.424 x 155.520 um, 39,101 um²
+     - 221.184 x 136.620 um, 30,218 um²
    * - die
-     - 255.744 x 159.840 um, aspect 1.600
+     - 225.504 x 140.940 um, aspect 1.600
    * - starting utilisation
-     - 51.9%
+     - 52.0%
 
-Note that this netlist is the first count of the full RTL and is 2.8 times the
-planned 52,000 cells. The outline follows the netlist, so it shrinks with the
+Note that this netlist is 2.1 times the planned 52,000 cells. The outline follows the netlist, so it shrinks with the
 size work on the RTL and needs no script change.
 
 Memories
@@ -259,7 +261,7 @@ After global placement, the scan flops are sorted along a serpentine over
      - Length
    * - 0 to 14
      - ``clk``
-     - equal within one flop (1,033 on the current netlist)
+     - equal within one flop (888 or 889 on the current netlist)
    * - 15
      - ``aclk``
      - every ``aclk`` register (116 on the current netlist)
@@ -340,9 +342,11 @@ tree in place of the kit's full-adder cells, and runs ABC with the flow's
 delay script at the clock period. Register names are kept (``name_reg`` for
 each bit), and the clock gates are kept as instantiated.
 
-Global placement is routability-driven at a target density of 0.60. The
-chains and spare cells follow, then ``repair_design``, legalisation and the
-checks.
+The floorplan removes every buffer that ABC inserted, because ABC buffers
+high-fanout nets as chains of ``BUFx2``. Global placement is routability-driven
+at a target density of 0.60. The chains and spare cells follow, then
+``repair_design`` with a fanout limit of 24, so that high-fanout nets become
+buffer trees, then legalisation and the checks.
 
 ``scripts/check_floorplan.tcl`` holds ``4_place.odb`` to the outline, the
 starting utilisation (51 to 54%), the memories' positions, orientations and

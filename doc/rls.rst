@@ -22,7 +22,7 @@ The engine contains five units:
        restart, clock-gate enables, status pulses
    * - P-unit, one per bank
      - ``sic_rls_punit``
-     - one complex 24x18 multiplier (four ``sic_mul24x18``), bank port,
+     - one complex 24x18 multiplier (``sic_cmul24x18``, four ``sic_mul24x18``), bank port,
        shift on read, the rows of A as a shift chain and the unit's own
        rows of k as a chain
    * - scalar unit

@@ -3,4 +3,5 @@ r01,LEAK_TAPS 16 before the RLS size rework,synthesis,,,,,,18107,r01-first-synth
 r02,LEAK_TAPS 16 before the RLS size rework,global placement (timing-driven; stopped after 50 min),,,,,,,r02-buffer-chains.rst
 r03,LEAK_TAPS 16 before the RLS size rework,detailed placement,-992.6,-1587.6,-11.7,,,20555,r02-buffer-chains.rst
 r04,LEAK_TAPS 12 after the RLS size rework,detailed placement,-1115.0,-1654.8,-11.3,,,16962,r02-buffer-chains.rst
-r05,LEAK_TAPS 12 after the RLS size rework,detailed placement (ABC buffers removed at the floorplan; fanout limit for repair_design),-1289.8,-1870.5,-11.3,,,16223,r02-buffer-chains.rst
+r05,LEAK_TAPS 12 after the RLS size rework,detailed placement (ABC buffers removed at the floorplan; fanout limit for repair_design),-1289.8,-1870.5,-11.3,,,16223,r03-fanout-trees.rst
+r06,LEAK_TAPS 12 after the RLS size rework (ABC map script),synthesis,,,,,,13679,r03-fanout-trees.rst
