@@ -5,3 +5,4 @@ r03,LEAK_TAPS 16 before the RLS size rework,detailed placement,-992.6,-1587.6,-1
 r04,LEAK_TAPS 12 after the RLS size rework,detailed placement,-1115.0,-1654.8,-11.3,,,16962,r02-buffer-chains.rst
 r05,LEAK_TAPS 12 after the RLS size rework,detailed placement (ABC buffers removed at the floorplan; fanout limit for repair_design),-1289.8,-1870.5,-11.3,,,16223,r03-fanout-trees.rst
 r06,LEAK_TAPS 12 after the RLS size rework (ABC map script),synthesis,,,,,,13679,r03-fanout-trees.rst
+r07,LEAK_TAPS 12; reset replicas kept; complex multiplier module (commit 897c00f; clean-checkout make ci),detailed placement,-1132.8,-1260.0,-11.2,,,16367,r03-fanout-trees.rst

@@ -10,7 +10,7 @@ four memory macros. The specification is in [doc/](doc/index.rst).
 
 ![placed layout](runs/layout.png)
 
-The picture is the placed block of run r05 (commit 02b3643): the two rings at
+The picture is the placed block of run r05 (netlist of commit 02b3643): the two rings at
 the west edge, the covariance banks on the south edge, the M8/M9 mesh over
 the core.
 
@@ -26,14 +26,14 @@ placement only, and misses the clock there by more than a period.
 | RLS update, cycles | at most 256 | 238 (224 off the cap) | same run |
 | receive latency, cycles pin to pin | at most 4 | 4 | same run |
 | mutants caught | 85% and 70% | 28 of 30, 19 of 20 | `--only mutants`, f1d97d2 |
-| standard cells | about 52,000 | 111,425 after synthesis | r04, 02b3643 |
-| setup slack at SS after placement | about -50 ps or better | -1290 ps | r05, 02b3643 |
-| hold slack at FF after placement | not negative | -11 ps | r05, 02b3643 |
-| SLVT share | at most 28% | 11.4% after synthesis | r04, 02b3643 |
+| standard cells | about 52,000 | 112,882 after synthesis | r07, 897c00f |
+| setup slack at SS after placement | about -50 ps or better | -1133 ps | r07, 897c00f |
+| hold slack at FF after placement | not negative | -11 ps | r07, 897c00f |
+| SLVT share | at most 28% | 11.4% after synthesis | r05, 02b3643 |
 | idle power against full load | at most 15% | 5.1% (estimate, synthesised netlist) | `make check-power`, 1be807a RTL before the reset change |
 | partial-load power against full load | at most 60% | 51.8% (estimate, same run) | same run |
-| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | r05 floorplan |
-| starting utilisation | 52% | 52.0% | r05 floorplan |
+| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | r07 floorplan |
+| starting utilisation | 52% | 52.0% | r07 floorplan |
 
 Closed: the specification, reference model, RTL of every unit at full size,
 the block testbench with eleven runs (`signoff run --only lock,design,bench`
@@ -61,7 +61,8 @@ checks that they equal the committed ones, runs `signoff run signoff/sic.toml
 floorplan, grid and global placement (failing on an unconstrained endpoint,
 an unmatched constraint, an illegal macro or an unconnected supply), holds
 the placement to the floorplan and scan targets, runs `signoff run --early` on
-the placed database and runs the four-state reset simulation.
+the placed database and runs the four-state reset simulation. From a clean
+checkout of commit 897c00f it passed in 44 minutes on 15 cores.
 
 Required tools, all on the path: `signoff` (the project's sign-off command),
 `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog` and `python3`
