@@ -110,7 +110,7 @@ First review of the plan
      - FIR built from real MAC lanes, one per four taps (about 2,000 cells
        a step). Size table corrected.
      - first synthesis count per unit, then ``LEAK_TAPS`` set
-     - open: 145,154 cells at 12 taps in the first synthesis, 2.8 times the plan; RLS engine reduced from 78,707 to 54,605 cells since
+     - open: 146,524 cells at 16 taps in the first synthesis (run r01) and 112,882 at 12 taps after the RLS engine went from 78,707 to 54,605 cells (run r07), 2.2 times the plan
    * - R11
      - The flop overhead at SS is about 170 ps, not 100, so the placement
        target left 20 ps for the tree and routing.
@@ -118,7 +118,7 @@ First review of the plan
      - 770 ps of logic and wire per stage, 680 ps targeted at placement,
        24×18 multipliers in three stages.
      - placed timing at SS within 5% of the period
-     - open: no placed timing of the current netlist yet
+     - open: -1133 ps at SS after placement (run r07)
    * - R12
      - The south half held the RLS logic and three macros at 62 to 72%
        density, and the channel between the covariance banks was a quarter
@@ -127,14 +127,14 @@ First review of the plan
      - RLS region sized from its area, about 55% of the core height, banks
        about 70 um apart facing each other.
      - placement run, region density and congestion map
-     - open: placement not finished
+     - open: placed in run r07; region density and congestion not read yet
    * - R13
      - Sixteen equal chains with one on ``aclk`` alone cannot exist.
      - medium
      - 15 ``clk`` chains balanced within one flop, one shorter ``aclk``
        chain.
      - scan chain script on the scan netlist
-     - open: chains not stitched on the current netlist
+     - chains stitched in run r07 (15 of 890 or 891 flops, one aclk chain of 116); the scan shift simulation is not written yet
 
 Second set of cases
 -------------------
