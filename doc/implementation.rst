@@ -247,6 +247,18 @@ The ``aclk`` tree alone arrives about 400 ps before ``clk`` (103 against
 few rounds, each sized from the delay that a buffer was seen to add, until
 the mean register arrivals of the two clocks are within 10 ps at SS.
 
+Port budgets count from the mean arrival, so each port register must be
+clocked within 5% of the period of that mean at every corner. The tree builder
+reached the west edge late: the leaves of the ungated branch that clock the
+``tx_``, ``obs_`` and ``rx_in_`` registers were up to 63 ps after the mean at FF
+(run r14, before the step below), and hold repair at those inputs could not
+close the gap. ``flow/cts_ports.tcl`` therefore measures every port register
+against its clock's mean at SS and FF and feeds each leaf that is more than
+15 ps off from the tap higher up its own branch whose arrival fits best,
+through a ``BUFx12f`` beside that tap. Taps are taken through buffers only,
+so that no leaf leaves its clock gate. In r14, three rounds and 19 buffers
+brought the worst port register from +63.2 to +38.9 ps.
+
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that port budgets count from the propagated mean
 arrival. Hold is then repaired at every corner with a margin of 15 ps and
@@ -259,7 +271,15 @@ Global routing keeps signals on M2 to M7 and the clock tree on M4 to M7, with
 40% of M2 and M3 and 25% of M4 to M7 held back for the pins and rails. M8 and
 M9 carry only the supply mesh and the block's supply pins. Detailed routing
 uses the same layers, after which every row is filled with decap and filler
-cells of the RVT flavour. ``flow/final.tcl`` writes the hand-off database, DEF
+cells of each threshold flavour.
+
+The routed wires are then extracted with the kit's rules, in a session of its
+own because the extractor drops the router's patches from the database in
+memory. The ECO stage (``flow/eco.tcl``) reads that parasitic file for every
+corner, repairs setup with ``scan_en`` held low and hold with it free, and
+legalises only the new and resized cells while every other cell is locked.
+Each net whose pins changed or moved loses its wires, and the router rebuilds
+only those. ``flow/final.tcl`` writes the hand-off database, DEF
 and netlist, and KLayout streams the GDS with the kit's cell layouts. The
 memories have no layout in the kit, so their cells stay empty in the GDS.
 

@@ -1,4 +1,4 @@
-set input_db $::env(BUILD)/5_1_tree.odb
+set input_db $::env(BUILD)/5_2_ports.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set block [ord::get_db_block]
@@ -18,7 +18,13 @@ if {[info exists ::env(CTS_SETUP_PASSES)] && $::env(CTS_SETUP_PASSES) > 0} {
   repair_timing -setup -setup_margin 0 -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
 }
 unset_case_analysis [get_ports scan_en]
+# Hold is repaired with the kit's delay cells, which the bar on weak drives
+# (*xp*) otherwise takes away. With buffers alone, 14,212 of them left the port
+# inputs 54 ps short at FF (run r14).
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 15 -allow_setup_violations
+set_dont_use $delay_cells
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { fail "placement is not legal: $message" }

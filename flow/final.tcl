@@ -1,4 +1,4 @@
-set input_db $::env(BUILD)/7_route.odb
+set input_db $::env(BUILD)/8_eco.odb
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/checks.tcl
 set block [ord::get_db_block]

@@ -23,10 +23,11 @@ FLOW_TCL := flow/setup.tcl flow/checks.tcl
 
 PYTHON_EXE ?= python3
 ROUTE_ITERATIONS ?= 64
-CTS_SETUP_PASSES ?= 0
-export ROUTE_ITERATIONS CTS_SETUP_PASSES
+CTS_SETUP_PASSES ?= 4
+ECO_SETUP_PASSES ?= 4
+export ROUTE_ITERATIONS CTS_SETUP_PASSES ECO_SETUP_PASSES
 
-.PHONY: synth synth-units floorplan grid place cts groute route final gds picture flow-ci check-floorplan clean-flow FORCE
+.PHONY: synth synth-units floorplan grid place cts groute route eco final gds picture flow-ci check-floorplan clean-flow FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -35,6 +36,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 synth-units: $(BUILD)/reports/synth_units.txt
@@ -88,7 +90,13 @@ $(BUILD)/stamps/5_1_tree: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_1_tree.odb: $(BUILD)/stamps/5_1_tree
 	$(OPENROAD) -log $(BUILD)/logs/5_1_tree.log flow/cts.tcl
 
-$(BUILD)/stamps/5_cts: $(BUILD)/5_1_tree.odb FORCE
+$(BUILD)/stamps/5_2_ports: $(BUILD)/5_1_tree.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/cts_ports.tcl $(FUNC_SDC),$(THREADS))
+
+$(BUILD)/5_2_ports.odb: $(BUILD)/stamps/5_2_ports
+	$(OPENROAD) -log $(BUILD)/logs/5_2_ports.log flow/cts_ports.tcl
+
+$(BUILD)/stamps/5_cts: $(BUILD)/5_2_ports.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/cts_repair.tcl $(FUNC_SDC),$(THREADS) $(CTS_SETUP_PASSES))
 
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/5_cts
@@ -106,7 +114,19 @@ $(BUILD)/stamps/7_route: $(BUILD)/6_groute.odb FORCE
 $(BUILD)/7_route.odb: $(BUILD)/stamps/7_route
 	$(OPENROAD) -log $(BUILD)/logs/7_route.log flow/droute.tcl
 
-$(BUILD)/stamps/final: $(BUILD)/7_route.odb FORCE
+$(BUILD)/stamps/7_extract: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/extract.tcl,$(THREADS))
+
+$(BUILD)/7_route.spef: $(BUILD)/stamps/7_extract
+	$(OPENROAD) -log $(BUILD)/logs/7_extract.log flow/extract.tcl
+
+$(BUILD)/stamps/8_eco: $(BUILD)/7_route.odb $(BUILD)/7_route.spef FORCE
+	$(call stamp,$^ $(FLOW_TCL) flow/eco.tcl $(FUNC_SDC),$(THREADS) $(ECO_SETUP_PASSES) $(ROUTE_ITERATIONS))
+
+$(BUILD)/8_eco.odb: $(BUILD)/stamps/8_eco
+	$(OPENROAD) -log $(BUILD)/logs/8_eco.log flow/eco.tcl
+
+$(BUILD)/stamps/final: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/final.tcl,)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/final

@@ -1,0 +1,103 @@
+set input_db $::env(BUILD)/7_route.odb
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# timing on the extracted wires
+# The kit has one set of extraction rules, which serves every corner.
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $::env(BUILD)/7_route.spef
+}
+puts "before the ECO"
+report_corner_slack
+
+# repair
+# As after the tree, setup is repaired with scan_en held low and hold with it free.
+# Changed and moved cells lose their wires, which the router then rebuilds alone.
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+# hold with the kit's delay cells, as after the tree
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+set_dont_use $delay_cells
+set_case_analysis 0 [get_ports scan_en]
+
+# Cells that kept their master are locked while the new and resized ones are
+# legalised, so that their wires stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed $name 1
+  }
+}
+set dirty {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set pins [net_pins $net]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  foreach pin $pins {
+    if {[dict exists $changed [lindex $pin 0]]} { set touched 1 }
+  }
+  if {!$touched} continue
+  lappend dirty $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $changed] cells added, resized or moved; [llength $dirty] nets to route again"
+global_route -end_incremental
+if {[llength $dirty]} {
+  detailed_route -output_drc $reports/8_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+}
+
+# fill
+set fillers {}
+foreach tag {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fillers
+global_connect
+check_supplies
+if {[catch {check_placement -verbose} message]} { fail "placement is not legal after the ECO: $message" }
+
+write_db $::env(BUILD)/8_eco.odb.tmp
+file rename -force $::env(BUILD)/8_eco.odb.tmp $::env(BUILD)/8_eco.odb
