@@ -261,8 +261,13 @@ brought the worst port register from +63.2 to +38.9 ps.
 
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that port budgets count from the propagated mean
-arrival. Hold is then repaired at every corner with a margin of 15 ps and
-``scan_en`` left free, so that the shift paths are repaired too.
+arrival. Setup is repaired in four passes with ``scan_en`` held low. Hold is
+then repaired at every corner with a margin of 15 ps and ``scan_en`` left
+free, so that the shift paths are repaired too. The kit's delay cells
+(``HB1xp67`` to ``HB4xp67``) are allowed for this step only, since the bar on
+weak drives would otherwise leave only buffers. With buffers alone, 14,212
+of them left the port inputs 54 ps short at FF; with the delay cells, 7,868
+cells closed hold with 8.4 ps to spare (run r14, estimated wires).
 
 Routing
 -------

@@ -14,3 +14,5 @@ r12,commit 26d0be5: RLS capture registered ahead,detailed placement,-432.4,-88.2
 r12,commit 26d0be5 after the clock tree: memories on own buffers; two setup passes; 15711 hold buffers,clock tree and repair,-69.7,-1.0,-81.9,,,19110,r09-rtl-pipelining.rst
 r13,commit 1fb4c49: normaliser shift copies; FIR lane slots kept apart,detailed placement,-394.2,-63.2,-12.0,,,17496,r09-rtl-pipelining.rst
 r12,commit 26d0be5 after global route,global route,-104.7,-3.6,-89.3,0,,19110,r09-rtl-pipelining.rst
+r14,netlist of r13 (RTL of 1fb4c49) after the tree: port taps; four setup passes; 7868 hold cells with the kit's delay cells,clock tree and repair,-68.5,-0.6,8.4,,,18739,r14-routed.rst
+r14,same database after global route,global route,-101.2,-5.5,5.7,0,,18739,r14-routed.rst
