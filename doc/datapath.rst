@@ -351,11 +351,12 @@ sample one place earlier (from the PA output for lane 0). Taps at or above
 
 Each lane keeps its sum in carry-save form, and a subtracted product enters
 as its two inverted words with two carry-in ones. Lane 0 starts its sums at
-2^18 for the rounding. The slot, the first-product flag and the subtract flag
-are registered a cycle ahead in every lane. The lane sums are merged in one
-registered carry-save stage (pairs, fours, then all eight, with absent lanes
-passed around) at the end of cycle 11 for the real part and at the end of
-cycle 3 of the next window for the imaginary part. The low 21 bits of the
+2^18 for the rounding. One-hot picks of the tap and the sample, the
+first-product flag and the subtract flag are registered a cycle ahead in every
+lane, and the operand selects are AND-OR gates on the picks. The lane sums are
+merged in one registered carry-save stage (pairs, fours, then all eight, with
+absent lanes passed around) at the end of cycle 11 for the real part and at
+the end of cycle 3 of the next window for the imaginary part. The low 21 bits of the
 result are added in the next cycle, and the high bits with rounding and
 saturation as the estimate register loads. Both stages share a gate that is
 open for the edges at the end of cycles 3, 4, 11 and 12, and the value that
@@ -487,14 +488,14 @@ Size and timing
      - 12,165
      - 498
    * - ``sic_leakfir``, 12 taps
-     - 10,699
-     - 505
+     - 9,726
+     - 504
    * - ``sic_leakfir``, 16 taps
-     - 14,059
-     - 439
+     - 12,805
+     - 510
    * - ``sic_leakfir``, 32 taps
-     - 27,505
-     - 499
+     - 25,040
+     - 508
    * - ``sic_rxpath``
      - 608
      - 630

@@ -209,6 +209,19 @@ P-unit registers the decode of the slot and one-hot picks of its π and k
 operands, so no operand select waits for a counter in the cycle of the issue.
 The gain pass moves its π pick down the chain by a shift.
 
+The 1/λ steps of pass E take s as a one-hot pick that is cleared at the cap.
+Each P-unit decodes it once from s and the cap flag and copies it for every
+step, part and half word. Both change only at a capture, and pass E reads them
+more than 80 cycles later. Each P-unit also rounds the negated imaginary part
+of its result beside the result, so the conjugate written to (j,i), in its own
+bank or in the other, needs no negation. The normaliser shift reaches each part
+of each P-unit from a register of its own.
+
+The product r·α is m + n - 1 or m + n bits long, where m and n are the bit
+lengths of r and α. The scalar unit therefore prepares the normalising shift
+of c from the two lengths while the product is in the multiplier, and tests
+bit m + n - 1 of the product when it arrives.
+
 Schedule
 --------
 

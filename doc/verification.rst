@@ -279,6 +279,15 @@ check's own proof does not finish on this design.
        or pass E start reloads the counter before it is read, and in
        between it reaches only the bank addresses while their enables are
        low and the pass E tags, which carry no valid flag then.
+   * - ``sic_rls_punit``: bit 10 of the input of a 1/λ step inverted in
+       the sticky bit
+     - Bit 10 reaches the sticky bit only at s = 12. The mutant changes the
+       sticky bit only when bits 9:0 of the step's input are zero. At s = 12
+       a rounding of Y is an exact tie only when X is a multiple of 2^35,
+       which a 28-bit X never is, so a sticky bit that the mutant sets
+       decides nothing. One that it clears changes the result only when
+       every other bit that the steps drop is clear and the half bit of the
+       last step is set, which takes an X of magnitude 2^34 or more.
    * - ``sic_pamodel``: reset term of ``result_en`` stuck inactive
      - The result register then keeps its last value through a core reset.
        The unit's gate closes in the first cycle after the reset and opens

@@ -52,7 +52,7 @@ hierarchy -check -top $top
 # Replicated registers (reset copies, counter and control copies, the FIR lanes'
 # own slot registers) are equal flops, which opt_merge would fold into one that
 # drives every copy's loads across the die.
-setattr -set keep 1 w:*g_replica* w:front_*_rst_n w:*g_lane*slot* %u %ci1 {t:$dff} %i
+setattr -set keep 1 w:*g_replica* w:front_*_rst_n w:*g_lane*slot* %u %u %ci1 {t:$dff} %i
 
 # generic synthesis
 # The stock adder map (FAx1, HAxp5) is left out and adders get a Kogge-Stone carry

@@ -215,11 +215,10 @@ module sic_leakfir #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     localparam logic [WIDTH-1:0] START = l == 0 ? ROUND : '0;
 
-    logic [3:0]         slot;
+    logic [7:0]         slot_tap;
+    logic [8:0]         slot_sample;
     logic               slot_first;
     logic               slot_subtract;
-    logic [2:0]         pick;
-    logic               use_q;
     logic signed [17:0] tap_re [4];
     logic signed [17:0] tap_im [4];
     logic signed [17:0] sample_re [4];
@@ -227,6 +226,8 @@ module sic_leakfir #(
     logic signed [17:0] first_re;
     logic signed [17:0] lane_tap;
     logic signed [17:0] lane_sample;
+    logic signed [17:0] lane_tap_next;
+    logic signed [17:0] lane_sample_next;
     logic [WIDTH-1:0]   partial_sum;
     logic [WIDTH-1:0]   partial_carry;
     logic [WIDTH-1:0]   addend_sum;
@@ -257,26 +258,29 @@ module sic_leakfir #(
     end
 
     // lane controls, decoded a cycle ahead and kept per lane
-    // The slot is the frame cycle one edge late. Gated windows end on an edge in cycle 0, so it holds 0.
+    // The picks follow the frame cycle one edge late. Gated windows end on an edge in cycle 0, so they hold slot 0.
     always_ff @(posedge unit_clk) begin
-      slot <= frame_cycle;
+      slot_tap <= 8'd1 << frame_cycle[2:0];
+      slot_sample <= frame_cycle == 4'd0 ? 9'h100 : 9'(8'd1 << {frame_cycle[2:1], frame_cycle[0] ^ frame_cycle[3]});
       slot_first <= frame_cycle == 4'd2 || frame_cycle == 4'd10;
       slot_subtract <= frame_cycle == 4'd3 || frame_cycle == 4'd5 || frame_cycle == 4'd7 || frame_cycle == 4'd9;
     end
 
     // taps in the order cr0 ci0 cr1 ci1 ..., samples swapped for the imaginary half
-    assign pick = slot[2:0];
-    assign use_q = slot[0] ^ slot[3];
+    // Pick bit 2k + 1 selects the imaginary tap or sample k, and sample bit 8 the input of slot 0.
+    always_comb begin
+      lane_tap_next = '0;
+      lane_sample_next = slot_sample[8] ? first_re : 18'sd0;
+      for (int k = 0; k < 4; k++) begin
+        lane_tap_next = lane_tap_next | (slot_tap[2*k] ? tap_re[k] : 18'sd0) | (slot_tap[2*k+1] ? tap_im[k] : 18'sd0);
+        lane_sample_next = lane_sample_next | (slot_sample[2*k] ? sample_re[k] : 18'sd0)
+                           | (slot_sample[2*k+1] ? sample_im[k] : 18'sd0);
+      end
+    end
 
     always_ff @(posedge unit_clk) begin
-      lane_tap <= pick[0] ? tap_im[pick[2:1]] : tap_re[pick[2:1]];
-      if (slot == 4'd0) begin
-        lane_sample <= first_re;
-      end else if (use_q) begin
-        lane_sample <= sample_im[pick[2:1]];
-      end else begin
-        lane_sample <= sample_re[pick[2:1]];
-      end
+      lane_tap <= lane_tap_next;
+      lane_sample <= lane_sample_next;
     end
 
     always_ff @(posedge unit_clk) begin

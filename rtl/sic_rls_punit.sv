@@ -656,67 +656,134 @@ module sic_rls_punit #(
   logic               w_sticky_re [3];
   logic               w_sticky_im [3];
 
-  // local copies of s
-  // s changes only at a capture, which finds the engine idle, and pass E reads it
-  // more than 80 cycles later, so a copy one cycle behind equals s whenever it is
-  // read. Each step and part has a copy of its own, because the one s of the scalar
-  // unit, fanned out over both P-units, missed the clock.
-  logic [3:0]         s_step [3][2];
-  logic [11:0]        s_mask [3][2];
+  // one-hot pick of s (4 to 12), all clear at the cap
+  // s and at_cap change only at a capture, which finds the engine idle, and pass E reads
+  // them more than 80 cycles later, so picks two cycles behind equal them whenever they are
+  // read. Each step, part and half word has picks of its own, because one s fanned out over
+  // both P-units missed the clock.
+  logic [8:0] s_decode;
+  logic [8:0] s_pick [3][2][2];
+
+  always_ff @(posedge clk) begin
+    s_decode <= at_cap ? 9'd0 : 9'd1 << (s - 4'd4);
+  end
 
   for (genvar step = 0; step < 3; step++) begin : g_replica
     for (genvar part = 0; part < 2; part++) begin : g_part
-      logic [3:0] copy;
+      for (genvar group = 0; group < 2; group++) begin : g_group
+        logic [8:0] pick;
 
-      always_ff @(posedge clk) begin
-        copy <= s;
+        always_ff @(posedge clk) begin
+          pick <= s_decode;
+        end
+
+        always_ff @(posedge clk) begin
+          if (rst_n && e_issue) begin
+            assert (pick == (at_cap ? 9'd0 : 9'd1 << (s - 4'd4)));
+          end
+        end
+
+        assign s_pick[step][part][group] = pick;
       end
-
-      assign s_step[step][part] = copy;
-      assign s_mask[step][part] = ~({12{1'b1}} << (copy - 4'd1));
     end
   end
+
+  // bits 14:0 and the rounding bits take the low picks, bits 28:15 the high ones
+  function automatic logic signed [28:0] scaled(input logic signed [28:0] value, input logic [8:0] low,
+                                                input logic [8:0] high);
+    logic signed [28:0] result;
+    logic signed [28:0] shifted;
+    result = '0;
+    for (int v = 0; v < 9; v++) begin
+      shifted = value >>> (v + 4);
+      result = result | (shifted & {{14{high[v]}}, {15{low[v]}}});
+    end
+    return result;
+  endfunction
+
+  function automatic logic half_bit(input logic [28:0] value, input logic [8:0] pick);
+    return |(value[11:3] & pick);
+  endfunction
+
+  function automatic logic dropped(input logic [28:0] value, input logic [8:0] pick);
+    logic [10:0] below;
+    below[0] = value[0];
+    for (int k = 1; k < 11; k++) begin
+      below[k] = below[k-1] | value[k];
+    end
+    return |(below[10:2] & pick);
+  endfunction
 
   always_ff @(posedge clk) begin
     x_keep_re[0] <= x_diff_re;
     x_keep_im[0] <= x_diff_im;
     x_keep_re[1] <= x_keep_re[0];
     x_keep_im[1] <= x_keep_im[0];
-    w_re[0] <= 29'(x_diff_re) + (at_cap ? 29'sd0 : 29'(x_diff_re >>> s_step[0][0]));
-    w_im[0] <= 29'(x_diff_im) + (at_cap ? 29'sd0 : 29'(x_diff_im >>> s_step[0][1]));
-    w_half_re[0] <= !at_cap && x_diff_re[s_step[0][0]-4'd1];
-    w_half_im[0] <= !at_cap && x_diff_im[s_step[0][1]-4'd1];
-    w_sticky_re[0] <= !at_cap && |(12'(x_diff_re) & s_mask[0][0]);
-    w_sticky_im[0] <= !at_cap && |(12'(x_diff_im) & s_mask[0][1]);
+    w_re[0] <= 29'(x_diff_re) + scaled(29'(x_diff_re), s_pick[0][0][0], s_pick[0][0][1]);
+    w_im[0] <= 29'(x_diff_im) + scaled(29'(x_diff_im), s_pick[0][1][0], s_pick[0][1][1]);
+    w_half_re[0] <= half_bit(29'(x_diff_re), s_pick[0][0][0]);
+    w_half_im[0] <= half_bit(29'(x_diff_im), s_pick[0][1][0]);
+    w_sticky_re[0] <= dropped(29'(x_diff_re), s_pick[0][0][0]);
+    w_sticky_im[0] <= dropped(29'(x_diff_im), s_pick[0][1][0]);
     for (int n = 1; n < 3; n++) begin
-      w_re[n] <= 29'(x_keep_re[n-1]) + (at_cap ? 29'sd0 : w_re[n-1] >>> s_step[n][0]);
-      w_im[n] <= 29'(x_keep_im[n-1]) + (at_cap ? 29'sd0 : w_im[n-1] >>> s_step[n][1]);
-      w_half_re[n] <= !at_cap && w_re[n-1][s_step[n][0]-4'd1];
-      w_half_im[n] <= !at_cap && w_im[n-1][s_step[n][1]-4'd1];
-      w_sticky_re[n] <= !at_cap && (|(12'(w_re[n-1]) & s_mask[n][0]) || w_half_re[n-1] || w_sticky_re[n-1]);
-      w_sticky_im[n] <= !at_cap && (|(12'(w_im[n-1]) & s_mask[n][1]) || w_half_im[n-1] || w_sticky_im[n-1]);
+      w_re[n] <= 29'(x_keep_re[n-1]) + scaled(w_re[n-1], s_pick[n][0][0], s_pick[n][0][1]);
+      w_im[n] <= 29'(x_keep_im[n-1]) + scaled(w_im[n-1], s_pick[n][1][0], s_pick[n][1][1]);
+      w_half_re[n] <= half_bit(w_re[n-1], s_pick[n][0][0]);
+      w_half_im[n] <= half_bit(w_im[n-1], s_pick[n][1][0]);
+      w_sticky_re[n] <= dropped(w_re[n-1], s_pick[n][0][0]) || w_half_re[n-1] || w_sticky_re[n-1];
+      w_sticky_im[n] <= dropped(w_im[n-1], s_pick[n][1][0]) || w_half_im[n-1] || w_sticky_im[n-1];
     end
   end
 
-  logic signed [29:0] y_round_re;
-  logic signed [29:0] y_round_im;
+  logic               y_up_re;
+  logic               y_up_im;
+  logic               y_high_re;
+  logic               y_high_im;
+  logic               y_low_re;
+  logic               y_low_im;
   logic signed [23:0] y_re_word;
   logic signed [23:0] y_im_word;
+  logic signed [23:0] y_conj_word;
 
-  assign y_round_re = 30'(w_re[2]) + 30'(w_half_re[2] & (w_sticky_re[2] | w_re[2][0]));
-  assign y_round_im = 30'(w_im[2]) + 30'(w_half_im[2] & (w_sticky_im[2] | w_im[2][0]));
+  // rounding, with the saturation limits tested on the unrounded sum
+  assign y_up_re = w_half_re[2] & (w_sticky_re[2] | w_re[2][0]);
+  assign y_up_im = w_half_im[2] & (w_sticky_im[2] | w_im[2][0]);
+  assign y_high_re = !w_re[2][28] && (|w_re[2][27:23] || (y_up_re && &w_re[2][22:0]));
+  assign y_high_im = !w_im[2][28] && (|w_im[2][27:23] || (y_up_im && &w_im[2][22:0]));
+  assign y_low_re = w_re[2][28] && (!(&w_re[2][27:23]) || (!y_up_re && w_re[2][22:0] == '0));
+  assign y_low_im = w_im[2][28] && (!(&w_im[2][27:23]) || (!y_up_im && w_im[2][22:0] == '0));
 
   // held through the second slot of a pair, which writes the conjugate
   logic word_clk;
 
   sic_clkgate u_gate_word (.clk(clk), .en(e_valid[9] && e_active[9]), .test_en(scan_en), .gclk(word_clk));
 
+  // the negated imaginary part is rounded beside the word, so that no write negates
+  // and the other unit takes the conjugate straight from its register
   always_ff @(posedge word_clk) begin
-    y_re_word <= satsym24(y_round_re);
-    y_im_word <= e_diag[9] ? 24'sd0 : satsym24(y_round_im);
+    if (y_high_re) begin
+      y_re_word <= 24'sd8388607;
+    end else if (y_low_re) begin
+      y_re_word <= -24'sd8388607;
+    end else begin
+      y_re_word <= 24'(w_re[2]) + 24'(y_up_re);
+    end
+    if (e_diag[9]) begin
+      y_im_word <= '0;
+      y_conj_word <= '0;
+    end else if (y_high_im) begin
+      y_im_word <= 24'sd8388607;
+      y_conj_word <= -24'sd8388607;
+    end else if (y_low_im) begin
+      y_im_word <= -24'sd8388607;
+      y_conj_word <= 24'sd8388607;
+    end else begin
+      y_im_word <= 24'(w_im[2]) + 24'(y_up_im);
+      y_conj_word <= 24'(~w_im[2]) + 24'(!y_up_im);
+    end
   end
 
-  assign y_word = {y_im_word, y_re_word};
+  assign y_word = {y_conj_word, y_re_word};
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -742,8 +809,8 @@ module sic_rls_punit #(
     end else begin
       waddr <= e_addr[10];
       case (e_write[10])
-        WRITE_CONJ_OWN: wdata <= {16'd0, 24'(-y_im_word), y_re_word};
-        WRITE_CONJ_OTHER: wdata <= {16'd0, 24'(-$signed(other_y[47:24])), other_y[23:0]};
+        WRITE_CONJ_OWN: wdata <= {16'd0, y_conj_word, y_re_word};
+        WRITE_CONJ_OTHER: wdata <= {16'd0, other_y};
         default: wdata <= {16'd0, y_im_word, y_re_word};
       endcase
     end

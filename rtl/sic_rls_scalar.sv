@@ -469,12 +469,19 @@ module sic_rls_scalar (
 
   // normaliser shift for the p-units, pi_shift + 23, one register for each part of each
   // unit, because one pi_shift fanned out over both P-units missed the clock
+  // the copies load in every cycle, because synthesis keeps apart only flops without an
+  // enable, and the peaks hold from cycle 82 to the next capture, so every copy equals
+  // pi_shift + 23 while the normaliser reads it
   for (genvar copy = 0; copy < 4; copy++) begin : g_replica
     logic [5:0] shift;
 
     always_ff @(posedge clk) begin
-      if (shift_take) begin
-        shift <= 6'(bit_length(46'(a_peak0 | a_peak1)));
+      shift <= 6'(bit_length(46'(a_peak0 | a_peak1)));
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && (expo_take || pi_valid)) begin
+        assert (shift == 6'(pi_shift + 6'sd23));
       end
     end
 
@@ -497,30 +504,42 @@ module sic_rls_scalar (
     end
   end
 
+  // q_sum holds from the take, so the sticky bit and the exponents are formed beside the
+  // alignment and the rounding only adds and picks
+  logic               q_sticky;
+  logic signed [11:0] q_expo_low;
+  logic signed [11:0] q_expo_up;
+  logic signed [11:0] q_offset_low;
+  logic signed [11:0] q_offset_up;
+
   always_ff @(posedge clk) begin
     q_length <= bit_length(46'(q_sum));
     q_nonpositive <= q_sum[47] || q_sum == '0;
     q_aligned <= 46'(q_sum) << (7'd46 - q_length);
+    q_sticky <= q_length > 7'd25 && |(46'(q_sum) & ~({46{1'b1}} << (q_length - 7'd25)));
+    q_expo_low <= q_base + 12'(q_length);
+    q_expo_up <= q_base + 12'(q_length) + 12'sd1;
+    q_offset_low <= q_base + 12'(q_length) + 12'sd24;
+    q_offset_up <= q_base + 12'(q_length) + 12'sd25;
   end
 
-  logic [24:0]        q_rounded;
-
-  assign q_rounded = 25'(q_aligned[45:22]) + 25'(q_aligned[21] & ((|q_aligned[20:0]) | q_aligned[22]));
-
-  logic signed [11:0] q_expo_low;
+  // the rounding carries out only from a mantissa of all ones
+  logic               q_up;
+  logic               q_carry;
   logic signed [11:0] q_offset;
 
-  assign q_expo_low = q_base + 12'(q_length);
+  assign q_up = q_aligned[21] & (q_sticky | q_aligned[22]);
+  assign q_carry = q_up && &q_aligned[45:22];
 
   always_ff @(posedge clk) begin
-    if (q_rounded[24]) begin
+    if (q_carry) begin
       q_mant <= 24'd8388608;
-      q_expo <= q_expo_low + 12'sd1;
-      q_offset <= q_expo_low + 12'sd25;
+      q_expo <= q_expo_up;
+      q_offset <= q_offset_up;
     end else begin
-      q_mant <= q_rounded[23:0];
+      q_mant <= q_aligned[45:22] + 24'(q_up);
       q_expo <= q_expo_low;
-      q_offset <= q_expo_low + 12'sd24;
+      q_offset <= q_offset_low;
     end
   end
 
@@ -561,8 +580,11 @@ module sic_rls_scalar (
   logic [23:0] g_top;
   logic        g_guard;
   logic        g_rest;
-  logic [24:0] g_rounded;
+  logic        g_up;
+  logic        g_over;
+  logic [23:0] g_rounded;
 
+  // the rounding carries out only from a mantissa of all ones
   always_comb begin
     if (g_sum[27]) begin
       g_top = g_sum[27:4];
@@ -573,7 +595,9 @@ module sic_rls_scalar (
       g_guard = g_sum[2];
       g_rest = |g_sum[1:0] || g_sticky;
     end
-    g_rounded = 25'(g_top) + 25'(g_guard & (g_rest | g_top[0]));
+    g_up = g_guard & (g_rest | g_top[0]);
+    g_over = g_up && &g_top;
+    g_rounded = g_top + 24'(g_up);
   end
 
   // the exponent follows the mantissa by one cycle, because the divider takes it
@@ -583,9 +607,9 @@ module sic_rls_scalar (
   logic signed [11:0] g_expo_held;
 
   always_ff @(posedge clk) begin
-    gamma_mant <= g_rounded[24] ? 24'd8388608 : g_rounded[23:0];
+    gamma_mant <= g_over ? 24'd8388608 : g_rounded;
     g_wide <= g_sum[27];
-    g_carry <= g_rounded[24];
+    g_carry <= g_over;
     g_expo_held <= g_expo;
   end
 
@@ -621,26 +645,68 @@ module sic_rls_scalar (
   end
 
   // c = r alpha, normalised to 17 bits
-  logic [6:0]  c_length;
-  logic [6:0]  c_length_now;
-  logic [35:0] c_product;
-  logic [18:0] c_keep;
-  logic        c_sticky;
-  logic [17:0] c_rounded;
-  logic [6:0]  c_drop;
+  // a product of operands m and n bits long is m + n - 1 or m + n bits long, so the shift
+  // is prepared from the operand lengths while the product is in the multiplier, and
+  // only bit m + n - 1 of the product is tested when it arrives
+  logic [4:0]         alpha_length;
+  logic [4:0]         r_length;
+  logic               c_zero;
+  logic [5:0]         c_base;
+  logic [35:0]        c_top;
+  logic [4:0]         c_drop;
+  logic               c_wide;
+  logic [6:0]         c_length;
+  logic [35:0]        c_product;
+  logic               c_long;
+  logic [19:0]        c_shifted;
+  logic               c_below;
+  logic [18:0]        c_keep;
+  logic               c_sticky;
+  logic [17:0]        c_rounded;
 
-  assign c_product = 36'(prod_re);
-  assign c_length_now = bit_length(46'(c_product));
-  assign c_drop = c_length_now > 7'd18 ? c_length_now - 7'd18 : 7'd0;
+  // r is held in the divider until the next update, so its length needs no enable, and
+  // its exponent is copied for the step shift and the exponent of c, which read it at
+  // least five cycles after it is formed
+  logic signed [11:0] r_expo_held;
 
   always_ff @(posedge clk) begin
-    c_length <= c_length_now;
-    c_keep <= 19'(c_product >> c_drop);
-    c_sticky <= |(c_product & ~({36{1'b1}} << c_drop));
+    r_expo_held <= r_expo;
+  end
+
+  always_ff @(posedge clk) begin
+    if (c_issue) begin
+      alpha_length <= 5'(bit_length(46'(alpha)));
+    end
+    r_length <= 5'(bit_length(46'(r_mant)));
+  end
+
+  always_ff @(posedge clk) begin
+    c_zero <= alpha_length == 5'd0 || r_length == 5'd0;
+    c_base <= 6'(alpha_length) + 6'(r_length) - 6'd1;
+    c_top <= 36'd1 << (6'(alpha_length) + 6'(r_length) - 6'd1);
+    c_drop <= 6'(alpha_length) + 6'(r_length) > 6'd19 ? 5'(alpha_length + r_length - 5'd19) : 5'd0;
+    c_wide <= 6'(alpha_length) + 6'(r_length) > 6'd18;
+  end
+
+  assign c_product = 36'(prod_re);
+  assign c_long = |(c_product & c_top);
+  assign c_shifted = 20'(c_product >> c_drop);
+  assign c_below = |(c_product & ~({36{1'b1}} << c_drop));
+
+  always_ff @(posedge clk) begin
+    c_length <= c_zero ? 7'd0 : 7'(c_base) + 7'(c_long);
+    c_keep <= c_long && c_wide ? c_shifted[19:1] : c_shifted[18:0];
+    c_sticky <= c_below || (c_long && c_wide && c_shifted[0]);
   end
 
   // a product of 17 bits is already normalised and is kept as it is
-  assign c_rounded = c_length > 7'd17 ? 18'(c_keep >> 1) + 18'(c_keep[0] & (c_sticky | c_keep[1])) : 18'(c_keep);
+  // c_keep is at most 18 bits long, so the rounding carries out only from c_keep[17:1] all ones
+  logic               c_up;
+  logic               c_carry;
+
+  assign c_up = c_length > 7'd17 && c_keep[0] && (c_sticky || c_keep[1]);
+  assign c_carry = c_up && &c_keep[17:1];
+  assign c_rounded = c_length > 7'd17 ? 18'(c_keep >> 1) + 18'(c_up) : 18'(c_keep);
 
   always_ff @(posedge clk) begin
     if (c_from_r) begin
@@ -650,12 +716,12 @@ module sic_rls_scalar (
       if (c_length == 7'd0) begin
         c_mant <= '0;
         c_expo <= r_expo;
-      end else if (c_rounded[17]) begin
+      end else if (c_carry) begin
         c_mant <= 17'd65536;
-        c_expo <= r_expo - 12'sd18 + 12'(c_length) - 12'sd17 + 12'sd1;
+        c_expo <= r_expo_held - 12'sd18 + 12'(c_length) - 12'sd17 + 12'sd1;
       end else begin
         c_mant <= c_rounded[16:0];
-        c_expo <= r_expo - 12'sd18 + 12'(c_length) - 12'sd17;
+        c_expo <= r_expo_held - 12'sd18 + 12'(c_length) - 12'sd17;
       end
     end
   end
@@ -663,7 +729,7 @@ module sic_rls_scalar (
   // shifts for pass e and the coefficient step
   always_ff @(posedge clk) begin
     t_shift <= 6'(clamp12(a_expo - (pi_expo + c_expo + 12'sd23 + pi_expo), 12'sd16, 12'sd44));
-    w_shift <= 7'(clamp12(-(pi_expo + r_expo + 12'sd16), -12'sd20, 12'sd44));
+    w_shift <= 7'(clamp12(-(pi_expo + r_expo_held + 12'sd16), -12'sd20, 12'sd44));
   end
 
   // error against the observation
