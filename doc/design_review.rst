@@ -118,7 +118,7 @@ First review of the plan
      - 770 ps of logic and wire per stage, 680 ps targeted at placement,
        24×18 multipliers in three stages.
      - placed timing at SS within 5% of the period
-     - open: -1133 ps at SS after placement (run r07)
+     - open: -394 ps at SS after placement (run r13); -68.5 ps after the tree and four passes of setup repair (run r14)
    * - R12
      - The south half held the RLS logic and three macros at 62 to 72%
        density, and the channel between the covariance banks was a quarter
@@ -127,14 +127,14 @@ First review of the plan
      - RLS region sized from its area, about 55% of the core height, banks
        about 70 um apart facing each other.
      - placement run, region density and congestion map
-     - open: placed in run r07; region density and congestion not read yet
+     - passed: global routing of run r14 has no overflow, with 23.4% of the capacity used
    * - R13
      - Sixteen equal chains with one on ``aclk`` alone cannot exist.
      - medium
      - 15 ``clk`` chains balanced within one flop, one shorter ``aclk``
        chain.
      - scan chain script on the scan netlist
-     - chains stitched in run r07 (15 of 890 or 891 flops, one aclk chain of 116); the scan shift simulation is not written yet
+     - passed: 15 chains of 888 or 889 flops and one ``aclk`` chain of 116; ``make check-scan`` shifts a pattern through every chain (run r09)
 
 Second set of cases
 -------------------
