@@ -79,6 +79,13 @@ change.
      - -63.2
      - +19.5
      - -12.0
+   * - r15
+     - 5d20a89, one-hot 1/λ picks, replicas kept by synthesis
+     -
+     - -261.5
+     - -24.7
+     - +132.6
+     - -11.2
 
 .. list-table:: Worst endpoint of each unit (ps)
    :header-rows: 1
@@ -155,10 +162,33 @@ Global routing of r12 has no overflow, with 23.9% of the capacity used and
 816,488 um of wire. With global-route parasitics the SS setup slack is
 -104.7 ps (TNS -3.6 ns) and the FF hold slack -89.3 ps.
 
+Replicas folded by synthesis
+----------------------------
+
+The rule in ``flow/synth.tcl`` that marks replica flops to be kept had one
+union for three patterns, so only the FIR slots and the reset front flops
+were kept. Every ``g_replica`` copy (the P-units' copies of s, the four
+normaliser-shift sets, the capture copies and the reset replicas) was
+folded into one flop again, and the copies of r11 to r13 gained little. In
+r15 the rule covers every pattern, and the 1/λ steps take a one-hot pick of
+s and the cap, copied per step, part and half word. The worst P-unit path
+moved from the 1/λ steps (-394 ps) to the operand selects of the multipliers.
+The worst endpoint of each unit in r15::
+
+   u_rls.u_punit1  -261.5 ps  87 violating  u_rls.u_seq.q_row[0]_reg/QN -> u_rls.u_punit1.u_cmul.u_mul_ii.two[7]_reg/D
+   u_rls.u_scalar  -187.3 ps  64 violating  u_rls.u_seq.term[1]_reg/QN -> u_rls.u_scalar.u_cmul.u_mul_rr.a_held[2]_reg/D
+   u_rls.u_punit0  -142.4 ps  81 violating  u_rls.u_seq.q_row[1]_reg/QN -> u_rls.u_punit0.u_cmul.u_mul_ii.two[1]_reg/D
+   u_regs          -110.4 ps  30 violating  u_axi.req_addr[2]_reg/QN -> u_regs.read_data[31]_reg/D
+   u_frame          -42.4 ps   4 violating  u_inport.tx_seen_reg/QN -> u_frame.frame_cycle[35]_reg/D
+
+Every one is a select or control register of one unit fanned out into
+another, where the path runs through up to seven fanout buffers before its
+first gate.
+
 Not done
 --------
 
-Placed timing at SS is still 344 ps short of the target of about -50 ps
-(r13).
+Placed timing at SS is still 212 ps short of the target of about -50 ps
+(r15).
 Setup repair after placement is not used, so the figures are those of the
 RTL and the placement alone. The scalar unit's internal add was not changed.
