@@ -207,7 +207,11 @@ k·conj(π) with its parts exchanged.
 The sequencer presents each pass E slot one cycle before it is issued. Each
 P-unit registers the decode of the slot and one-hot picks of its π and k
 operands, so no operand select waits for a counter in the cycle of the issue.
-The gain pass moves its π pick down the chain by a shift.
+The gain pass moves its π pick down the chain by a shift. The basis entry of q
+and the π entry of the coefficient steps are picked the same way, from one-hot
+copies that the sequencer registers from the next count, one for each part of
+each multiplier operand that they steer (two in each P-unit, two in the scalar
+unit).
 
 The 1/λ steps of pass E take s as a one-hot pick that is cleared at the cap.
 Each P-unit decodes it once from s and the cap flag and copies it for every

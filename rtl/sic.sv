@@ -93,6 +93,7 @@ module sic #(
   logic                   req;
   logic                   req_write;
   logic [11:0]            req_addr;
+  logic [11:0]            read_addr;
   logic [31:0]            req_data;
   logic [3:0]             req_strb;
   logic                   ack;
@@ -248,6 +249,7 @@ module sic #(
     .req            (req),
     .req_write      (req_write),
     .req_addr       (req_addr),
+    .read_addr      (read_addr),
     .req_data       (req_data),
     .req_strb       (req_strb),
     .ack            (ack),
@@ -264,6 +266,7 @@ module sic #(
     .req               (req),
     .req_write         (req_write),
     .req_addr          (req_addr),
+    .read_addr         (read_addr),
     .req_data          (req_data),
     .req_strb          (req_strb),
     .ack               (ack),

@@ -26,6 +26,7 @@ module sic_axi #(
   output logic        req,
   output logic        req_write,
   output logic [11:0] req_addr,
+  output logic [11:0] read_addr,
   output logic [31:0] req_data,
   output logic [3:0]  req_strb,
   input  logic        ack,
@@ -140,6 +141,9 @@ module sic_axi #(
       req_addr <= ar_addr;
     end
   end
+
+  // the held read address lets the register file decode a read ahead of its request
+  assign read_addr = ar_addr;
 
   // responses
   always_ff @(posedge aclk) begin

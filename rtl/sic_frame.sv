@@ -21,19 +21,17 @@ module sic_frame #(
 
     // the first transmit sample leaves the port register in cycle 1 of window 0, so the counter starts at 2
     // and cycle 0 then falls on the first pin cycle of every window.
+    // The cycle stays 0 until the counter runs, so tx_valid needs to reach only run and cycle[1].
+    // It comes from the west port and spreads to every copy, so it is kept off the other bits.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         run   <= 1'b0;
         start <= 1'b0;
         cycle <= 4'd0;
-      end else if (!run) begin
-        if (tx_valid) begin
-          run   <= 1'b1;
-          cycle <= 4'd2;
-        end
       end else begin
-        cycle <= cycle + 4'd1;
-        start <= (cycle == 4'd15);
+        run   <= run | tx_valid;
+        start <= run & (cycle == 4'd15);
+        cycle <= run ? cycle + 4'd1 : {2'b00, tx_valid, 1'b0};
       end
     end
 

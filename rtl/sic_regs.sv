@@ -8,6 +8,7 @@ module sic_regs #(
   input  logic                      req,
   input  logic                      req_write,
   input  logic [11:0]               req_addr,
+  input  logic [11:0]               read_addr,
   input  logic [31:0]               req_data,
   input  logic [3:0]                req_strb,
   output logic                      ack,
@@ -57,7 +58,6 @@ module sic_regs #(
   localparam logic [9:0] WORD_TAP           = 10'd64;
   localparam logic [9:0] WORD_COEF          = 10'd128;
   localparam logic [31:0] BLOCK_ID          = 32'h5349_4301;
-  localparam int          TAP_BITS          = $clog2(LEAK_TAPS);
 
   logic                     access;
   logic [9:0]               req_word;
@@ -99,12 +99,9 @@ module sic_regs #(
   logic                     skip_clk;
 
   logic [31:0]              read_mux;
-  logic [TAP_BITS-1:0]      tap_index;
-  logic [3:0]               coef_index;
-  logic                     in_taps;
-  logic                     in_coefs;
-  logic [17:0]              tap_word;
-  logic [17:0]              coef_word;
+  logic [11:0]              word_pick;
+  logic [2*LEAK_TAPS-1:0]   tap_pick;
+  logic [23:0]              coef_pick;
 
   assign access   = req & ~ack;
   assign req_word = req_addr[11:2];
@@ -306,45 +303,71 @@ module sic_regs #(
   assign lambda_s  = (lambda_raw < 4'd4) ? 4'd4 : ((lambda_raw > 4'd12) ? 4'd12 : lambda_raw);
 
   // read multiplexer
-  // tap and coefficient reads
-  // The words are picked by index, so that the read is a balanced tree and not a chain of compares.
-  assign tap_index  = req_word[TAP_BITS:1];
-  assign coef_index = req_word[4:1];
-  assign in_taps    = (req_word[9:6] == 4'd1) && ({1'b0, req_word[5:0]} < 7'(2 * LEAK_TAPS));
-  assign in_coefs   = (req_word[9:7] == 3'd1) && (req_word[6:0] < 7'd24);
+  // A read address is held in the front end from at least one aclk cycle before its
+  // request, so the word it picks is decoded from it and registered a cycle ahead. The
+  // read in the request cycle then only gathers the picked word.
+  localparam logic [9:0] NAMED_WORDS [12] = '{WORD_ID, WORD_CTRL, WORD_STATUS, WORD_UPDATE_CYCLES,
+                                              WORD_UPDATE_COUNT, WORD_SKIP_COUNT, WORD_DELAY, WORD_GAIN,
+                                              WORD_OBS_DELAY, WORD_LAMBDA, WORD_DELTA, WORD_THRESH};
 
-  always_comb begin
-    tap_word  = '0;
-    coef_word = '0;
-    if (in_taps)
-      tap_word = req_word[0] ? tap_shadow_q[tap_index] : tap_shadow_i[tap_index];
-    if (in_coefs)
-      coef_word = req_word[0] ? coef_q[18*coef_index +: 18] : coef_i[18*coef_index +: 18];
+  function automatic logic [11:0] named_pick(input logic [9:0] word);
+    for (int n = 0; n < 12; n++)
+      named_pick[n] = word == NAMED_WORDS[n];
+  endfunction
+
+  function automatic logic [2*LEAK_TAPS-1:0] tap_decode(input logic [9:0] word);
+    for (int n = 0; n < 2 * LEAK_TAPS; n++)
+      tap_decode[n] = word == WORD_TAP + 10'(n);
+  endfunction
+
+  function automatic logic [23:0] coef_decode(input logic [9:0] word);
+    for (int n = 0; n < 24; n++)
+      coef_decode[n] = word == WORD_COEF + 10'(n);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    word_pick <= named_pick(read_addr[11:2]);
+    tap_pick  <= tap_decode(read_addr[11:2]);
+    coef_pick <= coef_decode(read_addr[11:2]);
   end
+
+  logic [31:0] named_words [12];
+
+  assign named_words[0]  = BLOCK_ID;
+  assign named_words[1]  = {28'd0, commit_pending, 1'b0, adapt_en, cancel_en};
+  assign named_words[2]  = {25'd0, flag_misaligned, frame_run, flag_reload, rls_busy,
+                            flag_obs_overrun, flag_tx_overrun, commit_pending};
+  assign named_words[3]  = {23'd0, rls_update_cycles};
+  assign named_words[4]  = update_count;
+  assign named_words[5]  = skip_count;
+  assign named_words[6]  = {21'd0, delay_shadow};
+  assign named_words[7]  = {20'd0, g5_shadow, 4'd0, g3_shadow};
+  assign named_words[8]  = {24'd0, obs_delay_raw};
+  assign named_words[9]  = {28'd0, lambda_raw};
+  assign named_words[10] = {26'd0, delta_exp};
+  assign named_words[11] = {16'd0, thresh};
 
   always_comb begin
     read_mux = '0;
-    case (req_word)
-      WORD_ID:            read_mux = BLOCK_ID;
-      WORD_CTRL:          read_mux = {28'd0, commit_pending, 1'b0, adapt_en, cancel_en};
-      WORD_STATUS:        read_mux = {25'd0, flag_misaligned, frame_run, flag_reload, rls_busy,
-                                      flag_obs_overrun, flag_tx_overrun, commit_pending};
-      WORD_UPDATE_CYCLES: read_mux = {23'd0, rls_update_cycles};
-      WORD_UPDATE_COUNT:  read_mux = update_count;
-      WORD_SKIP_COUNT:    read_mux = skip_count;
-      WORD_DELAY:         read_mux = {21'd0, delay_shadow};
-      WORD_GAIN:          read_mux = {20'd0, g5_shadow, 4'd0, g3_shadow};
-      WORD_OBS_DELAY:     read_mux = {24'd0, obs_delay_raw};
-      WORD_LAMBDA:        read_mux = {28'd0, lambda_raw};
-      WORD_DELTA:         read_mux = {26'd0, delta_exp};
-      WORD_THRESH:        read_mux = {16'd0, thresh};
-      default: begin
-        if (in_taps)
-          read_mux = {{14{tap_word[17]}}, tap_word};
-        else if (in_coefs)
-          read_mux = {{14{coef_word[17]}}, coef_word};
-      end
-    endcase
+    for (int n = 0; n < 12; n++)
+      read_mux = read_mux | (word_pick[n] ? named_words[n] : 32'd0);
+    for (int t = 0; t < LEAK_TAPS; t++) begin
+      read_mux = read_mux | (tap_pick[2*t] ? 32'(signed'(tap_shadow_i[t])) : 32'd0);
+      read_mux = read_mux | (tap_pick[2*t+1] ? 32'(signed'(tap_shadow_q[t])) : 32'd0);
+    end
+    for (int c = 0; c < 12; c++) begin
+      read_mux = read_mux | (coef_pick[2*c] ? 32'(signed'(coef_i[18*c +: 18])) : 32'd0);
+      read_mux = read_mux | (coef_pick[2*c+1] ? 32'(signed'(coef_q[18*c +: 18])) : 32'd0);
+    end
+  end
+
+  // the picks must be those of the request's own address
+  always_ff @(posedge clk) begin
+    if (rst_n && access && !req_write) begin
+      assert (word_pick == named_pick(req_word));
+      assert (tap_pick == tap_decode(req_word));
+      assert (coef_pick == coef_decode(req_word));
+    end
   end
 
 endmodule

@@ -92,7 +92,8 @@ module sic_rls (
   logic        e_half;
   logic [2:0]  slot_row;
   logic [3:0]  slot_col;
-  logic [2:0]  q_row;
+  logic [3:0][7:0] q_pick;
+  logic [1:0][11:0] term_pick;
   logic        at_cap;
   logic        below_thresh;
   logic        q_nonpositive;
@@ -144,7 +145,8 @@ module sic_rls (
     .e_half            (e_half),
     .slot_row          (slot_row),
     .slot_col          (slot_col),
-    .q_row             (q_row),
+    .q_pick            (q_pick),
+    .term_pick         (term_pick),
     .rd_req            (rd_req),
     .rd_window         (rd_window),
     .busy              (busy),
@@ -203,6 +205,7 @@ module sic_rls (
     .uu_issue      (uu_issue),
     .y_issue       (y_issue),
     .term          (term),
+    .term_pick     (term_pick),
     .shift_take    (shift_take),
     .q_take        (q_take),
     .c_issue       (c_issue),
@@ -281,7 +284,7 @@ module sic_rls (
     .e_half         (e_half),
     .slot_row       (slot_row),
     .slot_col       (slot_col),
-    .q_row          (q_row),
+    .q_pick         (q_pick[1:0]),
     .lz             (lz),
     .norm_shift     (norm_shift[1:0]),
     .t_shift        (t_shift),
@@ -323,7 +326,7 @@ module sic_rls (
     .e_half         (e_half),
     .slot_row       (slot_row),
     .slot_col       (slot_col),
-    .q_row          (q_row),
+    .q_pick         (q_pick[3:2]),
     .lz             (lz),
     .norm_shift     (norm_shift[3:2]),
     .t_shift        (t_shift),

@@ -20,7 +20,7 @@ module sic_rls_punit #(
   input  logic                e_half,
   input  logic [2:0]          slot_row,
   input  logic [3:0]          slot_col,
-  input  logic [2:0]          q_row,
+  input  logic [1:0][7:0]     q_pick,
 
   input  logic signed [5:0]   lz,
   input  logic [1:0][5:0]     norm_shift,
@@ -99,13 +99,18 @@ module sic_rls_punit #(
   logic signed [17:0] u_pass_im;
   logic signed [17:0] u_q_re;
   logic signed [17:0] u_q_im;
-  logic [3:0]         q_entry;
 
   assign u_pass_re = u_ring_i[18*9 +: 18];
   assign u_pass_im = u_ring_q[18*9 +: 18];
-  assign q_entry = 4'(q_row) + 4'(BANK);
-  assign u_q_re = u_ring_i[18*q_entry +: 18];
-  assign u_q_im = u_ring_q[18*q_entry +: 18];
+
+  always_comb begin
+    u_q_re = '0;
+    u_q_im = '0;
+    for (int n = 0; n < 8; n++) begin
+      u_q_re = u_q_re | (q_pick[0][n] ? u_ring_i[18*(n+BANK) +: 18] : 18'sd0);
+      u_q_im = u_q_im | (q_pick[1][n] ? u_ring_q[18*(n+BANK) +: 18] : 18'sd0);
+    end
+  end
 
   logic signed [23:0] pi_re [12];
   logic signed [23:0] pi_im [12];

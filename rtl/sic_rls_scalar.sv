@@ -21,6 +21,7 @@ module sic_rls_scalar (
   input  logic                uu_issue,
   input  logic                y_issue,
   input  logic [3:0]          term,
+  input  logic [1:0][11:0]    term_pick,
   input  logic                shift_take,
   input  logic                q_take,
   input  logic                c_issue,
@@ -290,6 +291,19 @@ module sic_rls_scalar (
     end
   end
 
+  // pi entry of the w step, from a one-hot copy of term
+  logic signed [23:0] pi_sel_re;
+  logic signed [23:0] pi_sel_im;
+
+  always_comb begin
+    pi_sel_re = '0;
+    pi_sel_im = '0;
+    for (int j = 0; j < 12; j++) begin
+      pi_sel_re = pi_sel_re | (term_pick[0][j] ? pi_re[j] : 24'sd0);
+      pi_sel_im = pi_sel_im | (term_pick[1][j] ? pi_im[j] : 24'sd0);
+    end
+  end
+
   always_comb begin
     if (uu_issue) begin
       y_re = 24'(u_re);
@@ -312,8 +326,8 @@ module sic_rls_scalar (
       x_re = 18'(r_mant);
       x_im = '0;
     end else begin
-      y_re = pi_re[4'd10 - {term[3:1], 1'b0} + 4'(term[0])];
-      y_im = pi_im[4'd10 - {term[3:1], 1'b0} + 4'(term[0])];
+      y_re = pi_sel_re;
+      y_im = pi_sel_im;
       x_re = rho_re;
       x_im = rho_im;
     end

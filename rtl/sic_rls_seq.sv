@@ -49,7 +49,8 @@ module sic_rls_seq (
   output logic        e_half,
   output logic [2:0]  slot_row,
   output logic [3:0]  slot_col,
-  output logic [2:0]  q_row,
+  output logic [3:0][7:0] q_pick,
+  output logic [1:0][11:0] term_pick,
 
   output logic        rd_req,
   output logic [7:0]  rd_window,
@@ -357,15 +358,60 @@ module sic_rls_seq (
   end
 
   // operand indices
-  always_ff @(posedge gclk) begin
+  logic [3:0] term_next;
+  logic [2:0] q_row_next;
+  logic [2:0] q_row;
+
+  always_comb begin
     if (upd && in_window(cnt_next, UU_FIRST, 12)) begin
-      term <= 4'(cnt_next - 9'(UU_FIRST));
+      term_next = 4'(cnt_next - 9'(UU_FIRST));
     end else if (upd && in_window(cnt_next, Y_FIRST, 12)) begin
-      term <= 4'(cnt_next - 9'(Y_FIRST));
+      term_next = 4'(cnt_next - 9'(Y_FIRST));
     end else begin
-      term <= 4'(cnt_next - 9'(W_FIRST));
+      term_next = 4'(cnt_next - 9'(W_FIRST));
     end
-    q_row <= 3'(cnt_next - 9'(Q_FIRST));
+  end
+
+  assign q_row_next = 3'(cnt_next - 9'(Q_FIRST));
+
+  always_ff @(posedge gclk) begin
+    term <= term_next;
+    q_row <= q_row_next;
+  end
+
+  // pi entry of each term in chain order, none past the last term
+  function automatic logic [11:0] pi_entry(input logic [3:0] index);
+    return 12'd1 << (4'd10 - {index[3:1], 1'b0} + 4'(index[0]));
+  endfunction
+
+  // The operand selects reach every multiplier operand bit of the other units, so each
+  // operand group gets its own one-hot copy, loaded from the same next state as q_row
+  // and term (two per p-unit for the basis entry of q, two for the scalar's pi entry).
+  for (genvar copy = 0; copy < 4; copy++) begin : g_replica_q
+    logic [7:0] pick;
+
+    always_ff @(posedge gclk) begin
+      pick <= 8'd1 << q_row_next;
+    end
+
+    assign q_pick[copy] = pick;
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_replica_term
+    logic [11:0] pick;
+
+    always_ff @(posedge gclk) begin
+      pick <= pi_entry(term_next);
+    end
+
+    assign term_pick[copy] = pick;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
+      assert (q_pick == {4{8'd1 << q_row}});
+      assert (term_pick == {2{pi_entry(term)}});
+    end
   end
 
   // slot decodes from the present count
