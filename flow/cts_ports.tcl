@@ -73,6 +73,7 @@ if {![dict size $port_registers]} { fail "no port register found" }
 
 set moved {}
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 for {set round 0} {$round < 4} {incr round} {
   foreach clock {clk aclk} {
     lassign [::clock_arrival::measure $clock] name pins means
@@ -98,101 +99,134 @@ for {set round 0} {$round < 4} {incr round} {
   set changed 0
   set touched {}
   dict for {leaf offsets} $leaves {
-    # the leaf's offset at each corner is the mean of its port registers'
-    set offset [dict create]
-    foreach corner $corners {
-      set values [lmap {at value} $offsets { if {$at ne $corner} continue; set value }]
-      dict set offset $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    }
-    set largest [tcl::mathfunc::max {*}[lmap {at value} $offsets { expr {abs($value)} }]]
-    if {$largest <= $tolerance} continue
-    set net [$block findNet $leaf]
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      puts "leaf $leaf: $largest ps, driven by no tree buffer, left as it is"
-      continue
-    }
-    set buffer [$driver getInst]
-    set inner 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set inner 1 }
-    }
-    if {$inner} {
-      puts [format "net %s: %.1f ps largest, drives tree buffers too, left as it is" $leaf $largest]
-      continue
-    }
-    # A leaf fed in an earlier round moves its own tap buffer's input; any other
-    # gets a new buffer beside it, which adds about its own delay.
-    set input [$buffer findITerm A]
-    set upstream [driver_of [$input getNet]]
-    if {$upstream ne "NULL" && [string match *_port_tap* [[$upstream getInst] getName]]} {
-      set feed [[$upstream getInst] findITerm A]
-      set added {SS 0.0 FF 0.0}
-    } else {
-      set feed $input
-      set added {SS 18.0 FF 11.0}
-    }
-    # taps up the branch, through buffers only, so that no clock gate is crossed;
-    # none that changed in this round, whose timing is not yet known
-    set here [clock_arrival_at [sta_pin $feed]]
-    set here [lindex [dict values $here] 0]
-    set best ""
-    set best_error $largest
-    set tap [$feed getNet]
-    set blocked 0
-    while {1} {
-      set tap_driver [driver_of $tap]
-      if {$tap_driver eq "NULL"} break
-      set tap_inst [$tap_driver getInst]
-      if {[$tap_inst getName] in $touched} { set blocked 1; break }
-      if {![string match BUF* [[$tap_inst getMaster] getName]]} break
-      set upper [[$tap_inst findITerm A] getNet]
-      if {$upper eq "NULL"} break
-      set arrival [lindex [dict values [clock_arrival_at [sta_pin [$tap_inst findITerm A]]]] 0]
-      set error 0.0
+    # a leaf that the edits of this round left in a form not foreseen here is reported and kept
+    set code [catch {
+      # the leaf's offset at each corner is the mean of its port registers'
+      set offset [dict create]
       foreach corner $corners {
-        set moved_by [expr {[dict get $here $corner] - [dict get $arrival $corner] - [dict get $added $corner]}]
-        set error [expr {max($error, abs([dict get $offset $corner] - $moved_by))}]
+        set values [lmap {at value} $offsets { if {$at ne $corner} continue; set value }]
+        dict set offset $corner [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
       }
-      if {$error < $best_error} {
-        set best $upper
-        set best_error $error
-        set best_location [$tap_inst getLocation]
+      set largest [tcl::mathfunc::max {*}[lmap {at value} $offsets { expr {abs($value)} }]]
+      if {$largest <= $tolerance} continue
+      set net [$block findNet $leaf]
+      if {$net eq "NULL"} {
+        puts "leaf $leaf: $largest ps, net not found by name, left as it is"
+        continue
       }
-      set tap $upper
-    }
-    if {$blocked} {
-      puts [format "leaf %s: %.1f ps largest, its branch changed in this round" $leaf $largest]
-      continue
-    }
-    if {$best eq ""} {
-      puts [format "leaf %s: %.1f ps largest, no tap on its branch is nearer the mean" $leaf $largest]
-      continue
-    }
-    if {[dict get $added SS] == 0.0} {
-      $feed disconnect
-      $feed connect $best
-      [$feed getInst] setLocation {*}$best_location
-      lappend touched [[$feed getInst] getName]
-      puts [format "leaf %s: %.1f ps largest, %.1f ps expected; its tap buffer %s now fed from %s" \
-        $leaf $largest $best_error [[$feed getInst] getName] [$best getName]]
-    } else {
-      set name [string map {. _} [$buffer getName]]_port_tap
-      set new [odb::dbInst_create $block $tap_master $name]
-      $new setLocation {*}$best_location
-      $new setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block $name]
-      $new_net setSigType CLOCK
-      [$new findITerm A] connect $best
-      [$new findITerm Y] connect $new_net
-      $input disconnect
-      $input connect $new_net
-      lappend moved $name
-      lappend touched $name [$buffer getName]
-      puts [format "leaf %s: %.1f ps largest, %.1f ps expected; %s fed from %s through %s" \
-        $leaf $largest $best_error [$buffer getName] [$best getName] $name]
-    }
-    incr changed
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        puts "leaf $leaf: $largest ps, driven by no tree buffer, left as it is"
+        continue
+      }
+      set buffer [$driver getInst]
+      set inner 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set inner 1 }
+      }
+      if {$inner} {
+        puts [format "net %s: %.1f ps largest, drives tree buffers too, left as it is" $leaf $largest]
+        continue
+      }
+      # an early leaf gets delay buffers in front of it
+      set input [$buffer findITerm A]
+      if {[dict get $offset SS] < 0} {
+        set count [expr {max(1, int(round(-[dict get $offset SS] / 18.0)))}]
+        lassign [$buffer getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+          set name [string map {. _} [$buffer getName]]_port_delay[llength $moved]
+          set new [odb::dbInst_create $block $delay_master $name]
+          $new setLocation $x $y
+          $new setPlacementStatus PLACED
+          set new_net [odb::dbNet_create $block $name]
+          $new_net setSigType CLOCK
+          [$new findITerm A] connect [$input getNet]
+          [$new findITerm Y] connect $new_net
+          $input disconnect
+          $input connect $new_net
+          lappend moved $name
+          lappend touched $name
+        }
+        lappend touched [$buffer getName]
+        puts [format "leaf %s: %.1f ps largest, %+.1f ps at SS; %d delay buffers in front of %s" \
+          $leaf $largest [dict get $offset SS] $count [$buffer getName]]
+        incr changed
+        continue
+      }
+
+      # A leaf fed in an earlier round moves its own tap buffer's input; any other
+      # gets a new buffer beside it, which adds about its own delay.
+      set upstream [driver_of [$input getNet]]
+      if {$upstream ne "NULL" && [string match *_port_tap* [[$upstream getInst] getName]]} {
+        set feed [[$upstream getInst] findITerm A]
+        set added {SS 0.0 FF 0.0}
+      } else {
+        set feed $input
+        set added {SS 18.0 FF 11.0}
+      }
+      # taps up the branch, through buffers only, so that no clock gate is crossed;
+      # none that changed in this round, whose timing is not yet known
+      set here [clock_arrival_at [sta_pin $feed]]
+      set here [lindex [dict values $here] 0]
+      set best ""
+      set best_error $largest
+      set tap [$feed getNet]
+      set blocked 0
+      while {1} {
+        set tap_driver [driver_of $tap]
+        if {$tap_driver eq "NULL"} break
+        set tap_inst [$tap_driver getInst]
+        if {[$tap_inst getName] in $touched} { set blocked 1; break }
+        if {![string match BUF* [[$tap_inst getMaster] getName]]} break
+        set upper [[$tap_inst findITerm A] getNet]
+        if {$upper eq "NULL"} break
+        set arrival [lindex [dict values [clock_arrival_at [sta_pin [$tap_inst findITerm A]]]] 0]
+        set error 0.0
+        foreach corner $corners {
+          set moved_by [expr {[dict get $here $corner] - [dict get $arrival $corner] - [dict get $added $corner]}]
+          set error [expr {max($error, abs([dict get $offset $corner] - $moved_by))}]
+        }
+        if {$error < $best_error} {
+          set best $upper
+          set best_error $error
+          set best_location [$tap_inst getLocation]
+        }
+        set tap $upper
+      }
+      if {$blocked} {
+        puts [format "leaf %s: %.1f ps largest, its branch changed in this round" $leaf $largest]
+        continue
+      }
+      if {$best eq ""} {
+        puts [format "leaf %s: %.1f ps largest, no tap on its branch is nearer the mean" $leaf $largest]
+        continue
+      }
+      if {[dict get $added SS] == 0.0} {
+        $feed disconnect
+        $feed connect $best
+        [$feed getInst] setLocation {*}$best_location
+        lappend touched [[$feed getInst] getName]
+        puts [format "leaf %s: %.1f ps largest, %.1f ps expected; its tap buffer %s now fed from %s" \
+          $leaf $largest $best_error [[$feed getInst] getName] [$best getName]]
+      } else {
+        set name [string map {. _} [$buffer getName]]_port_tap
+        set new [odb::dbInst_create $block $tap_master $name]
+        $new setLocation {*}$best_location
+        $new setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block $name]
+        $new_net setSigType CLOCK
+        [$new findITerm A] connect $best
+        [$new findITerm Y] connect $new_net
+        $input disconnect
+        $input connect $new_net
+        lappend moved $name
+        lappend touched $name [$buffer getName]
+        puts [format "leaf %s: %.1f ps largest, %.1f ps expected; %s fed from %s through %s" \
+          $leaf $largest $best_error [$buffer getName] [$best getName] $name]
+      }
+      incr changed
+    } message]
+    if {$code == 1} { puts "leaf $leaf: left as it is after an error: $::errorInfo" }
   }
   if {!$changed} break
   estimate_parasitics -placement
