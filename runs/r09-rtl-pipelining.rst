@@ -183,7 +183,12 @@ The worst endpoint of each unit in r15::
 
 Every one is a select or control register of one unit fanned out into
 another, where the path runs through up to seven fanout buffers before its
-first gate.
+first gate. After the tree and four passes of setup repair r15 is at
+-136.7 ps at SS (TNS -4.4 ns), worse than r14's -68.5 ps on the older RTL,
+because repair cannot shorten those fanout trees. Commit 7bad9d8 gives each
+multiplier operand its own one-hot copy of q_row and of the term pick in the
+sequencer, reads the registers through picks decoded a cycle ahead from the
+held read address, and drops the enable of the frame counter copies.
 
 Not done
 --------

@@ -17,3 +17,4 @@ r12,commit 26d0be5 after global route,global route,-104.7,-3.6,-89.3,0,,19110,r0
 r14,netlist of r13 (RTL of 1fb4c49) after the tree: port taps; four setup passes; 7868 hold cells with the kit's delay cells,clock tree and repair,-68.5,-0.6,8.4,,,18739,r14-routed.rst
 r14,same database after global route,global route,-101.2,-5.5,5.7,0,,18739,r14-routed.rst
 r15,commit 5d20a89: one-hot 1/lambda picks; every replica flop kept by synthesis,detailed placement,-261.5,-24.7,-11.2,,,17533,r09-rtl-pipelining.rst
+r15,same netlist after the tree: 29 port taps; four setup passes; 8774 hold cells,clock tree and repair,-136.7,-4.4,13.2,,,18886,r09-rtl-pipelining.rst
