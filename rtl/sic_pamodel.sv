@@ -39,7 +39,7 @@ module sic_pamodel (
   logic                     result_clk;
   logic                     output_clk;
   logic [3:0]               term;
-  logic                     term_first;
+  logic [7:0]               term_first;
   logic signed [17:0]       u_re;
   logic signed [17:0]       u_im;
   logic signed [17:0]       w_re;
@@ -229,7 +229,18 @@ module sic_pamodel (
   // term j issued in cycle 2 + j, select registered a cycle ahead
   always_ff @(posedge unit_clk) begin
     term <= frame_cycle - 4'd1;
-    term_first <= frame_cycle == 4'd3;
+  end
+
+  // first-term flags, one per accumulator word and half, since one flag fanned out
+  // over all 160 accumulator bits missed the clock
+  for (genvar copy = 0; copy < 8; copy++) begin : g_replica
+    logic first;
+
+    always_ff @(posedge unit_clk) begin
+      first <= frame_cycle == 4'd3;
+    end
+
+    assign term_first[copy] = first;
   end
 
   always_ff @(posedge mac_clk) begin
@@ -251,10 +262,14 @@ module sic_pamodel (
 
   // conj(w) u accumulated in carry-save form, first term at the end of cycle 4, last at the end of cycle 15
   // The negated product wi*ur takes its two ones in the free low bits of two carry words.
-  assign start_sum_re = term_first ? ROUND : sum_re;
-  assign start_sum_im = term_first ? ROUND : sum_im;
-  assign start_carry_re = term_first ? '0 : carry_re;
-  assign start_carry_im = term_first ? '0 : carry_im;
+  assign start_sum_re[19:0] = term_first[0] ? ROUND[19:0] : sum_re[19:0];
+  assign start_sum_re[39:20] = term_first[1] ? ROUND[39:20] : sum_re[39:20];
+  assign start_carry_re[19:0] = term_first[2] ? '0 : carry_re[19:0];
+  assign start_carry_re[39:20] = term_first[3] ? '0 : carry_re[39:20];
+  assign start_sum_im[19:0] = term_first[4] ? ROUND[19:0] : sum_im[19:0];
+  assign start_sum_im[39:20] = term_first[5] ? ROUND[39:20] : sum_im[39:20];
+  assign start_carry_im[19:0] = term_first[6] ? '0 : carry_im[19:0];
+  assign start_carry_im[39:20] = term_first[7] ? '0 : carry_im[39:20];
 
   always_comb begin
     add_re[0] = compress(start_sum_re, start_carry_re, partial_sum[0]);
