@@ -86,6 +86,20 @@ change.
      - -24.7
      - +132.6
      - -11.2
+   * - r16
+     - 721a9e0, select copies per multiplier operand
+     -
+     - -87.2
+     - -1.7
+     - +242.9
+     - -11.6
+   * - r17
+     - e60af93, first-term flag copied in the PA model
+     -
+     - -149.8
+     - -2.8
+     -
+     - -6.8
 
 .. list-table:: Worst endpoint of each unit (ps)
    :header-rows: 1
@@ -190,10 +204,21 @@ multiplier operand its own one-hot copy of q_row and of the term pick in the
 sequencer, reads the registers through picks decoded a cycle ahead from the
 held read address, and drops the enable of the frame counter copies.
 
+r16 reaches -87.2 ps at SS after placement (TNS -1.7 ns), with the PA model's
+first-term flag into its accumulators as the worst path. r17 copies that flag
+per accumulator word and half, and the flag's paths are gone, but the scalar
+unit's ``q_offset`` to ``lesser_aligned`` alignment now misses by 149.8 ps,
+a path that met the clock in r16. The netlists of the two runs differ only
+in the PA model, so the change of about 60 ps on an untouched path is the
+spread of mapping and placement from run to run, and the RTL needs that much
+more margin on its deepest paths. After the tree and four passes of setup
+repair, r16 is at -150.8 ps at SS, led by the normaliser shift into the
+P-units' sticky bits.
+
 Not done
 --------
 
-Placed timing at SS is still 212 ps short of the target of about -50 ps
-(r15).
+Placed timing at SS is still 37 ps (r16) to 100 ps (r17) short of the target
+of about -50 ps.
 Setup repair after placement is not used, so the figures are those of the
 RTL and the placement alone. The scalar unit's internal add was not changed.

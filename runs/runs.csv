@@ -18,3 +18,6 @@ r14,netlist of r13 (RTL of 1fb4c49) after the tree: port taps; four setup passes
 r14,same database after global route,global route,-101.2,-5.5,5.7,0,,18739,r14-routed.rst
 r15,commit 5d20a89: one-hot 1/lambda picks; every replica flop kept by synthesis,detailed placement,-261.5,-24.7,-11.2,,,17533,r09-rtl-pipelining.rst
 r15,same netlist after the tree: 29 port taps; four setup passes; 8774 hold cells,clock tree and repair,-136.7,-4.4,13.2,,,18886,r09-rtl-pipelining.rst
+r16,commit 721a9e0: one-hot select copies per operand; register reads from picks; frame copies without enable,detailed placement,-87.2,-1.7,-11.6,,,17534,r09-rtl-pipelining.rst
+r16,same netlist after the tree: 39 port taps and delays; four setup passes; 9241 hold cells,clock tree and repair,-150.8,-2.9,12.5,,,18937,r09-rtl-pipelining.rst
+r17,commit e60af93: PA model first-term flag copied per accumulator word and half,detailed placement,-149.8,-2.8,-6.8,,,17530,r09-rtl-pipelining.rst
