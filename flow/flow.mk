@@ -156,8 +156,8 @@ clean-flow:
 
 FORCE:
 
-picture: $(BUILD)/4_place.png
+picture: $(BUILD)/4_place.png $(BUILD)/final.png
 
-$(BUILD)/4_place.png: $(BUILD)/4_place.odb flow/picture.tcl
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE=$@ \
-	  $(OPENROAD) -log $(BUILD)/logs/picture.log flow/picture.tcl
+	  $(OPENROAD) -log $(BUILD)/logs/picture_$*.log flow/picture.tcl

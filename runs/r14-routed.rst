@@ -1,0 +1,104 @@
+First routed block
+==================
+
+Run r14 takes the netlist of r13 (RTL of commit 1fb4c49, which differs from
+a6eea1d only in assertions) from its placed database through the clock tree,
+repair, global and detailed routing to the hand-off views and the GDS, with
+the flow of commit d46b3fe. Each stage ran on 8 threads, detailed routing on
+10.
+
+Clock tree and port registers
+-----------------------------
+
+The tree builder clocked the west-edge port registers late: the ungated
+branch reaches the ``tx_``, ``obs_`` and ``rx_in_`` registers through long
+wires from its central branch points, and the worst was 63.2 ps after the
+``clk`` mean at FF, beyond 5% of the period. In r13 hold repair stopped
+75 ps short on those inputs (RSZ-0064). The new stage after the tree feeds
+each such leaf from a higher tap of its own branch through a ``BUFx12f`` beside
+the tap::
+
+   round 0: worst port register +63.2 ps from its clock's mean (SS clk 463.4 aclk 478.9, FF clk 262.9 aclk 278.3)
+   round 1: worst port register +42.2 ps from its clock's mean
+   round 2: worst port register +38.9 ps from its clock's mean
+   port tap buffers: 19
+
+Repair
+------
+
+Four passes of setup repair brought SS from -434.8 to -70.8 ps, mostly by
+swapping cells to a faster flavour. Hold repair with buffers alone added
+14,212 and stopped at -54.5 ps on the port inputs. With the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``) allowed for the hold step, 7,868 cells closed
+hold at every corner:
+
+.. list-table:: r14 with estimated wires
+   :header-rows: 1
+
+   * - Stage
+     - SS setup WNS (ps)
+     - SS setup TNS (ns)
+     - FF hold WNS (ps)
+     - Hold cells
+   * - after the tree, hold with buffers only
+     - -70.8
+     -
+     - -54.5
+     - 14,212
+   * - after the tree, hold with delay cells
+     - -68.5
+     - -0.6
+     - +8.4
+     - 7,868
+   * - after global routing
+     - -101.2
+     - -5.5
+     - +5.7
+     -
+
+Global routing has no overflow and uses 23.4% of the capacity (796,309 um).
+
+Detailed routing
+----------------
+
+Detailed routing on 10 threads took 2 h 47 min and peaked at 38.3 GB. It
+ended clean after seven iterations with 595,015 um of wire and 1,198,058
+vias, and every row was then filled with decap and filler cells of each
+flavour:
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Elapsed
+   * - 0
+     - 32,728
+     - 48 min
+   * - 1
+     - 4,268
+     - 49 min
+   * - 2
+     - 2,829
+     - 30 min
+   * - 3
+     - 151
+     - 17 min
+   * - 4
+     - 14
+     - 6 min
+   * - 5 (guide tiles)
+     - 11
+     - 4 min
+   * - 6 (guide tiles)
+     - 0
+     -
+
+r08, with about 14,000 hold buffers on an older netlist, had 38,474
+violations after its first iteration and 12,758 after its second, where
+it was stopped.
+
+Not done
+--------
+
+NOT_DONE
