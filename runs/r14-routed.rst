@@ -101,4 +101,6 @@ it was stopped.
 Not done
 --------
 
-NOT_DONE
+The whole ``signoff run`` of the routed database was still running when this
+record was written. The ECO stage after extraction was running too, so the
+hand-off views of r14 were written from the routed database itself.

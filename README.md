@@ -20,13 +20,13 @@ under the routing on the west and south edges.
 The block is not signed off. The RTL is complete at full size and passes its
 testbench, its coverage and mutant checks and the model's tests. Run r14
 (netlist of commit 1fb4c49, flow of d46b3fe) is the first to go through
-detailed routing: ROUTE_STATUS. Placed timing at SS misses
+detailed routing, which ended with no violation after seven iterations (2 h 47 min on 10 threads). Its whole `signoff run` is in progress. Placed timing at SS misses
 the target of about -50 ps by 37 ps in r16 and by 100 ps in r17 on the
 current RTL. RTL freeze is not declared, because placed timing still calls
 for RTL changes.
 
 Each figure names the run and commit that made it; the text is current at
-commit TEXT_COMMIT.
+commit 3da77b0.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ commit TEXT_COMMIT.
 | setup slack at SS after placement | about -50 ps or better | -87.2 ps (r16), -149.8 ps (r17) | r16 721a9e0, r17 e60af93 |
 | setup and hold slack after the clock tree and repair | not negative | SS setup -68.5 ps, FF hold +8.4 ps | r14, netlist of 1fb4c49 |
 | setup and hold slack after global routing | not negative | SS setup -101.2 ps, FF hold +5.7 ps, no overflow | r14 |
-| setup and hold slack, routed, every corner | not negative | ROUTED_SLACK | r14 |
+| setup and hold slack, routed, every corner | not negative | being measured by `signoff run` | r14 |
 | port registers from the clock mean | within 5% of the period | +38.9 ps worst, estimated wires | r14 |
 | SLVT share | at most 28% | 26.9% after synthesis | `make check-cells`, r12, 26d0be5 |
 | idle power against full load | at most 15% | 4.5% (estimate, synthesised netlist) | `make check-power`, r12, 26d0be5 |
@@ -47,7 +47,8 @@ commit TEXT_COMMIT.
 | die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r08 |
 | starting utilisation | 52% | 52.0% (53% placed, 57% after the tree) | r12 floorplan, r16 |
 
-SIGNOFF_PARAGRAPH
+The last whole `signoff run` that finished is that of r08 (clock tree and
+global routes only, RTL of 2e18a1c); runs/r14-routed.rst records r14.
 
 Closed: the specification, reference model, RTL of every unit at full size,
 the block testbench with twelve runs, coverage and mutant checks, the
@@ -58,7 +59,7 @@ hand-off and GDS stages of the flow, the constraints of both modes
 checks of the reset state, power ratios, cell count and SLVT share, scan
 shift and clock arrival.
 
-Open: OPEN_LIST placed timing at SS (runs/r09-rtl-pipelining.rst lists the
+Open: the sign-off of the routed block, placed timing at SS (runs/r09-rtl-pipelining.rst lists the
 paths), the cell count against the estimate, and RTL freeze. The power
 ratios are estimates from the synthesised netlist. Every open item is listed
 in [signoff/pending](signoff/pending) with its reason, and
