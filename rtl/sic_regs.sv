@@ -306,13 +306,10 @@ module sic_regs #(
   // A read address is held in the front end from at least one aclk cycle before its
   // request, so the word it picks is decoded from it and registered a cycle ahead. The
   // read in the request cycle then only gathers the picked word.
-  localparam logic [9:0] NAMED_WORDS [12] = '{WORD_ID, WORD_CTRL, WORD_STATUS, WORD_UPDATE_CYCLES,
-                                              WORD_UPDATE_COUNT, WORD_SKIP_COUNT, WORD_DELAY, WORD_GAIN,
-                                              WORD_OBS_DELAY, WORD_LAMBDA, WORD_DELTA, WORD_THRESH};
-
   function automatic logic [11:0] named_pick(input logic [9:0] word);
-    for (int n = 0; n < 12; n++)
-      named_pick[n] = word == NAMED_WORDS[n];
+    named_pick = {word == WORD_THRESH, word == WORD_DELTA, word == WORD_LAMBDA, word == WORD_OBS_DELAY,
+                  word == WORD_GAIN, word == WORD_DELAY, word == WORD_SKIP_COUNT, word == WORD_UPDATE_COUNT,
+                  word == WORD_UPDATE_CYCLES, word == WORD_STATUS, word == WORD_CTRL, word == WORD_ID};
   endfunction
 
   function automatic logic [2*LEAK_TAPS-1:0] tap_decode(input logic [9:0] word);
