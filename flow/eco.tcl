@@ -8,13 +8,6 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# timing on the extracted wires
-# The kit has one set of extraction rules, which serves every corner.
-foreach corner {SS TT FF} {
-  read_spef -corner $corner $::env(BUILD)/7_route.spef
-}
-puts "before the ECO"
-report_corner_slack
 
 # repair
 # As after the tree, setup is repaired with scan_en held low and hold with it free.
@@ -36,7 +29,21 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin 10 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp
+
+# timing on the extracted wires
+# Nets that the repair changes are estimated from placement. Setup is repaired by
+# sizing and flavour alone, since rebuffering builds its trees from the global
+# routes, which a routed database does not hold (RSZ-0074). The kit has one set
+# of extraction rules, which serves every corner.
+estimate_parasitics -placement
+foreach corner {SS TT FF} {
+  read_spef -corner $corner $::env(BUILD)/7_route.spef
+}
+puts "before the ECO"
+report_corner_slack
+
+repair_timing -setup -setup_margin 10 -max_passes $::env(ECO_SETUP_PASSES) -skip_last_gasp \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 # hold with the kit's delay cells, as after the tree
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

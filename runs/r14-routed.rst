@@ -101,6 +101,27 @@ it was stopped.
 Not done
 --------
 
-The whole ``signoff run`` of the routed database was still running when this
-record was written. The ECO stage after extraction was running too, so the
-hand-off views of r14 were written from the routed database itself.
+The ECO stage stopped in its setup repair with RSZ-0074, so the hand-off
+views of r14 were written from the routed database itself (build r14n), and
+the whole ``signoff run`` ran on them from a checkout of commit d46b3fe,
+whose RTL differs from the netlist's only in assertions. It took 38 minutes
+up to the routing check, which had not reported when this was written::
+
+   FAIL  slack  setup/func/SS: -0.074077 ns, u_rls.u_punit0.g_replica[0].g_part[0].copy[0]_reg/QN to u_rls.u_punit0.w_re[0][86]_reg/D; 63 of 31817 endpoints miss
+                hold/func/SS: -0.026004 ns, scan_in[3] to u_rls.u_scalar.pi_i[76]_reg/SI; 3 of 31817 endpoints miss
+                hold/func/TT: -0.008307 ns, the same path; 1 endpoint
+   FAIL  electrical  slew: 16356 pins over; worst u_rls.u_punit1.x_diff_re[19]_reg/SE 872.2 ns at SS
+                     port_buffers: 10 ports meet logic with no buffer or pad between
+   FAIL  clocks  slew/func/TT: 80.886 ps (at most 60), u_inport.obs_i_port[15]_reg/CLK; 1 of 15793 pins over
+   FAIL  rtl     registers: 5676 of 15848 registers' next states differ from the RTL
+   PASS  lock placement size bench design structure coverage crossings grid equiv mutants macros gatesim drc
+   PASS  lvs parasitics corners power ir sdc constrained exceptions (each but for a pending row it no longer needs)
+
+Setup misses on the P-unit 1/λ path that the RTL has changed since; the
+routed figure (-74.1 ps) is 27 ps better than the global-route estimate.
+The scan-enable slew comes from the repair stage, which ran with scan_en
+held at 0 by case analysis and so left its net of 16,356 pins unbuffered;
+the next run repairs it with the enable free. The one slow clock pin is a
+port register on a tree net that also drives buffers, which the port step
+leaves as it is. The rtl check matched 15,381 of 15,848 RTL registers by name
+and could not prove 5,676 next states; its cause is not yet found.

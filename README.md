@@ -20,13 +20,15 @@ under the routing on the west and south edges.
 The block is not signed off. The RTL is complete at full size and passes its
 testbench, its coverage and mutant checks and the model's tests. Run r14
 (netlist of commit 1fb4c49, flow of d46b3fe) is the first to go through
-detailed routing, which ended with no violation after seven iterations (2 h 47 min on 10 threads). Its whole `signoff run` is in progress. Placed timing at SS misses
+detailed routing, which ended with no violation after seven iterations (2 h 47 min on 10 threads), and through a whole `signoff run` of its
+hand-off views (written from the routed database, since the ECO stage did
+not finish). Placed timing at SS misses
 the target of about -50 ps by 37 ps in r16 and by 100 ps in r17 on the
 current RTL. RTL freeze is not declared, because placed timing still calls
 for RTL changes.
 
 Each figure names the run and commit that made it; the text is current at
-commit 3da77b0.
+commit of this text; the RTL has changed since r14 (commits 5d20a89 to 08e2def), and r14 was signed off from a checkout of d46b3fe.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -39,7 +41,7 @@ commit 3da77b0.
 | setup slack at SS after placement | about -50 ps or better | -87.2 ps (r16), -149.8 ps (r17) | r16 721a9e0, r17 e60af93 |
 | setup and hold slack after the clock tree and repair | not negative | SS setup -68.5 ps, FF hold +8.4 ps | r14, netlist of 1fb4c49 |
 | setup and hold slack after global routing | not negative | SS setup -101.2 ps, FF hold +5.7 ps, no overflow | r14 |
-| setup and hold slack, routed, every corner | not negative | being measured by `signoff run` | r14 |
+| setup and hold slack, routed, every corner | not negative | SS setup -74.1 ps on 63 endpoints; SS and TT hold -26.0 and -8.3 ps on one scan input; FF hold met | r14 |
 | port registers from the clock mean | within 5% of the period | +38.9 ps worst, estimated wires | r14 |
 | SLVT share | at most 28% | 26.9% after synthesis | `make check-cells`, r12, 26d0be5 |
 | idle power against full load | at most 15% | 4.5% (estimate, synthesised netlist) | `make check-power`, r12, 26d0be5 |
@@ -47,8 +49,16 @@ commit 3da77b0.
 | die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r08 |
 | starting utilisation | 52% | 52.0% (53% placed, 57% after the tree) | r12 floorplan, r16 |
 
-The last whole `signoff run` that finished is that of r08 (clock tree and
-global routes only, RTL of 2e18a1c); runs/r14-routed.rst records r14.
+The whole `signoff run` of r14 passes lock, placement, size, bench, design,
+structure, coverage, crossings, grid, equiv, mutants, macros, gatesim, drc
+(72 of 360 windows), lvs, parasitics, corners, power, ir, sdc, constrained
+and exceptions (these last eight report only that their old pending rows
+can go). It fails slack (above), electrical (scan_en reaches 16,356
+scan-enable pins without buffers, and 10 ports have no buffer), clocks (one
+clock pin at 80.9 ps against 60 ps at TT) and rtl (5,676 of 15,848 registers
+not proved, with 467 and 351 registers unmatched by name). The routing
+check had not reported when this text was written. runs/r14-routed.rst has
+the details and signoff/pending the reasons.
 
 Closed: the specification, reference model, RTL of every unit at full size,
 the block testbench with twelve runs, coverage and mutant checks, the
