@@ -96,3 +96,18 @@ proc report_corner_slack {} {
       [sta::worst_slack -corner $corner -min]]
   }
 }
+
+# Every row is filled, decap first, so that the wells and rails run unbroken. Each
+# threshold flavour has its own implant, so each gets fillers of its own flavour.
+proc fill_rows {} {
+  set fillers {}
+  foreach tag {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${cell}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_supplies
+  if {[catch {check_placement -verbose} message]} { fail "placement is not legal after fill: $message" }
+}

@@ -95,16 +95,7 @@ if {[llength $dirty]} {
 }
 
 # fill
-set fillers {}
-foreach tag {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
-global_connect
-check_supplies
-if {[catch {check_placement -verbose} message]} { fail "placement is not legal after the ECO: $message" }
+fill_rows
 
 write_db $::env(BUILD)/8_eco.odb.tmp
 file rename -force $::env(BUILD)/8_eco.odb.tmp $::env(BUILD)/8_eco.odb

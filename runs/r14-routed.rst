@@ -104,8 +104,7 @@ Not done
 The ECO stage stopped in its setup repair with RSZ-0074, so the hand-off
 views of r14 were written from the routed database itself (build r14n), and
 the whole ``signoff run`` ran on them from a checkout of commit d46b3fe,
-whose RTL differs from the netlist's only in assertions. It took 38 minutes
-up to the routing check, which had not reported when this was written::
+whose RTL differs from the netlist's only in assertions. It took 53 minutes::
 
    FAIL  slack  setup/func/SS: -0.074077 ns, u_rls.u_punit0.g_replica[0].g_part[0].copy[0]_reg/QN to u_rls.u_punit0.w_re[0][86]_reg/D; 63 of 31817 endpoints miss
                 hold/func/SS: -0.026004 ns, scan_in[3] to u_rls.u_scalar.pi_i[76]_reg/SI; 3 of 31817 endpoints miss
@@ -115,7 +114,8 @@ up to the routing check, which had not reported when this was written::
    FAIL  clocks  slew/func/TT: 80.886 ps (at most 60), u_inport.obs_i_port[15]_reg/CLK; 1 of 15793 pins over
    FAIL  rtl     registers: 5676 of 15848 registers' next states differ from the RTL
    PASS  lock placement size bench design structure coverage crossings grid equiv mutants macros gatesim drc
-   PASS  lvs parasitics corners power ir sdc constrained exceptions (each but for a pending row it no longer needs)
+   PASS  goals routing lvs parasitics corners power ir sdc constrained exceptions (each but for a pending row it no longer needs)
+   figures: wire_length_um=5.9502e+05 power_mw=65.935 setup_slack_ns=-0.074077 hold_slack_ns=-0.026004 die_aspect=1.6
 
 Setup misses on the P-unit 1/λ path that the RTL has changed since; the
 routed figure (-74.1 ps) is 27 ps better than the global-route estimate.

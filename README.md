@@ -51,13 +51,13 @@ commit of this text; the RTL has changed since r14 (commits 5d20a89 to 08e2def),
 
 The whole `signoff run` of r14 passes lock, placement, size, bench, design,
 structure, coverage, crossings, grid, equiv, mutants, macros, gatesim, drc
-(72 of 360 windows), lvs, parasitics, corners, power, ir, sdc, constrained
-and exceptions (these last eight report only that their old pending rows
-can go). It fails slack (above), electrical (scan_en reaches 16,356
+(72 of 360 windows), goals, routing, lvs, parasitics, corners, power
+(65.9 mW in the workload), ir, sdc, constrained and exceptions (routing and
+the seven after it report only that their old pending rows can go). It fails slack (above), electrical (scan_en reaches 16,356
 scan-enable pins without buffers, and 10 ports have no buffer), clocks (one
 clock pin at 80.9 ps against 60 ps at TT) and rtl (5,676 of 15,848 registers
-not proved, with 467 and 351 registers unmatched by name). The routing
-check had not reported when this text was written. runs/r14-routed.rst has
+not proved, with 467 and 351 registers unmatched by name). The run took
+53 minutes. runs/r14-routed.rst has
 the details and signoff/pending the reasons.
 
 Closed: the specification, reference model, RTL of every unit at full size,
