@@ -12,10 +12,14 @@ set_propagated_clock [all_clocks]
 # Setup is repaired in functional mode, with scan_en held low, since the enable
 # itself has the 10 ns of the shift mode. Hold is repaired with scan_en left free,
 # so that the shift paths get hold repair too.
+# Setup repair keeps every buffer, so that each port keeps its own (ten ports of r14
+# had none).
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 if {[info exists ::env(CTS_SETUP_PASSES)] && $::env(CTS_SETUP_PASSES) > 0} {
-  repair_timing -setup -setup_margin 0 -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -max_passes $::env(CTS_SETUP_PASSES) -skip_last_gasp -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 # Hold is repaired with the kit's delay cells, which the bar on weak drives

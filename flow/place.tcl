@@ -21,9 +21,15 @@ puts "spare cells: [insert_spares 0.005]"
 # repair and legalisation
 # A fanout limit makes repair_design build buffer trees on the reset and enable
 # nets, which slew repair alone strings out as chains of 30 buffers and more.
+# Every port gets a buffer of its own. The scan enable is left free here, since
+# case analysis would hide its net of 16,000 pins from repair (r14: slew up to
+# 957 ns on the scan-enable pins).
 estimate_parasitics -placement
 set_max_fanout 24 [current_design]
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} { fail "placement is not legal: $message" }
