@@ -100,6 +100,13 @@ change.
      - -2.8
      -
      - -6.8
+   * - r18
+     - ef470f1, every port buffered at placement
+     -
+     - -146.9
+     - -2.8
+     -
+     -
 
 .. list-table:: Worst endpoint of each unit (ps)
    :header-rows: 1
@@ -208,10 +215,10 @@ r16 reaches -87.2 ps at SS after placement (TNS -1.7 ns), with the PA model's
 first-term flag into its accumulators as the worst path. r17 copies that flag
 per accumulator word and half, and the flag's paths are gone, but the scalar
 unit's ``q_offset`` to ``lesser_aligned`` alignment now misses by 149.8 ps,
-a path that met the clock in r16. The netlists of the two runs differ only
-in the PA model, so the change of about 60 ps on an untouched path is the
-spread of mapping and placement from run to run, and the RTL needs that much
-more margin on its deepest paths. After the tree and four passes of setup
+a path that met the clock in r16, and r18 on the current RTL misses on the
+same path by 146.9 ps. Neither change touches the scalar unit, so that
+alignment shift sits close to the clock and moves with the placement of its
+neighbours; it needs a stage split or a registered shift amount. After the tree and four passes of setup
 repair, r16 is at -150.8 ps at SS, led by the normaliser shift into the
 P-units' sticky bits.
 

@@ -22,3 +22,4 @@ r16,commit 721a9e0: one-hot select copies per operand; register reads from picks
 r16,same netlist after the tree: 39 port taps and delays; four setup passes; 9241 hold cells,clock tree and repair,-150.8,-2.9,12.5,,,18937,r09-rtl-pipelining.rst
 r17,commit e60af93: PA model first-term flag copied per accumulator word and half,detailed placement,-149.8,-2.8,-6.8,,,17530,r09-rtl-pipelining.rst
 r14,same database after detailed routing and fill (10 threads; 2 h 47 min; 38.3 GB),detailed route,,,,0,0,,r14-routed.rst
+r18,commit ef470f1: register picks as one concatenation; every port buffered at placement,detailed placement,-146.9,-2.8,,,,17614,r09-rtl-pipelining.rst

@@ -23,7 +23,7 @@ testbench, its coverage and mutant checks and the model's tests. Run r14
 detailed routing, which ended with no violation after seven iterations (2 h 47 min on 10 threads), and through a whole `signoff run` of its
 hand-off views (written from the routed database, since the ECO stage did
 not finish). Placed timing at SS misses
-the target of about -50 ps by 37 ps in r16 and by 100 ps in r17 on the
+the target of about -50 ps by 37 ps in r16 and by 97 ps in r18 on the
 current RTL. RTL freeze is not declared, because placed timing still calls
 for RTL changes.
 
@@ -38,7 +38,7 @@ commit of this text; the RTL has changed since r14 (commits 5d20a89 to 08e2def),
 | line and branch coverage | 90% | 98.7% and 98.2% | `--only coverage`, 7bad9d8 |
 | mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `--only mutants`, 7bad9d8 |
 | standard cells | about 52,000 | 117,821 after synthesis | r12, 26d0be5 |
-| setup slack at SS after placement | about -50 ps or better | -87.2 ps (r16), -149.8 ps (r17) | r16 721a9e0, r17 e60af93 |
+| setup slack at SS after placement | about -50 ps or better | -87.2 ps (r16), -146.9 ps (r18) | r16 721a9e0, r18 ef470f1 |
 | setup and hold slack after the clock tree and repair | not negative | SS setup -68.5 ps, FF hold +8.4 ps | r14, netlist of 1fb4c49 |
 | setup and hold slack after global routing | not negative | SS setup -101.2 ps, FF hold +5.7 ps, no overflow | r14 |
 | setup and hold slack, routed, every corner | not negative | SS setup -74.1 ps on 63 endpoints; SS and TT hold -26.0 and -8.3 ps on one scan input; FF hold met | r14 |
