@@ -92,14 +92,19 @@ supply), holds the placement to the floorplan and scan targets, runs
 simulation.
 
 From a clean checkout of commit a6eea1d with an empty environment,
-`make ci` passed in 42 minutes on 15 cores.
+`make ci` passed in 42 minutes on 15 cores. On the current commits its parts
+were run one by one in the working tree, not from a clean checkout: the
+model tests, function checks and reset simulation on 08e2def, and the flow
+through placement with `check-floorplan` and the early sign-off on ef470f1
+(run r18).
 
 `make signoff` rebuilds every result from a clean checkout to the GDS
-(clock tree, global and detailed routing, hand-off views), runs the whole
+(clock tree, global and detailed routing, extraction and ECO, hand-off views), runs the whole
 `signoff run` and then the project's own checks (`check-floorplan`,
 `check-cells`, `check-power`, `check-reset-x`, `check-scan` and
 `check-clocks`). Each part runs even when an earlier one fails. At this size
-detailed routing alone takes about three hours on 8 threads.
+detailed routing alone took 2 h 47 min on 10 threads (r14), and the whole
+sign-off run 53 minutes.
 
 Required tools, all on the path: `signoff` (the project's sign-off command),
 `yosys` with `read_slang`, `openroad`, `verilator`, `iverilog` and `python3`
