@@ -63,13 +63,13 @@ the details and signoff/pending the reasons.
 Closed: the specification, reference model, RTL of every unit at full size,
 the block testbench with twelve runs, coverage and mutant checks, the
 floorplan, grid, placement, clock tree (with the memories and port registers
-clocked on the mean), global and detailed routing, extraction, the ECO,
-hand-off and GDS stages of the flow, the constraints of both modes
+clocked on the mean), global and detailed routing, extraction, hand-off
+and GDS stages of the flow, the constraints of both modes
 (`signoff run --early` passes on the placed database), and the project's own
 checks of the reset state, power ratios, cell count and SLVT share, scan
 shift and clock arrival.
 
-Open: the sign-off of the routed block, placed timing at SS (runs/r09-rtl-pipelining.rst lists the
+Open: the sign-off of the routed block, the ECO stage (row eco), placed timing at SS (runs/r09-rtl-pipelining.rst lists the
 paths), the cell count against the estimate, and RTL freeze. The power
 ratios are estimates from the synthesised netlist. Every open item is listed
 in [signoff/pending](signoff/pending) with its reason, and
