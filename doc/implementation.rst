@@ -281,7 +281,9 @@ cells of each threshold flavour.
 The routed wires are then extracted with the kit's rules, in a session of its
 own because the extractor drops the router's patches from the database in
 memory. The ECO stage (``flow/eco.tcl``) reads that parasitic file for every
-corner, repairs setup with ``scan_en`` held low and hold with it free, and
+corner, repairs setup with ``scan_en`` held low, by sizing and flavour only
+because rebuffering needs global routes that a routed database does not
+hold, repairs hold with ``scan_en`` free, and
 legalises only the new and resized cells while every other cell is locked.
 Each net whose pins changed or moved loses its wires, and the router rebuilds
 only those. ``flow/final.tcl`` writes the hand-off database, DEF
