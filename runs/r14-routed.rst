@@ -125,3 +125,20 @@ the next run repairs it with the enable free. The one slow clock pin is a
 port register on a tree net that also drives buffers, which the port step
 leaves as it is. The rtl check matched 15,381 of 15,848 RTL registers by name
 and could not prove 5,676 next states; its cause is not yet found.
+
+ECO
+---
+
+With sizing alone, the ECO stage read the same slack as the sign-off run
+before it began (SS setup -74.1 ps, SS hold -16.0 ps against -26.0 ps there)
+and repaired 95 cells::
+
+   before   corner SS: setup wns -74.1 ps, tns -1.5 ns, hold wns -16.0 ps
+   setup    final | 76 resized | 2 pin swaps | WNS -27.570 | 4 endpoints
+   hold     final | 2 resized | WNS -3.006
+   ECO: 95 cells added, resized or moved; 198 nets to route again
+
+The router then went through a whole first iteration over the block for
+those 198 nets (over 45 minutes, 831 violations at 70%), and the run had not
+ended when the session stopped. A smaller routing window around the touched
+nets, or fewer cells moved, is the next step.
