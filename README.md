@@ -20,15 +20,17 @@ under the routing on the west and south edges.
 The block is not signed off. The RTL is complete at full size and passes its
 testbench, its coverage and mutant checks and the model's tests. Run r14
 (netlist of commit 1fb4c49, flow of d46b3fe) is the first to go through
-detailed routing, which ended with no violation after seven iterations (2 h 47 min on 10 threads), and through a whole `signoff run` of its
-hand-off views (written from the routed database, since the ECO stage did
-not finish). Placed timing at SS misses
-the target of about -50 ps by 37 ps in r16 and by 97 ps in r18 on the
-current RTL. RTL freeze is not declared, because placed timing still calls
-for RTL changes.
+detailed routing, which ended with no violation after seven iterations
+(2 h 47 min on 10 threads), and through a whole `signoff run` of its
+hand-off views, written from the routed database since the ECO stage did
+not finish. Placed timing at SS misses the target of about -50 ps by 37 ps
+in r16 and by 97 ps in r18 on the current RTL. RTL freeze is not declared,
+because placed timing still calls for RTL changes.
 
-Each figure names the run and commit that made it; the text is current at
-commit of this text; the RTL has changed since r14 (commits 5d20a89 to 08e2def), and r14 was signed off from a checkout of d46b3fe.
+Each figure names the run and commit that made it. The RTL has changed
+since r14 (commits 5d20a89 to 08e2def), so r14 was signed off from a
+checkout of d46b3fe, whose RTL is that of its netlist but for assertions.
+The flow commits after ef470f1 change only documents.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -91,12 +93,9 @@ supply), holds the placement to the floorplan and scan targets, runs
 `signoff run --early` on the placed database and runs the four-state reset
 simulation.
 
-From a clean checkout of commit a6eea1d with an empty environment,
-`make ci` passed in 42 minutes on 15 cores. On the current commits its parts
-were run one by one in the working tree, not from a clean checkout: the
-model tests, function checks and reset simulation on 08e2def, and the flow
-through placement with `check-floorplan` and the early sign-off on ef470f1
-(run r18).
+From a clean checkout of commit 6fea66f with an empty home folder,
+`make ci` passed in 30 minutes on 15 cores; the commits after it change only
+documents.
 
 `make signoff` rebuilds every result from a clean checkout to the GDS
 (clock tree, global and detailed routing, extraction and ECO, hand-off views), runs the whole
