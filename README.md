@@ -37,14 +37,14 @@ The flow commits after ef470f1 change only documents.
 | throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, `signoff run --only bench`, e60af93 |
 | RLS update, cycles | at most 256 | 238 (224 off the cap) | same run |
 | receive latency, cycles pin to pin | at most 4 | 4 | same run |
-| line and branch coverage | 90% | 98.7% and 98.2% | `--only coverage`, 7bad9d8 |
-| mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `--only mutants`, 7bad9d8 |
+| line and branch coverage | 90% | 98.7% and 98.2% | `--only coverage`, 08e2def |
+| mutants caught | 85% and 70% | 29 of 30, 18 of 20 | `--only mutants`, 08e2def |
 | standard cells | about 52,000 | 117,821 after synthesis | r12, 26d0be5 |
 | setup slack at SS after placement | about -50 ps or better | -87.2 ps (r16), -146.9 ps (r18) | r16 721a9e0, r18 ef470f1 |
 | setup and hold slack after the clock tree and repair | not negative | SS setup -68.5 ps, FF hold +8.4 ps | r14, netlist of 1fb4c49 |
 | setup and hold slack after global routing | not negative | SS setup -101.2 ps, FF hold +5.7 ps, no overflow | r14 |
 | setup and hold slack, routed, every corner | not negative | SS setup -74.1 ps on 63 endpoints; SS and TT hold -26.0 and -8.3 ps on one scan input; FF hold met | r14 |
-| port registers from the clock mean | within 5% of the period | +38.9 ps worst, estimated wires | r14 |
+| port registers from the clock mean | within 5% of the period | met at every corner in the routed sign-off; +38.9 ps worst with estimated wires | r14 |
 | SLVT share | at most 28% | 26.9% after synthesis | `make check-cells`, r12, 26d0be5 |
 | idle power against full load | at most 15% | 4.5% (estimate, synthesised netlist) | `make check-power`, r12, 26d0be5 |
 | partial-load power against full load | at most 60% | 55.0% (estimate, same run) | same run |
@@ -55,12 +55,12 @@ The whole `signoff run` of r14 passes lock, placement, size, bench, design,
 structure, coverage, crossings, grid, equiv, mutants, macros, gatesim, drc
 (72 of 360 windows), goals, routing, lvs, parasitics, corners, power
 (65.9 mW in the workload), ir, sdc, constrained and exceptions (routing and
-the seven after it report only that their old pending rows can go). It fails slack (above), electrical (scan_en reaches 16,356
-scan-enable pins without buffers, and 10 ports have no buffer), clocks (one
-clock pin at 80.9 ps against 60 ps at TT) and rtl (5,676 of 15,848 registers
-not proved, with 467 and 351 registers unmatched by name). The run took
-53 minutes. runs/r14-routed.rst has
-the details and signoff/pending the reasons.
+the seven after it report only that their old pending rows can go). It
+fails slack (above), electrical (scan_en reaches 16,356 scan-enable pins
+without buffers, and 10 ports have no buffer), clocks (one clock pin at
+80.9 ps against 60 ps at TT) and rtl (5,676 of 15,848 registers not proved,
+with 467 and 351 registers unmatched by name). The run took 53 minutes.
+runs/r14-routed.rst has the details and signoff/pending the reasons.
 
 Closed: the specification, reference model, RTL of every unit at full size,
 the block testbench with twelve runs, coverage and mutant checks, the
@@ -71,8 +71,8 @@ and GDS stages of the flow, the constraints of both modes
 checks of the reset state, power ratios, cell count and SLVT share, scan
 shift and clock arrival.
 
-Open: the sign-off of the routed block, the ECO stage (row eco), placed timing at SS (runs/r09-rtl-pipelining.rst lists the
-paths), the cell count against the estimate, and RTL freeze. The power
+Open: the sign-off of the routed block, the ECO stage (row eco), placed
+timing at SS (runs/r09-rtl-pipelining.rst lists the paths), the cell count against the estimate, and RTL freeze. The power
 ratios are estimates from the synthesised netlist. Every open item is listed
 in [signoff/pending](signoff/pending) with its reason, and
 [doc/design_review.rst](doc/design_review.rst) gives the status of every
