@@ -54,7 +54,7 @@ from ``sic.v`` with ``sic.spef`` (see "Boundary timing").
 Note that the Liberty cell lists ``VDD`` and ``VSS`` as plain input pins
 without timing, while ``sic.v`` has no supply ports. They are left unconnected
 in the parent's netlist and joined by the parent's power grid through the
-LEF. The ``area`` attribute of the Liberty cell (18,782.2 um², run r20) is not
+LEF. The ``area`` attribute of the Liberty cell (19,657.0 um², run r21e) is not
 the area of the outline (34,518.0 um²).
 
 The constraints source the SDC library of the installed sign-off command,
@@ -64,12 +64,12 @@ parent constraints.
 Outline and pins
 ----------------
 
-The outline is 235.008 x 146.880 um (run r20, ``sic.lef``), class ``BLOCK``,
-with its origin at the south-west corner. Each signal pin is one 0.096 x
-0.024 um shape on the boundary. The pins of a group are spread in bit order
-over the stretch given below.
+The outline is 235.008 x 146.880 um (run r21e, ``sic.lef``), class ``BLOCK``,
+with its origin at the south-west corner. Each signal pin is one shape on the
+boundary, 0.024 um along the edge and 0.096 um deep. The pins of a group are
+spread in bit order over the stretch given below.
 
-.. list-table:: Signal pins (run r20, read from ``sic.lef``)
+.. list-table:: Signal pins (run r21e, read from ``sic.lef``)
    :header-rows: 1
 
    * - Ports
@@ -132,21 +132,21 @@ Some pins have no load or a constant driver inside the block, because the
 register map uses no bit there. ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 ``s_axi_wdata[31:18]`` and ``s_axi_wstrb[3]`` are not read, and
 ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY. The timing views have
-no arc on these pins (run r20).
+no arc on these pins (run r21e).
 
 Blocked layers and supply pins
 ------------------------------
 
 The abstract blocks every metal layer, M1 to M9, over the outline except a
-strip of 1.066 um along the south edge (99.27% of the outline on every layer,
-run r20, ``sic.lef``). Nothing of the block lies in that strip. The parent
+strip of 1.291 um along the south edge (99.12% of the outline on every layer,
+run r21e, ``sic.lef``). Nothing of the block lies in that strip. The parent
 routes no signal over the block, because the block's signals use M1 to M7 and
 its supply mesh M8 and M9.
 
 The supply pins are on M9 only. The block's M8 mesh lies under them and is
 blocked.
 
-.. list-table:: Supply pins (run r20, read from ``sic.lef``)
+.. list-table:: Supply pins (run r21e, read from ``sic.lef``)
    :header-rows: 1
 
    * - Pin
@@ -187,7 +187,7 @@ the supply per rail for the block and its parent together, since their drops
 add, so the parent's grid may drop no more than the remainder between its
 supply and the block's pins.
 
-.. list-table:: Static IR drop (run r20n, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
+.. list-table:: Static IR drop (run r21e, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
    :header-rows: 1
 
    * - Rail
@@ -195,19 +195,16 @@ supply and the block's pins.
      - Limit
      - Left to the parent
    * - ``VDD``
-     - 8.47 mV (1.21%)
+     - 8.50 mV (1.21%)
      - 14.0 mV (2%)
-     - 5.53 mV (0.79%)
+     - 5.50 mV (0.79%)
    * - ``VSS``
-     - 9.99 mV (1.43%)
+     - 10.01 mV (1.43%)
      - 14.0 mV (2%)
-     - 4.01 mV (0.57%)
-
-The sign-off run of r21 gives the same within 0.05 mV: 8.5 mV (1.21%) on
-``VDD`` and 10.0 mV (1.43%) on ``VSS``.
+     - 3.99 mV (0.57%)
 
 Both worst points lie beside the clock buffer of ``u_cov0`` at (85.1, 34.0)
-um. The block draws 65.8 mW in the sign-off's power check of the same run, of
+um. The block draws 66.2 mW in the sign-off's power check of the same run, of
 which 21.2 mW is in the memories (estimate).
 
 Clocks
@@ -225,9 +222,9 @@ Inside the block each clock has its own tree. The port budgets count from the me
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
 the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
-0.79 fF (run r20, ``sic_SS.lib``).
+0.79 fF (run r21e, ``sic_SS.lib``).
 
-.. list-table:: Clock insertion delay in ps, pin to register clock pin
+.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r21e)
    :header-rows: 1
 
    * - Clock
@@ -237,9 +234,9 @@ the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
      - Mean over the registers
    * - ``clk``
      - SS
-     - 306.2
-     - 497.8
-     - 426.7
+     - 307.2
+     - 495.4
+     - 427.0
    * - ``clk``
      - TT
      -
@@ -247,13 +244,13 @@ the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
      - 310.8
    * - ``clk``
      - FF
-     - 181.8
-     - 320.2
-     - 246.5
+     - 182.6
+     - 318.3
+     - 246.4
    * - ``aclk``
      - SS
-     - 450.2
-     - 470.9
+     - 450.7
+     - 471.3
      - 467.9
    * - ``aclk``
      - TT
@@ -262,18 +259,14 @@ the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
      - 346.2
    * - ``aclk``
      - FF
-     - 264.7
-     - 276.9
-     - 274.2
+     - 265.0
+     - 277.3
+     - 274.1
 
-The earliest and latest registers are the timing views' clock tree paths of
-run r20, without derate, which the readback found equal to the netlist's. The
-means are those of the sign-off ``clocks`` check of run r20n, with the 5% OCV
-derate, taken midway between early and late. There is no TT timing view.
-In run r21 the sign-off means are 427.0, 310.8 and 246.4 ps for ``clk`` and
-467.9, 346.2 and 274.1 ps for ``aclk`` at SS, TT and FF, and the readback of
-r21's views agreed with its netlist and SPEF within 0.7 ps on every late
-arrival, setup and hold.
+The earliest and latest registers are the timing views' clock tree paths,
+without derate, which the readback found equal to the netlist's. The means
+are those of the sign-off ``clocks`` check, with the 5% OCV derate, taken
+midway between early and late. There is no TT timing view.
 
 Resets
 ------
@@ -367,7 +360,7 @@ with 10 fF on the pin. The figures are the worst of each group, from the
 netlist with its parasitics and the 5% OCV derate, with no driving cell at
 the inputs.
 
-.. list-table:: Boundary timing in ps (run r20, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Boundary timing in ps (run r21e, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -378,54 +371,54 @@ the inputs.
      - FF hold
    * - ``rx_in_*``
      - ``clk``
-     - -11.5
-     - 282.6
-     - -74.7
-     - 203.1
+     - -7.3
+     - 271.4
+     - -75.4
+     - 198.0
    * - ``tx_*``
      - ``clk``
-     - -19.5
-     - 296.6
-     - -81.1
-     - 209.8
+     - -10.6
+     - 280.2
+     - -77.8
+     - 202.9
    * - ``obs_*``
      - ``clk``
-     - 4.8
-     - 294.7
-     - -69.7
-     - 208.9
+     - -2.5
+     - 269.8
+     - -74.0
+     - 194.0
    * - ``rst_n``
      - ``clk``
-     - -125.0
-     - 268.6
-     - -119.3
-     - 185.6
+     - -125.1
+     - 268.7
+     - -119.2
+     - 185.4
    * - ``scan_in[14:0]``
      - ``clk``
-     - -83.1
-     - 367.8
-     - -74.6
-     - 208.6
+     - -86.5
+     - 333.9
+     - -80.4
+     - 193.2
    * - ``aresetn``
      - ``aclk``
-     - -156.9
-     - 302.5
-     - -129.4
-     - 195.3
+     - -152.2
+     - 297.7
+     - -127.2
+     - 193.1
    * - ``s_axi_*`` inputs
      - ``aclk``
-     - -16.5
-     - 383.6
-     - -39.1
-     - 233.8
+     - 86.2
+     - 359.5
+     - 4.6
+     - 220.7
    * - ``scan_in[15]``
      - ``aclk``
-     - -249.4
-     - 358.9
-     - -163.5
-     - 219.6
+     - -243.8
+     - 353.9
+     - -160.2
+     - 217.0
 
-.. list-table:: Output arrivals in ps (run r20, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Output arrivals in ps (run r21e, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -436,30 +429,30 @@ the inputs.
      - FF early
    * - ``rx_out_*``
      - ``clk``
-     - 605.9
-     - 491.1
-     - 355.5
-     - 297.8
+     - 604.6
+     - 489.7
+     - 354.0
+     - 296.5
    * - ``scan_out[14:0]``
      - ``clk``
-     - 823.9
-     - 533.8
-     - 452.6
-     - 306.2
+     - 824.3
+     - 527.3
+     - 453.4
+     - 303.9
    * - ``s_axi_*`` outputs
      - ``aclk``
-     - 735.0
-     - 542.6
-     - 403.1
-     - 313.5
+     - 726.9
+     - 541.9
+     - 402.0
+     - 313.0
    * - ``scan_out[15]``
      - ``aclk``
-     - 729.7
-     - 637.0
-     - 416.8
-     - 366.9
+     - 746.5
+     - 654.7
+     - 420.9
+     - 372.0
 
-The hold times of 185 to 384 ps are the insertion delay seen from outside. A
+The hold times of 185 to 359 ps are the insertion delay seen from outside. A
 parent register clocked at the block's clock pin with no insertion delay of
 its own would need that much data path delay, so the parent's tree must be
 balanced to the means in "Clocks".
@@ -477,7 +470,11 @@ the chain inverts at every flop, and a chain with an odd number of flops
 delivers its ``scan_in`` inverted at ``scan_out``. ``make check-scan`` traces
 the inversions of each chain.
 
-.. list-table:: Scan chains (run r20, read from the placement log, ``logs/4_place.log``)
+Run r21e is the routed database of run r21 after an ECO that changed the
+flavour of two cells, so the chains and spare cells of r21's placement are
+those of r21e.
+
+.. list-table:: Scan chains (run r21, read from the placement log, ``logs/4_place.log``)
    :header-rows: 1
 
    * - Chains
@@ -500,12 +497,12 @@ Spare cells
 -----------
 
 The block holds 550 spare cells in 55 clusters spread on a regular grid over
-the core (run r20, ``logs/4_place.log``). Each cluster contains one each of
+the core (run r21, ``logs/4_place.log``). Each cluster contains one each of
 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``,
-``AND2x2``, ``OR2x2`` and ``XOR2x1`` (LVT), with every input on a
-``TIELOx1`` of its own. The instances are named ``spare_<n>_<cell>``, for
-example ``spare_0_nand2x1`` and its tie ``spare_0_tie``, and are kept from
-optimisation. There is no spare flop.
+``AND2x2``, ``OR2x2`` and ``XOR2x1`` (LVT) and one ``TIELOx1`` that holds
+every input of the cluster low. The instances are named
+``spare_<n>_<cell>``, for example ``spare_0_nand2x1`` and its tie
+``spare_0_tie``, and are kept from optimisation. There is no spare flop.
 
 Readback
 --------
@@ -534,44 +531,42 @@ Only the worse transition of each port is compared.
      - Late arrival
      - Insertion delay
      - Result
-   * - run r20 as written by ``make views``
+   * - run r21e
+     - SS
+     - 0.0
+     - 0.6
+     - 0.0
+     - PASS
+   * - run r21e
+     - FF
+     - 0.0
+     - 0.6
+     - 0.0
+     - PASS
+   * - run r20, earlier view script
      - SS
      - up to 472.6
      - up to 447.8
      - 0.0
      - FAIL
-   * - run r20 as written by ``make views``
+   * - run r20, earlier view script
      - FF
      - up to 284.3
      - up to 263.8
      - 0.0
      - FAIL
-   * - run r20, propagated clocks, no output load in the view
-     - SS
-     - 0.0
-     - 0.6
-     - 0.0
-     - PASS
-   * - run r20, propagated clocks, no output load in the view
-     - FF
-     - 0.0
-     - 0.6
-     - 0.0
-     - PASS
 
-The views of run r20 predate the present view script. They were written with
-ideal clocks, so their arcs lack the insertion delay, and with the
-constraints' 10 fF on every output, which OpenSTA keeps in the clock-to-output
-arcs on top of the load that the parent puts on the pin. Views written from
-the same routed database by the present script agree with the netlist as
-listed.
+The views of run r20 were written with ideal clocks, so their arcs lacked the
+insertion delay, and with the constraints' 10 fF kept in every clock-to-output
+arc on top of the parent's load. The view script now propagates the clocks and
+leaves the output load to the parent.
 
-With the 5% derate applied by a parent, the views are optimistic on input
-setup and hold by up to 41.5 ps at SS and 22.7 ps at FF, because OpenSTA
-writes every arc without derates and a parent's derate does not reach the
-setup and hold arcs. Their early output arrivals are up to 35.8 ps (SS) and
-15.7 ps (FF) later than the netlist's. The parent keeps these margins or times
-the block from ``sic.v`` and ``sic.spef``.
+With the 5% derate applied by a parent, the views of run r21e are optimistic
+on input setup and hold by up to 46.4 ps at SS and 25.2 ps at FF, because
+OpenSTA writes every arc without derates and a parent's derate does not reach
+the setup and hold arcs. Their early output arrivals are up to 35.9 ps (SS)
+and 15.8 ps (FF) later than the netlist's. The parent keeps these margins or
+times the block from ``sic.v`` and ``sic.spef``.
 
 What was not checked
 --------------------
@@ -583,9 +578,6 @@ What was not checked
 * The boundary figures use an ideal input transition. With a driving cell
   the input paths grow by that cell's delay and transition effect, which the
   scalar setup and hold arcs of a view do not follow.
-* ``sic.v`` and ``sic.spef`` of run r20 come from the database after its ECO,
-  in which 83 nets have no wires and so no parasitics, and that extraction gave
-  the vias no resistance. Figures from them are partly estimates.
 * The abstract has no antenna data on its pins, so the parent's antenna check
   cannot account for the gate area behind them.
 * The slack of the paths between ``clk`` and ``aclk``, and so the skew that
