@@ -54,7 +54,7 @@ from ``sic.v`` with ``sic.spef`` (see "Boundary timing").
 Note that the Liberty cell lists ``VDD`` and ``VSS`` as plain input pins
 without timing, while ``sic.v`` has no supply ports. They are left unconnected
 in the parent's netlist and joined by the parent's power grid through the
-LEF. The ``area`` attribute of the Liberty cell (19,657.0 um², run r21e) is not
+LEF. The ``area`` attribute of the Liberty cell (19,657.0 um², run r22) is not
 the area of the outline (34,518.0 um²).
 
 The constraints source the SDC library of the installed sign-off command,
@@ -64,12 +64,12 @@ parent constraints.
 Outline and pins
 ----------------
 
-The outline is 235.008 x 146.880 um (run r21e, ``sic.lef``), class ``BLOCK``,
+The outline is 235.008 x 146.880 um (run r22, ``sic.lef``), class ``BLOCK``,
 with its origin at the south-west corner. Each signal pin is one shape on the
 boundary, 0.024 um along the edge and 0.096 um deep. The pins of a group are
 spread in bit order over the stretch given below.
 
-.. list-table:: Signal pins (run r21e, read from ``sic.lef``)
+.. list-table:: Signal pins (run r22, read from ``sic.lef``)
    :header-rows: 1
 
    * - Ports
@@ -132,21 +132,21 @@ Some pins have no load or a constant driver inside the block, because the
 register map uses no bit there. ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 ``s_axi_wdata[31:18]`` and ``s_axi_wstrb[3]`` are not read, and
 ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY. The timing views have
-no arc on these pins (run r21e).
+no arc on these pins (run r22).
 
 Blocked layers and supply pins
 ------------------------------
 
 The abstract blocks every metal layer, M1 to M9, over the outline except a
 strip of 1.291 um along the south edge (99.12% of the outline on every layer,
-run r21e, ``sic.lef``). Nothing of the block lies in that strip. The parent
+run r22, ``sic.lef``). Nothing of the block lies in that strip. The parent
 routes no signal over the block, because the block's signals use M1 to M7 and
 its supply mesh M8 and M9.
 
 The supply pins are on M9 only. The block's M8 mesh lies under them and is
 blocked.
 
-.. list-table:: Supply pins (run r21e, read from ``sic.lef``)
+.. list-table:: Supply pins (run r22, read from ``sic.lef``)
    :header-rows: 1
 
    * - Pin
@@ -187,7 +187,7 @@ the supply per rail for the block and its parent together, since their drops
 add, so the parent's grid may drop no more than the remainder between its
 supply and the block's pins.
 
-.. list-table:: Static IR drop (run r21e, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
+.. list-table:: Static IR drop (run r22, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
    :header-rows: 1
 
    * - Rail
@@ -203,9 +203,10 @@ supply and the block's pins.
      - 14.0 mV (2%)
      - 3.99 mV (0.57%)
 
-Both worst points lie beside the clock buffer of ``u_cov0`` at (85.1, 34.0)
-um. The block draws 66.2 mW in the sign-off's power check of the same run, of
-which 21.2 mW is in the memories (estimate).
+Both worst points lie at the supply pins of the clock buffer of ``u_cov0``,
+(85.1, 33.8) um on ``VDD`` and (85.1, 34.0) um on ``VSS``. The block draws
+66.2 mW in the sign-off's power check of the same run, of which 21.2 mW is in
+the memories (estimate).
 
 Clocks
 ------
@@ -221,10 +222,10 @@ both clocks run at 100 MHz from the same edge.
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
-the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
-0.79 fF (run r21e, ``sic_SS.lib``).
+the block's clock pin. The ``clk`` pin is 11.87 fF and the ``aclk`` pin
+0.79 fF (run r22, ``sic_SS.lib``).
 
-.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r21e)
+.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r22)
    :header-rows: 1
 
    * - Clock
@@ -234,29 +235,29 @@ the block's clock pin. The ``clk`` pin is 11.93 fF and the ``aclk`` pin
      - Mean over the registers
    * - ``clk``
      - SS
-     - 307.2
-     - 495.4
-     - 427.0
+     - 306.2
+     - 495.3
+     - 426.7
    * - ``clk``
      - TT
      -
      -
-     - 310.8
+     - 310.5
    * - ``clk``
      - FF
-     - 182.6
+     - 182.0
      - 318.3
-     - 246.4
+     - 246.2
    * - ``aclk``
      - SS
-     - 450.7
-     - 471.3
+     - 450.6
+     - 471.2
      - 467.9
    * - ``aclk``
      - TT
      -
      -
-     - 346.2
+     - 346.1
    * - ``aclk``
      - FF
      - 265.0
@@ -360,7 +361,7 @@ with 10 fF on the pin. The figures are the worst of each group, from the
 netlist with its parasitics and the 5% OCV derate, with no driving cell at
 the inputs.
 
-.. list-table:: Boundary timing in ps (run r21e, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Boundary timing in ps (run r22, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -371,54 +372,54 @@ the inputs.
      - FF hold
    * - ``rx_in_*``
      - ``clk``
-     - -7.3
-     - 271.4
-     - -75.4
-     - 198.0
+     - -6.8
+     - 270.9
+     - -75.2
+     - 197.7
    * - ``tx_*``
      - ``clk``
-     - -10.6
-     - 280.2
-     - -77.8
-     - 202.9
+     - -10.3
+     - 279.8
+     - -77.6
+     - 202.6
    * - ``obs_*``
      - ``clk``
-     - -2.5
-     - 269.8
-     - -74.0
-     - 194.0
+     - -3.0
+     - 269.3
+     - -74.4
+     - 193.7
    * - ``rst_n``
      - ``clk``
-     - -125.1
-     - 268.7
-     - -119.2
-     - 185.4
+     - -125.5
+     - 269.2
+     - -119.7
+     - 186.0
    * - ``scan_in[14:0]``
      - ``clk``
-     - -86.5
-     - 333.9
-     - -80.4
-     - 193.2
+     - -87.5
+     - 333.5
+     - -79.0
+     - 193.0
    * - ``aresetn``
      - ``aclk``
-     - -152.2
+     - -152.3
      - 297.7
-     - -127.2
+     - -127.3
      - 193.1
    * - ``s_axi_*`` inputs
      - ``aclk``
-     - 86.2
-     - 359.5
-     - 4.6
-     - 220.7
+     - 86.4
+     - 359.4
+     - 4.7
+     - 220.6
    * - ``scan_in[15]``
      - ``aclk``
      - -243.8
-     - 353.9
+     - 353.8
      - -160.2
      - 217.0
 
-.. list-table:: Output arrivals in ps (run r21e, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Output arrivals in ps (run r22, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -429,30 +430,30 @@ the inputs.
      - FF early
    * - ``rx_out_*``
      - ``clk``
-     - 604.6
-     - 489.7
-     - 354.0
-     - 296.5
+     - 604.9
+     - 490.3
+     - 354.4
+     - 297.1
    * - ``scan_out[14:0]``
      - ``clk``
-     - 824.3
+     - 823.7
      - 527.3
-     - 453.4
-     - 303.9
+     - 452.8
+     - 303.7
    * - ``s_axi_*`` outputs
      - ``aclk``
-     - 726.9
-     - 541.9
-     - 402.0
+     - 727.0
+     - 542.0
+     - 402.1
      - 313.0
    * - ``scan_out[15]``
      - ``aclk``
-     - 746.5
-     - 654.7
-     - 420.9
-     - 372.0
+     - 746.3
+     - 654.5
+     - 420.8
+     - 371.9
 
-The hold times of 185 to 359 ps are the insertion delay seen from outside. A
+The hold times of 186 to 359 ps are the insertion delay seen from outside. A
 parent register clocked at the block's clock pin with no insertion delay of
 its own would need that much data path delay, so the parent's tree must be
 balanced to the means in "Clocks".
@@ -470,11 +471,11 @@ the chain inverts at every flop, and a chain with an odd number of flops
 delivers its ``scan_in`` inverted at ``scan_out``. ``make check-scan`` traces
 the inversions of each chain.
 
-Run r21e is the routed database of run r21 after an ECO that changed the
-flavour of two cells, so the chains and spare cells of r21's placement are
-those of r21e.
+Run r22 builds every stage from a clean checkout, and its ECO changes only
+the flavour of two cells, so the chains and spare cells of its placement are
+those of the hand-off netlist.
 
-.. list-table:: Scan chains (run r21, read from the placement log, ``logs/4_place.log``)
+.. list-table:: Scan chains (run r22, read from the placement log, ``logs/4_place.log``)
    :header-rows: 1
 
    * - Chains
@@ -497,7 +498,7 @@ Spare cells
 -----------
 
 The block holds 550 spare cells in 55 clusters spread on a regular grid over
-the core (run r21, ``logs/4_place.log``). Each cluster contains one each of
+the core (run r22, ``logs/4_place.log``). Each cluster contains one each of
 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``,
 ``AND2x2``, ``OR2x2`` and ``XOR2x1`` (LVT) and one ``TIELOx1`` that holds
 every input of the cluster low. The instances are named
@@ -531,13 +532,13 @@ Only the worse transition of each port is compared.
      - Late arrival
      - Insertion delay
      - Result
-   * - run r21e
+   * - run r22
      - SS
      - 0.0
      - 0.6
      - 0.0
      - PASS
-   * - run r21e
+   * - run r22
      - FF
      - 0.0
      - 0.6
@@ -561,7 +562,7 @@ insertion delay, and with the constraints' 10 fF kept in every clock-to-output
 arc on top of the parent's load. The view script now propagates the clocks and
 leaves the output load to the parent.
 
-With the 5% derate applied by a parent, the views of run r21e are optimistic
+With the 5% derate applied by a parent, the views of run r22 are optimistic
 on input setup and hold by up to 46.4 ps at SS and 25.2 ps at FF, because
 OpenSTA writes every arc without derates and a parent's derate does not reach
 the setup and hold arcs. Their early output arrivals are up to 35.9 ps (SS)

@@ -43,3 +43,9 @@ r21,ECO (flow of c6642be): one cell faster in place; every wire kept,ECO,12.0,0.
 r21,sign-off run of the final database (36 min; --record): setup +12.0 ps and hold +7.5 ps at every corner and mode; 3 pins over the slew limit at SS; pending rows of r20 left nothing to fail,sign-off,12.0,0.0,7.5,,0,18429,r21-closure.rst
 r21e,r21's routed database with the ECO of ec24b6a: two cells faster in place (one for setup; one flop driving a scan link over the slew limit); every wire kept,ECO,12.0,0.0,7.4,,0,,r21-closure.rst
 r21e,sign-off run of the final database (29 min; --record): SIGNOFF PASS; 28 checks pass in both modes at three corners,sign-off,12.0,0.0,7.5,,0,18429,r21-closure.rst
+r22,make signoff from a clean checkout of f265fa6 (release 1.0); netlist byte-identical to r21's,clock tree and repair,37.5,0.0,-3.5,,,19746,r22-release.rst
+r22,same database after global route,global route,3.3,0.0,-2.1,0,,,r22-release.rst
+r22,repair on the global routes,global route repair,16.7,0.0,8.9,0,,19801,r22-release.rst
+r22,detailed route (12 threads; 66 min; 39.8 GB; 8 iterations); extracted,detailed route,5.0,0.0,7.3,,0,,r22-release.rst
+r22,ECO: two cells change flavour in place (one for setup; one scan flop for slew); every wire kept,ECO,16.8,0.0,7.3,,0,,r22-release.rst
+r22,sign-off run in make signoff (21 min; --record): SIGNOFF PASS; 27 checks pass in both modes at three corners; own checks pass (3 h 04 min in all),sign-off,16.8,0.0,7.3,,0,18429,r22-release.rst

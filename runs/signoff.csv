@@ -10,10 +10,10 @@ sic,die_area_um2,34518
 sic,die_aspect,1.6
 sic,excepted_endpoints,0
 sic,exceptions,2
-sic,hold_slack_ns,0.007482
+sic,hold_slack_ns,0.00729
 sic,period_ns,1.01725
-sic,power_mw,66.2151
-sic,setup_slack_ns,0.011991
+sic,power_mw,66.2163
+sic,setup_slack_ns,0.016774
 sic,synth_cells,114421
 sic,timed_endpoints,66082
-sic,wire_length_um,617031
+sic,wire_length_um,617030
