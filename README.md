@@ -107,10 +107,9 @@ supply), holds the placement to the floorplan and scan targets, runs
 `signoff run --early` on the placed database and runs the four-state reset
 simulation.
 
-From a clean checkout of commit 700bc3d with an empty home folder, `bash
-.ci/run` (which calls `make ci`) passed in 42 minutes on 15 cores shared with
-a sign-off run at higher priority (30 minutes alone for 6a4b9f6); the
-commits after it change only documents and run records.
+From a clean checkout of commit c38ae3e with an empty home folder, `bash
+.ci/run` (which calls `make ci`) passed in 19 minutes on 15 cores, beside a
+four-thread flow run.
 
 `make signoff` rebuilds every result from a clean checkout to the GDS (clock
 tree and its repair, global routing and the repair on its routes, detailed
