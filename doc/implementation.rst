@@ -265,6 +265,17 @@ worst port register from +68.2 to +49.3 ps (the limit is 50.9 ps), on the
 gated branch of ``u_inport.tx_hold_clk``, where no tap up the branch is
 nearer the mean.
 
+``make PORT_CLOCKING=branch`` replaces that step with
+``flow/cts_ports_branch.tcl``, which gives the port registers branches of
+their own. Grouped by clock, by the gates above them and by 20 um square,
+each group is fed from one shared ``BUFx4`` tap up its own clock path
+through span buffers, copies of the gates below the tap, LVT and RVT delay
+buffers and a leaf buffer, all sized from arrivals measured at SS, TT and FF
+in rounds, so that the margin to the limit is set rather than found. On
+r22's tree the worst port register came within 10.6 ps of its mean at every
+corner (run r22p). The release keeps the taps until the branches have been
+through a whole sign-off.
+
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that port budgets count from the propagated mean
 arrival. Setup is repaired in four passes with ``scan_en`` held low. Hold is

@@ -49,3 +49,6 @@ r22,repair on the global routes,global route repair,16.7,0.0,8.9,0,,19801,r22-re
 r22,detailed route (12 threads; 66 min; 39.8 GB; 8 iterations); extracted,detailed route,5.0,0.0,7.3,,0,,r22-release.rst
 r22,ECO: two cells change flavour in place (one for setup; one scan flop for slew); every wire kept,ECO,16.8,0.0,7.3,,0,,r22-release.rst
 r22,sign-off run in make signoff (21 min; --record): SIGNOFF PASS; 27 checks pass in both modes at three corners; own checks pass (3 h 04 min in all),sign-off,16.8,0.0,7.3,,0,18429,r22-release.rst
+r22p,r22's tree with the port registers on branches of their own (PORT_CLOCKING=branch; 148 buffers and 8 gate copies); repair after the tree,clock tree and repair,39.8,0.0,22.2,,,,r22p-port-branches.rst
+r22p,same database after global route,global route,2.0,0.0,17.7,0,,,r22p-port-branches.rst
+r22p,repair on the global routes,global route repair,9.4,0.0,8.9,0,,,r22p-port-branches.rst

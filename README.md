@@ -28,8 +28,8 @@ for `sic` in both modes at every corner, and the project's own checks pass
 in the same run. The block is signed off. runs/r22-release.rst gives the
 verdict, the time of each stage and the log's lines, and runs/signoff.csv
 the recorded figures. The commits after f265fa6 change only documents, run
-records and pictures, and the flow script ``flow/cts_ports_branch.tcl``,
-which the flow does not call.
+records and pictures, and add the port clocking of run r22p as a flow
+option (`PORT_CLOCKING=branch`) that the default flow does not use.
 
 The RTL is frozen at commit ce19169. The die is 235.008 x 146.880 um
 (aspect 1.600), the core 230.688 x 142.560 um, with standard cells on 52.2%
@@ -71,11 +71,14 @@ netlist, cell count and SLVT share, scan shift and clock arrival.
 
 Open: the port registers' clocking. They reach their clock's mean through
 taps that the port step finds up their branches, and meet the limit at SS
-with 1.5 ps to spare, a margin that is found rather than designed. A
-clocking of their own, balanced to the mean at every corner
-(``flow/cts_ports_branch.tcl``), is being tried on r22's tree and is not in
-the flow. This is the one row of [signoff/pending](signoff/pending), so
-`signoff run --release`, which allows nothing open, was not run.
+with 1.5 ps to spare, a margin that is found rather than designed. Branches
+of their own, balanced to the mean at every corner (`make
+PORT_CLOCKING=branch`, `flow/cts_ports_branch.tcl`), brought the worst
+port register within 10.6 ps of its mean on r22's tree (run r22p,
+runs/r22p-port-branches.rst) but have not been through a whole
+`make signoff`, so the flow's default stays the taps. This is the one row
+of [signoff/pending](signoff/pending), so `signoff run --release`, which
+allows nothing open, was not run.
 [doc/design_review.rst](doc/design_review.rst) gives the state of every
 review finding; C5 (a single tone at s = 12 leaves the covariance's q at
 about five times its floor) has no fix in this revision.
