@@ -273,7 +273,7 @@ through span buffers, copies of the gates below the tap, LVT and RVT delay
 buffers and a leaf buffer, all sized from arrivals measured at SS, TT and FF
 in rounds, so that the margin to the limit is set rather than found. On
 r22's tree the worst port register came within 10.6 ps of its mean at every
-corner (run r22p). The release keeps the taps until the branches have been
+corner on placement estimates and within 23.8 ps once routed (run r22p). The release keeps the taps until the branches have been
 through a whole sign-off.
 
 After the tree is built, the constraints are read again with

@@ -4,8 +4,10 @@ Port registers on branches of their own (r22p)
 Run r22p takes the clock tree of the release run r22 (``5_1_tree.odb``)
 through a new port stage, ``flow/cts_ports_branch.tcl`` (``make
 PORT_CLOCKING=branch``), and then through the flow's own repair after the
-tree, global routing and the repair on the global routes, on 4 threads.
-It is an evaluation outside ``make signoff``; the release keeps the
+tree, global routing and the repair on the global routes, on 4 threads,
+and then through detailed routing, extraction and the ECO of the flow
+(12 and 8 threads) and the sign-off's ``clocks``, ``slack`` and
+``electrical`` checks. It is an evaluation outside ``make signoff``; the release keeps the
 port stage of the taps.
 
 Cause
@@ -115,13 +117,53 @@ of r22's, so the loss lies in the data path's routes rather than in the
 clocking. It is just under the +10 ps at which the flow starts detailed
 routing.
 
+On routed wires
+---------------
+
+Detailed routing ended with no violation (32,540 to 0 in 7 iterations, 54
+minutes on 12 threads, 40.0 GB at the peak, 618,136 um). Extracted, setup
+was +11.4 ps at SS and hold +27.8/+18.5/+8.6 ps at SS/TT/FF, and the ECO
+changed the flavour of one cell (the scan flop over the slew limit, as in
+r22). ``signoff run --only clocks,slack,electrical`` on the final database
+passed every item::
+
+   PASS  electrical   13 of 13 items passed, 396 s
+   PASS  slack        36 of 36 items passed, 398 s
+   PASS  clocks       16 of 16 items passed, 818 s
+   port_skew/func/SS/clk 0.023781 ns (at most 0.050863), u_rxpath.rx_out_q[0]_reg/CLK at 0.4499, mean 0.4261
+
+.. list-table:: Sign-off figures, routed, r22 (taps) against r22p (branches)
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r22p
+   * - port registers from the ``clk`` mean, SS/TT/FF (ps, limit 50.9)
+     - 49.4 / 40.5 / 41.7
+     - 23.8 / 22.8 / 21.1
+   * - port registers from the ``aclk`` mean, SS/TT/FF (ps, limit 101.7)
+     - 6.9 / 5.2 / 4.3
+     - 4.8 / 2.4 / 2.6
+   * - setup, func, SS (ps)
+     - +16.8
+     - +11.4
+   * - hold, SS/TT/FF (ps)
+     - +24.6 / +18.1 / +7.3
+     - +27.6 / +18.5 / +8.6
+   * - worst slew at SS (ps, limit 320)
+     - 318.2
+     - 312.6
+
+The routed wires move the worst port register from 10.6 to 23.8 ps
+(``u_rxpath.rx_out_q[0]``), which leaves 27 ps of the limit at every corner.
+
 Run times on 4 threads: port stage 9.9 minutes (3.9 GB), repair after the
 tree 17.8, global route 2.8 and its repair 12.4.
 
 Not run
 -------
 
-Detailed routing, extraction, the ECO and the sign-off were not run on r22p, so
-the port registers' figures on routed wires are not known. The gate copies are not yet
-proven by the equivalence check, and the power and own clock checks were
-not run on r22p.
+r22p is not a clean-checkout ``make signoff``. Of the sign-off only
+``clocks``, ``slack`` and ``electrical`` ran, so the gate copies are not yet
+proven by the equivalence check, and routing, LVS, DRC, IR drop, power and
+the own checks were not run on it.

@@ -52,3 +52,5 @@ r22,sign-off run in make signoff (21 min; --record): SIGNOFF PASS; 27 checks pas
 r22p,r22's tree with the port registers on branches of their own (PORT_CLOCKING=branch; 148 buffers and 8 gate copies); repair after the tree,clock tree and repair,39.8,0.0,22.2,,,,r22p-port-branches.rst
 r22p,same database after global route,global route,2.0,0.0,17.7,0,,,r22p-port-branches.rst
 r22p,repair on the global routes,global route repair,9.4,0.0,8.9,0,,,r22p-port-branches.rst
+r22p,detailed route (12 threads; 54 min; 40.0 GB; 7 iterations); extracted,detailed route,11.4,0.0,8.6,,0,,r22p-port-branches.rst
+r22p,ECO (one scan flop faster for slew) and sign-off checks clocks slack and electrical alone: all pass; port registers 23.8/22.8/21.1 ps from the clk mean,sign-off (partial),11.4,0.0,8.6,,0,,r22p-port-branches.rst

@@ -74,9 +74,10 @@ taps that the port step finds up their branches, and meet the limit at SS
 with 1.5 ps to spare, a margin that is found rather than designed. Branches
 of their own, balanced to the mean at every corner (`make
 PORT_CLOCKING=branch`, `flow/cts_ports_branch.tcl`), brought the worst
-port register within 10.6 ps of its mean on r22's tree (run r22p,
-runs/r22p-port-branches.rst) but have not been through a whole
-`make signoff`, so the flow's default stays the taps. This is the one row
+port register within 23.8 ps of its mean at every corner on r22's tree
+after routing, at sign-off's clocks check, with setup +11.4 ps and hold
++8.6 ps at the least (run r22p, runs/r22p-port-branches.rst). They have not
+been through a whole `make signoff`, so the flow's default stays the taps. This is the one row
 of [signoff/pending](signoff/pending), so `signoff run --release`, which
 allows nothing open, was not run.
 [doc/design_review.rst](doc/design_review.rst) gives the state of every
