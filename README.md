@@ -94,7 +94,9 @@ parent applies 5% derates (doc/integration.rst). `duplicates` finds 131 pairs of
 lines, nearly all inside the frozen RTL (the units' pipeline shapes), which
 stays as frozen; the bench and the four-state reset simulation declare the
 same port hookup, which was kept apart so that the release commit's benches
-are the ones its run used.
+are the ones its run used. The two port stages share their search for the
+port registers (17 lines), left in both so that the release's port stage
+stays as r22 ran it until the branches replace it.
 
 ## Building and testing
 
@@ -111,9 +113,9 @@ supply), holds the placement to the floorplan and scan targets, runs
 `signoff run --early` on the placed database and runs the four-state reset
 simulation.
 
-From a clean checkout of commit c38ae3e with an empty home folder, `bash
-.ci/run` (which calls `make ci`) passed in 19 minutes on 15 cores, beside a
-four-thread flow run.
+From a clean checkout of commit 7cd9c58 with an empty home folder, `bash
+.ci/run` (which calls `make ci`) passed in 16 minutes on 15 cores (19 for
+c38ae3e, beside a four-thread flow run).
 
 `make signoff` rebuilds every result from a clean checkout to the GDS (clock
 tree and its repair, global routing and the repair on its routes, detailed
