@@ -251,30 +251,20 @@ Port budgets count from the mean arrival, so each port register must be
 clocked within 5% of the period of that mean at every corner. The tree builder
 reached the west edge late: the leaves of the ungated branch that clock the
 ``tx_``, ``obs_`` and ``rx_in_`` registers were up to 63 ps after the mean at FF
-(run r14, before the step below), and hold repair at those inputs could not
-close the gap. ``flow/cts_ports.tcl`` therefore measures every port register
-against its clock's mean at SS and FF and feeds each leaf that is more than
-15 ps off from the tap higher up its own branch whose arrival fits best,
-through a ``BUFx12f`` beside that tap. Taps are taken through buffers only,
-so that no leaf leaves its clock gate. In r14, three rounds and 19 buffers
-brought the worst port register from +63.2 to +38.9 ps. A port register on a
-net that also feeds tree buffers first gets a leaf buffer of its own beside
-it, since left there one had 80.9 ps of clock slew at TT in r14; in r20 four
-such nets gave up six registers, and four rounds and 39 buffers brought the
-worst port register from +68.2 to +49.3 ps (the limit is 50.9 ps), on the
-gated branch of ``u_inport.tx_hold_clk``, where no tap up the branch is
-nearer the mean.
+(run r14), and hold repair at those inputs could not close the gap. Up to
+release 1.0 the port step fed each such leaf again from a tap higher up its
+own branch; in r22 that left the worst port register 49.4 ps from the mean at
+SS against the limit of 50.9 ps, a margin found rather than set.
 
-``make PORT_CLOCKING=branch`` replaces that step with
-``flow/cts_ports_branch.tcl``, which gives the port registers branches of
-their own. Grouped by clock, by the gates above them and by 20 um square,
-each group is fed from one shared ``BUFx4`` tap up its own clock path
-through span buffers, copies of the gates below the tap, LVT and RVT delay
-buffers and a leaf buffer, all sized from arrivals measured at SS, TT and FF
-in rounds, so that the margin to the limit is set rather than found. On
-r22's tree the worst port register came within 10.6 ps of its mean at every
-corner on placement estimates and within 23.8 ps once routed (run r22p). The release keeps the taps until the branches have been
-through a whole sign-off.
+``flow/cts_ports.tcl`` now gives the port registers branches of their own.
+Grouped by clock, by the gates above them and by 20 um square, each group is
+fed from one shared ``BUFx4`` tap up its own clock path through span buffers,
+copies of the gates below the tap, LVT and RVT delay buffers and a leaf
+buffer, all sized from arrivals measured at SS, TT and FF in rounds, so that
+the margin to the limit is set rather than found. A group already within 8 ps
+of its mean at every corner on a leaf of its own stays on the tree. On r22's
+tree the worst port register came within 10.6 ps of its mean at every corner
+on placement estimates and within 23.8 ps once routed (run r22p).
 
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that port budgets count from the propagated mean

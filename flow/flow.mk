@@ -103,19 +103,11 @@ $(BUILD)/stamps/5_1_tree: $(BUILD)/4_place.odb FORCE
 $(BUILD)/5_1_tree.odb: $(BUILD)/stamps/5_1_tree
 	$(OPENROAD) -log $(BUILD)/logs/5_1_tree.log flow/cts.tcl
 
-# Port registers are brought to their clock's mean by taps up their own branches
-# (taps, release 1.0) or on branches of their own balanced at every corner (branch).
-PORT_CLOCKING ?= taps
-PORT_SCRIPT := $(if $(filter taps,$(PORT_CLOCKING)),flow/cts_ports.tcl,$(if $(filter branch,$(PORT_CLOCKING)),flow/cts_ports_branch.tcl))
-ifeq ($(PORT_SCRIPT),)
-$(error PORT_CLOCKING is taps or branch, not $(PORT_CLOCKING))
-endif
-
 $(BUILD)/stamps/5_2_ports: $(BUILD)/5_1_tree.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) $(PORT_SCRIPT) $(FUNC_SDC),$(THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/cts_ports.tcl $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/5_2_ports.odb: $(BUILD)/stamps/5_2_ports
-	$(OPENROAD) -log $(BUILD)/logs/5_2_ports.log $(PORT_SCRIPT)
+	$(OPENROAD) -log $(BUILD)/logs/5_2_ports.log flow/cts_ports.tcl
 
 $(BUILD)/stamps/5_cts: $(BUILD)/5_2_ports.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/hold.tcl flow/cts_repair.tcl $(FUNC_SDC),$(THREADS) $(CTS_SETUP_PASSES) $(CTS_SETUP_MARGIN) $(CTS_HOLD_MARGIN))

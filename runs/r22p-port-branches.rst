@@ -8,7 +8,9 @@ tree, global routing and the repair on the global routes, on 4 threads,
 and then through detailed routing, extraction and the ECO of the flow
 (12 and 8 threads) and the sign-off's ``clocks``, ``slack`` and
 ``electrical`` checks. It is an evaluation outside ``make signoff``; the release keeps the
-port stage of the taps.
+port stage of the taps. The stage's script, unchanged but for its opening
+comment, has been the flow's only port stage, ``flow/cts_ports.tcl``, since
+release 1.0; the option and the taps' script were taken out then.
 
 Cause
 -----

@@ -27,9 +27,9 @@ checkout of that commit (run r22, 3 h 04 min on 15 cores) gives SIGNOFF PASS
 for `sic` in both modes at every corner, and the project's own checks pass
 in the same run. The block is signed off. runs/r22-release.rst gives the
 verdict, the time of each stage and the log's lines, and runs/signoff.csv
-the recorded figures. The commits after f265fa6 change only documents, run
-records and pictures, and add the port clocking of run r22p as a flow
-option (`PORT_CLOCKING=branch`) that the default flow does not use.
+the recorded figures. After f265fa6 the flow's port step gives the port
+registers branches of their own (run r22p); that flow has not yet been
+through a whole `make signoff`, so the figures below are release 1.0's.
 
 The RTL is frozen at commit ce19169. The die is 235.008 x 146.880 um
 (aspect 1.600), the core 230.688 x 142.560 um, with standard cells on 52.2%
@@ -69,15 +69,15 @@ FF, netlist, SPEF, SDC; integration notes in
 and the project's own checks of the reset state, power ratios on the routed
 netlist, cell count and SLVT share, scan shift and clock arrival.
 
-Open: the port registers' clocking. They reach their clock's mean through
-taps that the port step finds up their branches, and meet the limit at SS
-with 1.5 ps to spare, a margin that is found rather than designed. Branches
-of their own, balanced to the mean at every corner (`make
-PORT_CLOCKING=branch`, `flow/cts_ports_branch.tcl`), brought the worst
+Open: the port registers' clocking. In release 1.0 they reach their
+clock's mean through taps that the port step finds up their branches, and
+meet the limit at SS with 1.5 ps to spare, a margin that is found rather
+than designed. Branches of their own, balanced to the mean at every corner
+(`flow/cts_ports.tcl` since release 1.0), brought the worst
 port register within 23.8 ps of its mean at every corner on r22's tree
 after routing, at sign-off's clocks check, with setup +11.4 ps and hold
 +8.6 ps at the least (run r22p, runs/r22p-port-branches.rst). They have not
-been through a whole `make signoff`, so the flow's default stays the taps. This is the one row
+been through a whole `make signoff` yet. This is the one row
 of [signoff/pending](signoff/pending), so `signoff run --release`, which
 allows nothing open, was not run.
 [doc/design_review.rst](doc/design_review.rst) gives the state of every
