@@ -180,8 +180,9 @@ rules. M8 and M9 have no resistance in the platform, so the flow gives them
 The static drop must stay within 2% of the supply on each rail, counting
 1.2 mW in each memory. With the mesh fed at every M9 strap, the drop is
 dominated by the M1 rails between M5 straps (at most 2.7 um of rail to a strap)
-and by the via stacks down from M5. A figure of the drop on the routed block
-is given by sign-off.
+and by the via stacks down from M5. Sign-off computes the drop on the routed
+block with each memory's power from its Liberty view at the workload's
+activity (4.0 to 6.6 mW, run r23), which is more than the 1.2 mW counted here.
 
 Timing budget
 -------------

@@ -54,7 +54,7 @@ from ``sic.v`` with ``sic.spef`` (see "Boundary timing").
 Note that the Liberty cell lists ``VDD`` and ``VSS`` as plain input pins
 without timing, while ``sic.v`` has no supply ports. They are left unconnected
 in the parent's netlist and joined by the parent's power grid through the
-LEF. The ``area`` attribute of the Liberty cell (19,657.0 um², run r22) is not
+LEF. The ``area`` attribute of the Liberty cell (19,660.7 um², run r23) is not
 the area of the outline (34,518.0 um²).
 
 The constraints source the SDC library of the installed sign-off command,
@@ -64,12 +64,12 @@ parent constraints.
 Outline and pins
 ----------------
 
-The outline is 235.008 x 146.880 um (run r22, ``sic.lef``), class ``BLOCK``,
+The outline is 235.008 x 146.880 um (run r23, ``sic.lef``), class ``BLOCK``,
 with its origin at the south-west corner. Each signal pin is one shape on the
 boundary, 0.024 um along the edge and 0.096 um deep. The pins of a group are
 spread in bit order over the stretch given below.
 
-.. list-table:: Signal pins (run r22, read from ``sic.lef``)
+.. list-table:: Signal pins (run r23, read from ``sic.lef``)
    :header-rows: 1
 
    * - Ports
@@ -132,21 +132,21 @@ Some pins have no load or a constant driver inside the block, because the
 register map uses no bit there. ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 ``s_axi_wdata[31:18]`` and ``s_axi_wstrb[3]`` are not read, and
 ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY. The timing views have
-no arc on these pins (run r22).
+no arc on these pins (run r23).
 
 Blocked layers and supply pins
 ------------------------------
 
 The abstract blocks every metal layer, M1 to M9, over the outline except a
 strip of 1.291 um along the south edge (99.12% of the outline on every layer,
-run r22, ``sic.lef``). Nothing of the block lies in that strip. The parent
+run r23, ``sic.lef``). Nothing of the block lies in that strip. The parent
 routes no signal over the block, because the block's signals use M1 to M7 and
 its supply mesh M8 and M9.
 
 The supply pins are on M9 only. The block's M8 mesh lies under them and is
 blocked.
 
-.. list-table:: Supply pins (run r22, read from ``sic.lef``)
+.. list-table:: Supply pins (run r23, read from ``sic.lef``)
    :header-rows: 1
 
    * - Pin
@@ -182,12 +182,12 @@ Static IR drop
 --------------
 
 The static drop is computed by sign-off on the routed block at 0.7 V with the
-power of its workload activity and 1.2 mW in each memory. The limit is 2% of
-the supply per rail for the block and its parent together, since their drops
-add, so the parent's grid may drop no more than the remainder between its
-supply and the block's pins.
+power of its workload activity, which puts 4.0 to 6.6 mW in each memory (run
+r23). The limit is 2% of the supply per rail for the block and its parent
+together, since their drops add, so the parent's grid may drop no more than
+the remainder between its supply and the block's pins.
 
-.. list-table:: Static IR drop (run r22, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
+.. list-table:: Static IR drop (run r23, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
    :header-rows: 1
 
    * - Rail
@@ -195,17 +195,17 @@ supply and the block's pins.
      - Limit
      - Left to the parent
    * - ``VDD``
-     - 8.50 mV (1.21%)
+     - 8.61 mV (1.23%)
      - 14.0 mV (2%)
-     - 5.50 mV (0.79%)
+     - 5.39 mV (0.77%)
    * - ``VSS``
-     - 10.01 mV (1.43%)
+     - 10.18 mV (1.45%)
      - 14.0 mV (2%)
-     - 3.99 mV (0.57%)
+     - 3.82 mV (0.55%)
 
 Both worst points lie at the supply pins of the clock buffer of ``u_cov0``,
 (85.1, 33.8) um on ``VDD`` and (85.1, 34.0) um on ``VSS``. The block draws
-66.2 mW in the sign-off's power check of the same run, of which 21.2 mW is in
+66.7 mW in the sign-off's power check of the same run, of which 21.2 mW is in
 the memories (estimate).
 
 Clocks
@@ -222,10 +222,10 @@ both clocks run at 100 MHz from the same edge.
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
-the block's clock pin. The ``clk`` pin is 11.87 fF and the ``aclk`` pin
-0.79 fF (run r22, ``sic_SS.lib``).
+the block's clock pin. The ``clk`` pin is 12.02 fF and the ``aclk`` pin
+0.81 fF (run r23, ``sic_SS.lib``).
 
-.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r22)
+.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r23)
    :header-rows: 1
 
    * - Clock
@@ -235,33 +235,33 @@ the block's clock pin. The ``clk`` pin is 11.87 fF and the ``aclk`` pin
      - Mean over the registers
    * - ``clk``
      - SS
-     - 306.2
-     - 495.3
-     - 426.7
+     - 307.2
+     - 482.4
+     - 426.8
    * - ``clk``
      - TT
      -
      -
-     - 310.5
+     - 310.6
    * - ``clk``
      - FF
-     - 182.0
-     - 318.3
+     - 182.2
+     - 310.1
      - 246.2
    * - ``aclk``
      - SS
-     - 450.6
-     - 471.2
-     - 467.9
+     - 454.4
+     - 478.9
+     - 474.7
    * - ``aclk``
      - TT
      -
      -
-     - 346.1
+     - 348.8
    * - ``aclk``
      - FF
-     - 265.0
-     - 277.3
+     - 266.3
+     - 276.3
      - 274.1
 
 The earliest and latest registers are the timing views' clock tree paths,
@@ -361,7 +361,7 @@ with 10 fF on the pin. The figures are the worst of each group, from the
 netlist with its parasitics and the 5% OCV derate, with no driving cell at
 the inputs.
 
-.. list-table:: Boundary timing in ps (run r22, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Boundary timing in ps (run r23, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -372,54 +372,54 @@ the inputs.
      - FF hold
    * - ``rx_in_*``
      - ``clk``
-     - -6.8
-     - 270.9
-     - -75.2
-     - 197.7
+     - -65.5
+     - 279.9
+     - -89.5
+     - 185.6
    * - ``tx_*``
      - ``clk``
-     - -10.3
-     - 279.8
-     - -77.6
-     - 202.6
+     - -74.8
+     - 276.2
+     - -91.6
+     - 182.1
    * - ``obs_*``
      - ``clk``
-     - -3.0
-     - 269.3
-     - -74.4
-     - 193.7
+     - -91.0
+     - 297.0
+     - -98.1
+     - 195.0
    * - ``rst_n``
      - ``clk``
-     - -125.5
-     - 269.2
-     - -119.7
-     - 186.0
+     - -121.6
+     - 265.4
+     - -115.1
+     - 180.1
    * - ``scan_in[14:0]``
      - ``clk``
-     - -87.5
-     - 333.5
-     - -79.0
-     - 193.0
+     - -52.2
+     - 328.3
+     - -77.7
+     - 189.1
    * - ``aresetn``
      - ``aclk``
-     - -152.3
-     - 297.7
-     - -127.3
-     - 193.1
+     - -167.4
+     - 312.7
+     - -129.4
+     - 194.5
    * - ``s_axi_*`` inputs
      - ``aclk``
-     - 86.4
-     - 359.4
-     - 4.7
-     - 220.6
+     - 65.8
+     - 384.6
+     - -3.2
+     - 226.6
    * - ``scan_in[15]``
      - ``aclk``
-     - -243.8
-     - 353.8
-     - -160.2
-     - 217.0
+     - -253.1
+     - 362.5
+     - -158.9
+     - 216.9
 
-.. list-table:: Output arrivals in ps (run r22, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Output arrivals in ps (run r23, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -430,30 +430,30 @@ the inputs.
      - FF early
    * - ``rx_out_*``
      - ``clk``
-     - 604.9
-     - 490.3
-     - 354.4
-     - 297.1
+     - 586.8
+     - 484.5
+     - 338.4
+     - 288.8
    * - ``scan_out[14:0]``
      - ``clk``
-     - 823.7
-     - 527.3
-     - 452.8
-     - 303.7
+     - 832.1
+     - 527.4
+     - 458.4
+     - 298.3
    * - ``s_axi_*`` outputs
      - ``aclk``
-     - 727.0
-     - 542.0
-     - 402.1
-     - 313.0
+     - 727.6
+     - 552.9
+     - 396.9
+     - 315.3
    * - ``scan_out[15]``
      - ``aclk``
-     - 746.3
-     - 654.5
-     - 420.8
-     - 371.9
+     - 756.4
+     - 666.8
+     - 423.8
+     - 375.4
 
-The hold times of 186 to 359 ps are the insertion delay seen from outside. A
+The hold times of 180 to 385 ps are the insertion delay seen from outside. A
 parent register clocked at the block's clock pin with no insertion delay of
 its own would need that much data path delay, so the parent's tree must be
 balanced to the means in "Clocks".
@@ -471,11 +471,11 @@ the chain inverts at every flop, and a chain with an odd number of flops
 delivers its ``scan_in`` inverted at ``scan_out``. ``make check-scan`` traces
 the inversions of each chain.
 
-Run r22 builds every stage from a clean checkout, and its ECO changes only
-the flavour of two cells, so the chains and spare cells of its placement are
+Run r23 builds every stage from a clean checkout, and its ECO changes only
+the flavour of one cell, so the chains and spare cells of its placement are
 those of the hand-off netlist.
 
-.. list-table:: Scan chains (run r22, read from the placement log, ``logs/4_place.log``)
+.. list-table:: Scan chains (run r23, read from the placement log, ``logs/4_place.log``)
    :header-rows: 1
 
    * - Chains
@@ -498,7 +498,7 @@ Spare cells
 -----------
 
 The block holds 550 spare cells in 55 clusters spread on a regular grid over
-the core (run r22, ``logs/4_place.log``). Each cluster contains one each of
+the core (run r23, ``logs/4_place.log``). Each cluster contains one each of
 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``,
 ``AND2x2``, ``OR2x2`` and ``XOR2x1`` (LVT) and one ``TIELOx1`` that holds
 every input of the cluster low. The instances are named
@@ -532,16 +532,16 @@ Only the worse transition of each port is compared.
      - Late arrival
      - Insertion delay
      - Result
-   * - run r22
+   * - run r23
      - SS
      - 0.0
-     - 0.6
+     - 0.9
      - 0.0
      - PASS
-   * - run r22
+   * - run r23
      - FF
      - 0.0
-     - 0.6
+     - 0.8
      - 0.0
      - PASS
    * - run r20, earlier view script
@@ -562,11 +562,11 @@ insertion delay, and with the constraints' 10 fF kept in every clock-to-output
 arc on top of the parent's load. The view script now propagates the clocks and
 leaves the output load to the parent.
 
-With the 5% derate applied by a parent, the views of run r22 are optimistic
-on input setup and hold by up to 46.4 ps at SS and 25.2 ps at FF, because
+With the 5% derate applied by a parent, the views of run r23 are optimistic
+on input setup and hold by up to 46.7 ps at SS and 25.0 ps at FF, because
 OpenSTA writes every arc without derates and a parent's derate does not reach
-the setup and hold arcs. Their early output arrivals are up to 35.9 ps (SS)
-and 15.8 ps (FF) later than the netlist's. The parent keeps these margins or
+the setup and hold arcs. Their early output arrivals are up to 35.8 ps (SS)
+and 15.6 ps (FF) later than the netlist's. The parent keeps these margins or
 times the block from ``sic.v`` and ``sic.spef``.
 
 What was not checked

@@ -4,16 +4,16 @@ sic,bench_power_to_ns,49104.7
 sic,bench_rx_latency_cycles,4
 sic,bench_sample_cycles,16
 sic,bench_update_cycles,238
-sic,cell_area_um2,18429
+sic,cell_area_um2,18432.8
 sic,core_area_um2,32886.9
 sic,die_area_um2,34518
 sic,die_aspect,1.6
 sic,excepted_endpoints,0
 sic,exceptions,2
-sic,hold_slack_ns,0.00729
+sic,hold_slack_ns,0.007403
 sic,period_ns,1.01725
-sic,power_mw,66.2163
-sic,setup_slack_ns,0.016774
+sic,power_mw,66.668
+sic,setup_slack_ns,0.012417
 sic,synth_cells,114421
-sic,timed_endpoints,66082
-sic,wire_length_um,617030
+sic,timed_endpoints,66098
+sic,wire_length_um,618170
