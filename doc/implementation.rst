@@ -265,7 +265,9 @@ buffer, all sized from arrivals measured at SS, TT and FF in rounds, so that
 the margin to the limit is set rather than found. A group already within 8 ps
 of its mean at every corner on a leaf of its own stays on the tree. On r22's
 tree the worst port register came within 10.6 ps of its mean at every corner
-on placement estimates and within 23.8 ps once routed (run r22p).
+on placement estimates and within 23.8 ps once routed (run r22p). In the
+release run r23 the routed block's worst port register was 22.2, 21.8 and
+20.3 ps from the ``clk`` mean at SS, TT and FF, against the limit of 50.9 ps.
 
 After the tree is built, the constraints are read again with
 ``clock_tree_built`` set, so that port budgets count from the propagated mean

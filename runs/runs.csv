@@ -54,3 +54,9 @@ r22p,same database after global route,global route,2.0,0.0,17.7,0,,,r22p-port-br
 r22p,repair on the global routes,global route repair,9.4,0.0,8.9,0,,,r22p-port-branches.rst
 r22p,detailed route (12 threads; 54 min; 40.0 GB; 7 iterations); extracted,detailed route,11.4,0.0,8.6,,0,,r22p-port-branches.rst
 r22p,ECO (one scan flop faster for slew) and sign-off checks clocks slack and electrical alone: all pass; port registers 23.8/22.8/21.1 ps from the clk mean,sign-off (partial),11.4,0.0,8.6,,0,,r22p-port-branches.rst
+r23,make signoff from a clean checkout of 9bfa19f (release 1.1): port registers on branches of their own (148 buffers and 8 gate copies); repair after the tree,clock tree and repair,39.8,0.0,22.2,,,19751,r23-release.rst
+r23,same database after global route,global route,2.0,0.0,17.7,0,,,r23-release.rst
+r23,repair on the global routes (0.4 ps under the +10 ps aim),global route repair,9.6,0.0,8.9,0,,19804,r23-release.rst
+r23,detailed route (12 threads; 57 min; 40.0 GB; 8 iterations); extracted,detailed route,12.4,0.0,7.4,,0,,r23-release.rst
+r23,ECO: one scan flop changes flavour in place for slew; every wire kept,ECO,12.4,0.0,7.4,,0,,r23-release.rst
+r23,sign-off run in make signoff (20 min; --record): SIGNOFF PASS; 27 checks pass in both modes at three corners; own checks pass (2 h 47 min in all),sign-off,12.4,0.0,7.4,,0,18433,r23-release.rst
