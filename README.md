@@ -113,9 +113,9 @@ supply), holds the placement to the floorplan and scan targets, runs
 `signoff run --early` on the placed database and runs the four-state reset
 simulation.
 
-From a clean checkout of commit 9bfa19f with an empty home folder, `bash
-.ci/run` (which calls `make ci`) passed in 16 minutes on 15 cores, at low
-priority beside the first half hour of run r23.
+From a clean checkout of commit da5dcd4 with an empty home folder, `bash
+.ci/run` (which calls `make ci`) passed in 17 minutes on 15 cores (16 for
+9bfa19f, at low priority beside the first half hour of run r23).
 
 `make signoff` rebuilds every result from a clean checkout to the GDS (clock
 tree and its repair, global routing and the repair on its routes, detailed
