@@ -1,9 +1,21 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/sic.toml
 
-.PHONY: model-test cases cases-check function coverage early signoff-run
+.PHONY: tools model-test cases cases-check function coverage early signoff-run
 
-model-test:
+# The model's tests need pytest, which a new machine may lack, so it is installed
+# from PyPI here; the EDA tools must already be on the path.
+TOOLS := signoff yosys openroad sta verilator iverilog klayout
+
+tools:
+	@for tool in $(TOOLS) ; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool" ; exit 1 ; } ; \
+	done
+	@$(PYTHON) -c 'import numpy, pytest' 2> /dev/null || \
+	  $(PYTHON) -m pip install --quiet --disable-pip-version-check numpy pytest || \
+	  { echo "$(PYTHON) lacks numpy or pytest and pip could not install them" ; exit 1 ; }
+
+model-test: tools
 	cd model && $(PYTHON) -m pytest -q tests
 
 cases:

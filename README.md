@@ -22,7 +22,7 @@ by layer.
 
 ## Release 1.1
 
-Release 1.1 is tag `v1.1`, the commit that records run r23. Its design,
+Release 1.1 is commit da5dcd4, which records run r23. Its design,
 flow and check files are those of commit 9bfa19f, and `make signoff` from a
 clean checkout of 9bfa19f (run r23, 2 h 47 min on 15 cores) gives SIGNOFF
 PASS for `sic` in both modes at every corner, with the project's own checks
@@ -33,7 +33,7 @@ compared, gives SIGNOFF PASS (28 checks).
 The block is signed off. runs/r23-release.rst gives the verdict, the time of
 each stage and the log's lines, and runs/signoff.csv the recorded figures.
 
-Release 1.1 differs from release 1.0 (commit f265fa6, tag `v1.0`, run r22,
+Release 1.1 differs from release 1.0 (commit f265fa6, run r22,
 runs/r22-release.rst) only in the clock tree's port stage: the port
 registers sit on branches of their own, balanced to their clock's mean at
 every corner, where release 1.0 fed them from taps up their own branches
