@@ -10,12 +10,34 @@ ci: model-test cases-check function flow-ci early check-reset-x
 
 # Every result from a clean checkout to GDS, the sign-off run and the own checks.
 # Each part runs even when an earlier one fails, and the target fails if any did.
-SIGNOFF_PARTS := model-test cases-check function signoff-run views views-readback check-floorplan check-cells check-power \
-  check-reset-x check-scan check-clocks
+# The checks of the routed block read it without changing it, so they run side by
+# side once the layout is built; each keeps its output in a log of its own, which
+# is printed when all have ended.
+SIGNOFF_FIRST := tools model-test cases-check function
+SIGNOFF_CHECKS := views-readback signoff-run check-power check-clocks check-scan check-cells check-reset-x \
+  check-floorplan
+SIGNOFF_JOBS ?= 3
+SIGNOFF_LOGS := $(BUILD)/signoff-parts
+SIGNOFF_DESIGNS := SCAN_DESIGN=$(BUILD)/final.odb CLOCKS_DESIGN=$(BUILD)/final.odb CHECK_DESIGN=$(BUILD)/final.v \
+  POWER_SPEF=$(BUILD)/final.spef
 
 signoff:
-	@failed= ; for part in $(SIGNOFF_PARTS) ; do \
-	  $(MAKE) --no-print-directory $$part SCAN_DESIGN=$(BUILD)/final.odb CLOCKS_DESIGN=$(BUILD)/final.odb \
-	    CHECK_DESIGN=$(BUILD)/final.v POWER_SPEF=$(BUILD)/final.spef || failed="$$failed $$part" ; \
+	@failed= ; for part in $(SIGNOFF_FIRST) ; do \
+	  $(MAKE) --no-print-directory $$part || failed="$$failed $$part" ; \
 	done ; \
+	rm -rf $(SIGNOFF_LOGS) ; mkdir -p $(SIGNOFF_LOGS) ; \
+	if $(MAKE) --no-print-directory $(BUILD)/final.gds $(BUILD)/final.spef ; then \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(addprefix signoff-part-,$(SIGNOFF_CHECKS)) ; \
+	  for part in $(SIGNOFF_CHECKS) ; do \
+	    echo "==== $$part" ; cat $(SIGNOFF_LOGS)/$$part.log ; \
+	    [ -f $(SIGNOFF_LOGS)/$$part.pass ] || failed="$$failed $$part" ; \
+	  done ; \
+	else \
+	  failed="$$failed layout $(SIGNOFF_CHECKS)" ; \
+	fi ; \
 	if [ -n "$$failed" ] ; then echo "make signoff: failed:$$failed" ; exit 1 ; fi
+
+signoff-part-%:
+	@echo "$$(date -u +%T) start $*"
+	@$(MAKE) --no-print-directory $* $(SIGNOFF_DESIGNS) > $(SIGNOFF_LOGS)/$*.log 2>&1 && touch $(SIGNOFF_LOGS)/$*.pass ; \
+	  echo "$$(date -u +%T) end $* $$([ -f $(SIGNOFF_LOGS)/$*.pass ] && echo pass || echo FAIL)"

@@ -60,10 +60,12 @@ check-floorplan: $(BUILD)/4_place.odb
 
 # A stage reruns when the content of its inputs changes, never for a date or a
 # folder's name alone.
+# The new stamp is written under a name of its own process, since the checks of
+# make signoff run side by side and each one computes the stamps of its inputs.
 define stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1 ; echo '$(2)' ; } | sha256sum > $@.new
-	@if cmp -s $@.new $@ ; then rm $@.new ; else mv $@.new $@ ; fi
+	@mkdir -p $(@D) ; new=$@.$$$$ ; \
+	{ sha256sum $(1) | cut -d ' ' -f 1 ; echo '$(2)' ; } | sha256sum > $$new ; \
+	if cmp -s $$new $@ ; then rm $$new ; else mv $$new $@ ; fi
 endef
 
 $(BUILD)/stamps/1_synth: FORCE
@@ -156,12 +158,29 @@ $(BUILD)/final.odb: $(BUILD)/stamps/final
 	$(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl
 
 # hand-off views
-# Each timing view is written in a session that loads its corner alone. The views
-# folder gathers what the integrating level reads: GDS, LEF, Liberty at SS and FF,
-# netlist, parasitics and the constraints of both modes.
+# Each timing session measures one mode at one corner with that corner's libraries
+# alone and writes its late and early view. The views folder gathers what the
+# integrating level reads: GDS, LEF, Liberty by mode and corner, netlist, parasitics
+# and the constraints of both modes.
+VIEW_MODES := func shift
 VIEW_CORNERS := SS FF
-VIEW_FILES := sic.gds sic.lef $(foreach corner,$(VIEW_CORNERS),sic_$(corner).lib) sic.v sic.spef \
-  sic_func.sdc sic_shift.sdc
+VIEW_DERATE ?= 1
+VIEWS_DIR ?= $(BUILD)/views
+export VIEW_MODES VIEW_CORNERS VIEW_DERATE VIEWS_DIR
+VIEW_SESSIONS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_FILES := sic.gds sic.lef $(foreach session,$(VIEW_SESSIONS),sic_$(session)_late.lib sic_$(session)_early.lib) \
+  sic.v sic.spef sic_func.sdc sic_shift.sdc
+VIEW_SDC_func := $(FUNC_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
+
+# The stages' stamps hold their thread count, so the views take a count of their own
+# and can run on fewer threads without a rebuild of the block.
+VIEW_THREADS ?= $(THREADS)
+VIEW_OPENROAD = openroad -exit -no_init -threads $(VIEW_THREADS)
+
+# Each views folder has stamps of its own, so that the views without derates of the
+# fault demonstration leave the hand-off views in place.
+VIEW_STAMPS := $(BUILD)/stamps/$(notdir $(VIEWS_DIR))
 
 $(BUILD)/stamps/final_extract: $(BUILD)/final.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/extract.tcl,$(THREADS))
@@ -170,30 +189,35 @@ $(BUILD)/final.spef: $(BUILD)/stamps/final_extract
 	EXTRACT_STAGE=final $(OPENROAD) -log $(BUILD)/logs/final_extract.log flow/extract.tcl
 
 # the stamps are kept, although a pattern rule makes them
-.PRECIOUS: $(BUILD)/stamps/views_%
+.PRECIOUS: $(VIEW_STAMPS)_%
 
-$(BUILD)/stamps/views_%: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(FLOW_TCL) flow/views.tcl $(FUNC_SDC),$*)
+$(VIEW_STAMPS)_lef: $(BUILD)/final.odb FORCE
+	$(call stamp,$< $(FLOW_TCL) flow/views.tcl,)
 
-$(BUILD)/views/sic_%.lib: $(BUILD)/stamps/views_%
-	VIEW_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/views_$*.log flow/views.tcl
+$(VIEWS_DIR)/sic.lef: $(VIEW_STAMPS)_lef
+	VIEW_CORNER=SS THREADS=$(VIEW_THREADS) $(VIEW_OPENROAD) -log $(BUILD)/logs/$(notdir $(VIEWS_DIR))_lef.log flow/views.tcl
 
-$(BUILD)/views/sic.lef: $(BUILD)/views/sic_SS.lib
+$(VIEW_STAMPS)_%: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(FLOW_TCL) flow/views_liberty.tcl $(VIEW_SDC_$(firstword $(subst _, ,$*))),$* $(VIEW_DERATE))
 
-$(BUILD)/views/sic.gds: $(BUILD)/final.gds
+$(VIEWS_DIR)/sic_%_late.lib $(VIEWS_DIR)/sic_%_early.lib: $(VIEW_STAMPS)_%
+	VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*)) THREADS=$(VIEW_THREADS) \
+	  $(VIEW_OPENROAD) -log $(BUILD)/logs/$(notdir $(VIEWS_DIR))_$*.log flow/views_liberty.tcl
+
+$(VIEWS_DIR)/sic.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
-$(BUILD)/views/sic.v: $(BUILD)/final.odb
+$(VIEWS_DIR)/sic.v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
-$(BUILD)/views/sic.spef: $(BUILD)/final.spef
+$(VIEWS_DIR)/sic.spef: $(BUILD)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
-$(BUILD)/views/%.sdc: constraints/%.sdc $(BUILD)/final.odb
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-views: $(addprefix $(BUILD)/views/,$(VIEW_FILES))
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
 
 # stream out
 # The kit's cell layouts are merged by the platform's KLayout technology, whose

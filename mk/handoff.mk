@@ -1,23 +1,45 @@
 # hand-off views read back
 # Each timing session loads one corner, because with several corners loaded a
-# fast view takes the slow corner's delays.
+# fast view takes the slow corner's delays. The sessions run side by side with
+# a fixed thread count each, so their results do not depend on the job count.
 VIEWS_DIR ?= $(BUILD)/views
 READBACK_DIR ?= $(BUILD)/readback
-STA := sta -no_init -exit -threads $(THREADS)
-export VIEWS_DIR READBACK_DIR VIEW_CORNERS
+VIEWS_NODERATE_DIR ?= $(BUILD)/views-noderate
+VIEW_MODES ?= func shift
+READBACK_JOBS ?= 4
+READBACK_THREADS ?= 3
+READBACK_STA := sta -no_init -exit -threads $(READBACK_THREADS)
+READBACK_OPENROAD := openroad -exit -no_init -threads $(READBACK_THREADS)
+export VIEWS_DIR READBACK_DIR VIEWS_NODERATE_DIR VIEW_MODES VIEW_CORNERS READBACK_THREADS
 
-.PHONY: views-readback
+READBACK_SESSIONS := layout $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  timing_netlist_$(mode)_$(corner) timing_parent_$(mode)_$(corner) skew_$(mode)_$(corner)))
+
+.PHONY: views-readback views-readback-only views-faults
 
 views-readback: views
+	$(MAKE) --no-print-directory views-readback-only
+
+# the readback of an existing views folder
+views-readback-only:
 	rm -rf $(READBACK_DIR)
 	mkdir -p $(READBACK_DIR)
 	tclsh scripts/views_parent.tcl
-	$(OPENROAD) -log $(READBACK_DIR)/layout.log scripts/views_layout.tcl
-	for corner in $(VIEW_CORNERS) ; do \
-	  for source in model netlist ; do \
-	    log=$(READBACK_DIR)/timing_$${source}_$$corner.log ; \
-	    VIEW_CORNER=$$corner VIEW_SOURCE=$$source $(STA) scripts/views_timing.tcl > $$log 2>&1 || \
-	      { tail -3 $$log ; exit 1 ; } ; \
-	  done ; \
-	done
+	-$(MAKE) --no-print-directory -k -j $(READBACK_JOBS) $(foreach session,$(READBACK_SESSIONS),$(READBACK_DIR)/$(session).txt)
 	tclsh scripts/views_readback.tcl
+
+# A session that fails leaves no figures, and the verdict counts that as a fault.
+$(READBACK_DIR)/layout.txt:
+	-$(READBACK_OPENROAD) -log $(READBACK_DIR)/layout.log scripts/views_layout.tcl > /dev/null 2>&1
+
+$(READBACK_DIR)/timing_%.txt:
+	set -- $(subst _, ,$*) ; \
+	VIEW_SOURCE=$$1 VIEW_MODE=$$2 VIEW_CORNER=$$3 $(READBACK_STA) scripts/views_timing.tcl > $(READBACK_DIR)/timing_$*.log 2>&1
+
+$(READBACK_DIR)/skew_%.txt:
+	set -- $(subst _, ,$*) ; \
+	VIEW_MODE=$$1 VIEW_CORNER=$$2 $(READBACK_STA) scripts/views_skew.tcl > $(READBACK_DIR)/skew_$*.log 2>&1
+
+# The readback must fail on each fault put into a copy of the views.
+views-faults:
+	sh scripts/views_faults.sh

@@ -2,15 +2,27 @@
 set views $::env(VIEWS_DIR)
 set readback $::env(READBACK_DIR)
 set platform $::env(PLATFORM_DIR)
+set modes $::env(VIEW_MODES)
 set corners $::env(VIEW_CORNERS)
 set faults {}
+source [file join [file dirname [info script]] views_liberty.tcl]
 
 # views
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $views/sic.lef
-define_corners {*}$corners
-foreach corner $corners {
-  read_liberty -corner $corner $views/sic_$corner.lib
+set libraries {}
+foreach mode $modes {
+  foreach corner $corners {
+    foreach side {late early} {
+      set name sic_${mode}_${corner}_$side
+      if {![file exists $views/$name.lib]} {
+        lappend faults "$name.lib is missing"
+        continue
+      }
+      read_liberty $views/$name.lib
+      lappend libraries [list $name $mode $corner $side]
+    }
+  }
 }
 read_verilog $readback/sic_parent.v
 link_design sic_parent
@@ -127,36 +139,159 @@ for {set level 1} {$level <= 9} {incr level} {
   if {$share < 99.0} { lappend faults [format "M%d blocked over %.2f%% of the outline" $level $share] }
 }
 
-# timing views: the netlist's ports and the two supplies, in each corner
+# timing views: the netlist's ports, supplies, area, limits and corner
+set kit {}
 foreach corner $corners {
-  if {![llength [get_lib_cells -quiet sic_$corner/sic]]} {
-    lappend faults "sic_$corner.lib holds no cell sic in a library sic_$corner"
+  set file [open $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
+  set text [read $file 8000]
+  close $file
+  foreach item {process voltage temperature} {
+    if {[regexp "nom_$item\\s*:\\s*(\[-0-9.\]+)" $text -> value]} { dict set kit $corner $item $value }
+  }
+}
+set input_limits {}
+foreach {name direction} $netlist_ports {
+  if {$direction eq "INPUT"} { dict set input_limits $name [expr {$name in {clk aclk} ? 80 : 160}] }
+}
+set constraints {}
+set areas {}
+foreach entry $libraries {
+  lassign $entry name mode corner side
+  if {![llength [get_lib_cells -quiet $name/sic]]} {
+    lappend faults "$name.lib holds no cell sic in a library $name"
     continue
   }
   set pins {}
-  foreach pin [get_lib_pins sic_$corner/sic/*] {
+  foreach pin [get_lib_pins $name/sic/*] {
     dict set pins [get_name $pin] [get_property $pin direction]
   }
-  dict for {name direction} $netlist_ports {
+  dict for {port direction} $netlist_ports {
     set expected [string tolower $direction]
-    if {![dict exists $pins $name]} {
-      lappend faults "sic_$corner.lib has no pin $name"
-    } elseif {[dict get $pins $name] ne $expected} {
-      lappend faults "pin $name is [dict get $pins $name] in sic_$corner.lib and $expected in the netlist"
+    if {![dict exists $pins $port]} {
+      lappend faults "$name.lib has no pin $port"
+    } elseif {[dict get $pins $port] ne $expected} {
+      lappend faults "pin $port is [dict get $pins $port] in $name.lib and $expected in the netlist"
     }
   }
   set extra {}
-  dict for {name direction} $pins {
-    if {[dict exists $netlist_ports $name] || [dict exists $pins "$name\[0\]"]} continue
-    lappend extra $name
+  dict for {pin direction} $pins {
+    if {[dict exists $netlist_ports $pin] || [dict exists $pins "$pin\[0\]"]} continue
+    lappend extra $pin
   }
-  if {[lsort $extra] ne {VDD VSS}} { lappend faults "sic_$corner.lib has pins beyond the netlist's: $extra" }
-  set area [get_property [get_lib_cells sic_$corner/sic] area]
-  puts [format "sic_%s.lib: %d pins, %s beyond the netlist's, area %.1f um2 against an outline of %.1f um2" \
-    $corner [dict size $pins] $extra $area $outline]
-}
+  if {[llength $extra]} { lappend faults "$name.lib has pins beyond the netlist's: $extra" }
 
-foreach fault $faults { puts "views-readback: $fault" }
+  # text of the view
+  if {[catch {liberty_read $views/$name.lib} library]} {
+    lappend faults "$name.lib: $library"
+    continue
+  }
+  if {[lindex $library 2 0] ne $name} { lappend faults "$name.lib holds the library [lindex $library 2 0]" }
+  set cell [lindex [liberty_groups $library cell] 0]
+  foreach {attribute expected} {time_unit 1ps voltage_unit 1V} {
+    if {[string tolower [liberty_attribute $library $attribute]] ne [string tolower $expected]} {
+      lappend faults "$name.lib: $attribute [liberty_attribute $library $attribute], not $expected"
+    }
+  }
+  if {[string tolower [join [lindex [liberty_complex $library capacitive_load_unit] 0]]] ne "1 ff"} {
+    lappend faults "$name.lib: capacitive_load_unit [lindex [liberty_complex $library capacitive_load_unit] 0], not (1,ff)"
+  }
+  foreach item {process voltage temperature} {
+    set value [liberty_attribute $library nom_$item]
+    if {![dict exists $kit $corner $item] || ![string is double -strict $value] || $value != [dict get $kit $corner $item]} {
+      lappend faults "$name.lib: nom_$item '$value', the kit's $corner corner has [dict get $kit $corner $item]"
+    }
+  }
+  set maps [lsort [lmap map [liberty_complex $library voltage_map] { lindex $map 0 }]]
+  if {"VDD" ni $maps || "VSS" ni $maps} { lappend faults "$name.lib: voltage_map gives $maps, not VDD and VSS" }
+
+  # supplies
+  set supplies {}
+  foreach group [liberty_groups $cell pg_pin] {
+    dict set supplies [lindex $group 2 0] [liberty_attribute $group pg_type]
+  }
+  foreach {supply type} {VDD primary_power VSS primary_ground} {
+    if {![dict exists $supplies $supply] || [dict get $supplies $supply] ne $type} {
+      lappend faults "$name.lib: no pg_pin $supply of type $type"
+    }
+    if {[dict exists $pins $supply]} { lappend faults "$name.lib: $supply is a signal pin" }
+  }
+
+  # area
+  set area [liberty_attribute $cell area]
+  if {![string is double -strict $area] || abs($area - $outline) > 0.1} {
+    lappend faults [format "%s.lib: area %s against an outline of %.1f um2" $name $area $outline]
+  }
+
+  # pin limits and supplies
+  set text_pins [liberty_pins $library $cell]
+  dict for {port direction} $netlist_ports {
+    if {![dict exists $text_pins $port]} continue
+    set attributes [lindex [dict get $text_pins $port] 0]
+    foreach {attribute expected} {related_power_pin VDD related_ground_pin VSS} {
+      if {![dict exists $attributes $attribute] || [dict get $attributes $attribute] ne $expected} {
+        lappend faults "$name.lib: pin $port has no $attribute $expected"
+      }
+    }
+    if {$direction eq "INPUT"} {
+      set attribute max_transition
+      set expected [dict get $input_limits $port]
+    } else {
+      set attribute max_capacitance
+      set expected 40
+    }
+    if {![dict exists $attributes $attribute] || ![string is double -strict [dict get $attributes $attribute]] ||
+        [dict get $attributes $attribute] != $expected} {
+      lappend faults "$name.lib: pin $port has $attribute '[expr {[dict exists $attributes $attribute] ? [dict get $attributes $attribute] : ""}]', not $expected"
+    }
+
+    # setup and hold arcs, to be compared between the two files of a corner
+    set arcs {}
+    foreach timing [lindex [dict get $text_pins $port] 1] {
+      set type [liberty_attribute $timing timing_type]
+      if {$type ni {setup_rising hold_rising}} continue
+      foreach edge {rise fall} {
+        foreach table [liberty_groups $timing ${edge}_constraint] {
+          lappend arcs [list [liberty_attribute $timing related_pin] $type $edge [liberty_table $library $table]]
+        }
+      }
+    }
+    dict set constraints $mode $corner $side $port [lsort $arcs]
+  }
+  dict set areas $name $area
+}
+foreach mode $modes {
+  foreach corner $corners {
+    if {![dict exists $constraints $mode $corner late] || ![dict exists $constraints $mode $corner early]} continue
+    dict for {port arcs} [dict get $constraints $mode $corner late] {
+      set other [expr {[dict exists $constraints $mode $corner early $port] ? [dict get $constraints $mode $corner early $port] : {}}]
+      if {[llength $arcs] != [llength $other]} {
+        lappend faults "sic_${mode}_${corner}: pin $port has [llength $arcs] constraint tables in the late file and [llength $other] in the early"
+        continue
+      }
+      foreach arc $arcs arc_other $other {
+        set same [expr {[lrange $arc 0 2] eq [lrange $arc_other 0 2]}]
+        lassign [lindex $arc 3] index_1 index_2 rows
+        lassign [lindex $arc_other 3] other_1 other_2 other_rows
+        foreach number [concat $index_1 $index_2 {*}$rows] number_other [concat $other_1 $other_2 {*}$other_rows] {
+          if {![string is double -strict $number] || ![string is double -strict $number_other] || abs($number - $number_other) > 0.001} { set same 0 }
+        }
+        if {!$same} {
+          lappend faults "sic_${mode}_${corner}: [lindex $arc 1] [lindex $arc 2] of pin $port differs between the late and early files"
+        }
+      }
+    }
+  }
+}
+puts [format "timing views: %d of %d read, area %s um2 against an outline of %.1f um2" \
+  [llength $libraries] [expr {2 * [llength $modes] * [llength $corners]}] [lsort -unique [dict values $areas]] $outline]
+
+set file [open $readback/layout.txt w]
+foreach fault $faults {
+  puts "views-readback: $fault"
+  puts $file "fault $fault"
+}
+puts $file "done [llength $faults]"
+close $file
 if {[llength $faults]} {
   puts "views-readback: layout FAIL, [llength $faults] faults"
   exit 1

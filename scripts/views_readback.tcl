@@ -1,141 +1,180 @@
-# agreement of the timing views with the netlist
+# agreement of the timing views with the netlist, and the verdict
 set readback $::env(READBACK_DIR)
+set modes $::env(VIEW_MODES)
 set corners $::env(VIEW_CORNERS)
-set tolerance 2.0
+set parts [expr {[info exists ::env(READBACK_PARTS)] ? $::env(READBACK_PARTS) : "layout timing skew"}]
+set optimistic_limit 2.0
+set pessimistic_limit 5.0
+set faults {}
+set lines {}
 
 proc load {path} {
-  if {![file readable $path]} { error "cannot read $path" }
   set figures {}
   set file [open $path]
   while {[gets $file line] >= 0} {
-    lassign $line pass kind name value
-    dict set figures [list $pass $kind $name] $value
+    set value [lindex $line end]
+    dict set figures [lrange $line 0 end-1] $value
   }
   close $file
   return $figures
 }
 
-set groups {
-  rx_in clk {^rx_in_}
-  tx clk {^tx_}
-  obs clk {^obs_}
-  rst_n clk {^rst_n$}
-  scan_in[14:0] clk {^scan_in\[([0-9]|1[0-4])\]$}
-  rx_out clk {^rx_out_}
-  scan_out[14:0] clk {^scan_out\[([0-9]|1[0-4])\]$}
-  aresetn aclk {^aresetn$}
-  s_axi_aw,w,b aclk {^s_axi_(aw|w|b)}
-  s_axi_ar,r aclk {^s_axi_(ar|r)}
-  scan_in[15] aclk {^scan_in\[15\]$}
-  scan_out[15] aclk {^scan_out\[15\]$}
+# layout and text of the views
+if {"layout" in $parts} {
+  if {![file readable $readback/layout.txt]} {
+    lappend faults "the layout session did not finish (layout.log)"
+  } else {
+    set file [open $readback/layout.txt]
+    while {[gets $file line] >= 0} {
+      if {[string match "fault *" $line]} { lappend faults [string range $line 6 end] }
+    }
+    close $file
+  }
 }
-# the figure that bounds a group, and the sign of a view that is optimistic
-set bound {setup max hold max late max early min}
-set optimism {setup -1 hold -1 late -1 early 1}
 
-set faults {}
-set lines {}
-set ocv_lines {}
-set row "%-15s %-5s %-6s %-6s %9s %9s %8s %6s  %s"
-lappend lines [format $row group clock figure corner view netlist diff ports result]
-lappend ocv_lines [format $row group clock figure corner view netlist optimism ports ""]
-
-foreach corner $corners {
-  set view [load $readback/timing_model_$corner.txt]
-  set netlist [load $readback/timing_netlist_$corner.txt]
-
-  # corner of the view
-  foreach item {nom_voltage nom_temperature} {
-    set key [list corner $item library]
-    if {![dict exists $view $key] || [dict get $view $key] != [dict get $netlist $key]} {
-      lappend faults "sic_$corner.lib: $item [dict get $view $key], the kit's $corner corner has [dict get $netlist $key]"
-    }
-  }
-
-  # every boundary path, timed on both sides or on neither
-  dict for {key value} $view {
-    lassign $key pass kind name
-    if {![dict exists $netlist $key]} {
-      lappend faults "$corner $pass $kind $name: missing in the netlist's figures"
-    } elseif {($value eq "-") != ([dict get $netlist $key] eq "-")} {
-      lappend faults "$corner $pass $kind $name: view $value, netlist [dict get $netlist $key]"
-    }
-  }
-  dict for {key value} $netlist {
-    if {![dict exists $view $key]} { lappend faults "$corner [join $key]: missing in the view's figures" }
-  }
-
-  # clock insertion delay, from the view's clock tree paths
-  foreach clock {clk aclk} {
-    foreach side {min max} {
-      set key [list nominal tree_$side $clock]
-      set model [dict get $view $key]
-      set flat [dict get $netlist $key]
-      set diff [expr {abs($model - $flat) < 0.005 ? 0.0 : $model - $flat}]
-      set result [expr {abs($diff) <= $tolerance ? "ok" : "FAIL"}]
-      if {$result ne "ok"} { lappend faults "$corner tree_$side $clock: view $model, netlist $flat" }
-      lappend lines [format $row insertion $clock $side $corner [format %.2f $model] [format %.2f $flat] \
-        [format %.2f $diff] "" $result]
-    }
-  }
-
-  # boundary paths by group
-  foreach {group clock pattern} $groups {
-    foreach kind {setup hold late early} {
-      foreach pass {nominal ocv} {
-        set worst_view {}
-        set worst_netlist {}
-        set worst_diff 0.0
-        set worst_optimism {}
-        set ports 0
-        dict for {key model} $view {
-          lassign $key key_pass key_kind name
-          if {$key_pass ne $pass || $key_kind ne $kind || ![regexp $pattern $name]} continue
-          set flat [dict get $netlist $key]
-          if {$model eq "-" || $flat eq "-"} continue
-          incr ports
-          set pick [dict get $bound $kind]
-          set worst_view [expr {$worst_view eq "" ? $model : [tcl::mathfunc::$pick $worst_view $model]}]
-          set worst_netlist [expr {$worst_netlist eq "" ? $flat : [tcl::mathfunc::$pick $worst_netlist $flat]}]
-          set diff [expr {$model - $flat}]
-          if {abs($diff) > abs($worst_diff)} { set worst_diff $diff }
-          set ahead [expr {[dict get $optimism $kind] * $diff}]
-          if {$worst_optimism eq "" || $ahead > $worst_optimism} { set worst_optimism $ahead }
+# boundary timing
+# Optimism is the amount by which a view lets a parent's path look better than
+# the netlist does: a smaller setup, hold, late arrival or late transition, a
+# larger early arrival or early transition, a clock tree range inside the
+# netlist's.
+set signs {setup -1 hold -1 late -1 late_transition -1 tree_max -1 early 1 early_transition 1 tree_min 1}
+set row "%-6s %-6s %-17s %8s  %-40s %8s  %-40s %6s  %s"
+if {"timing" in $parts} {
+  lappend lines "boundary timing, view against netlist, ps (optimistic limit $optimistic_limit, pessimistic limit $pessimistic_limit)"
+  lappend lines [format $row mode corner kind optimism where pessimism where points result]
+  foreach mode $modes {
+    foreach corner $corners {
+      set present 1
+      foreach source {netlist parent} {
+        set path $readback/timing_${source}_${mode}_$corner.txt
+        if {![file readable $path]} {
+          lappend faults "$mode $corner: the $source timing session did not finish (timing_${source}_${mode}_$corner.log)"
+          set present 0
         }
-        if {!$ports} continue
-        if {$pass eq "ocv"} {
-          lappend ocv_lines [format $row $group $clock $kind $corner $worst_view $worst_netlist \
-            [format %.2f $worst_optimism] $ports ""]
+      }
+      if {!$present} continue
+      set netlist [load $readback/timing_netlist_${mode}_$corner.txt]
+      set view [load $readback/timing_parent_${mode}_$corner.txt]
+
+      # the parent must see the clock at the block's pin as it arrives
+      dict for {key value} $view {
+        if {[lindex $key 0] eq "meta" && abs($value) > 0.001} {
+          lappend faults "$mode $corner: the parent's clock reaches [lindex $key 2] at $value ps, so a clock tree path is counted twice"
+        }
+      }
+
+      set worst {}
+      dict for {key value} $netlist {
+        lassign $key point kind port edge clock
+        if {![dict exists $view $key]} {
+          lappend faults "$mode $corner $point $kind $port $edge ($clock): the netlist has $value ps, the view has no arc"
           continue
         }
-
-        # An output's early arrival is its late arc, because a view holds one
-        # table per arc, so it is shown and left to the netlist's hold timing.
-        if {$kind eq "early"} {
-          set result "not judged"
-        } elseif {abs($worst_diff) <= $tolerance} {
-          set result ok
-        } else {
-          set result FAIL
-          lappend faults "$corner $group $kind: view and netlist differ by up to [format %.2f $worst_diff] ps"
+        set optimism [expr {[dict get $signs $kind] * ([dict get $view $key] - $value)}]
+        dict incr count $mode,$corner,$kind
+        set where "$port $edge $clock $point"
+        if {![dict exists $worst $kind]} { dict set worst $kind [list -1e9 {} -1e9 {}] }
+        lassign [dict get $worst $kind] high high_where low low_where
+        if {$optimism > $high} { set high $optimism ; set high_where $where }
+        if {-$optimism > $low} { set low [expr {-$optimism}] ; set low_where $where }
+        dict set worst $kind [list $high $high_where $low $low_where]
+        if {$optimism > $optimistic_limit} {
+          lappend faults [format "%s %s %s %s %s %s (%s): view %.2f, netlist %.2f, optimistic by %.2f ps" \
+            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value $optimism]
+        } elseif {-$optimism > $pessimistic_limit} {
+          lappend faults [format "%s %s %s %s %s %s (%s): view %.2f, netlist %.2f, pessimistic by %.2f ps" \
+            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value [expr {-$optimism}]]
         }
-        lappend lines [format $row $group $clock $kind $corner $worst_view $worst_netlist \
-          [format %.2f $worst_diff] $ports $result]
+      }
+      dict for {key value} $view {
+        if {[lindex $key 0] eq "meta" || [dict exists $netlist $key]} continue
+        lassign $key point kind port edge clock
+        lappend faults "$mode $corner $point $kind $port $edge ($clock): the view has $value ps, the netlist no path"
+      }
+      foreach kind {setup hold late early late_transition early_transition tree_min tree_max} {
+        if {![dict exists $worst $kind]} {
+          lappend lines [format $row $mode $corner $kind - "" - "" 0 "no figures"]
+          lappend faults "$mode $corner: no $kind figures"
+          continue
+        }
+        lassign [dict get $worst $kind] high high_where low low_where
+        set result [expr {$high > $optimistic_limit || $low > $pessimistic_limit ? "FAIL" : "ok"}]
+        lappend lines [format $row $mode $corner $kind [format %.2f $high] $high_where [format %.2f $low] $low_where \
+          [dict get $count $mode,$corner,$kind] $result]
       }
     }
   }
+  lappend lines ""
 }
 
-set report [open $readback/agreement.txt w]
+# clk and aclk skew
+if {"skew" in $parts} {
+  set row "%-6s %-6s %9s %9s  %9s %9s %9s %9s  %s"
+  lappend lines "clk and aclk skew, worst slack in ps of the paths between the clocks with aclk shifted"
+  lappend lines [format $row mode corner shift aclk "clk>aclk" "clk>aclk" "aclk>clk" "aclk>clk" result]
+  lappend lines [format $row "" "" "" "" setup hold setup hold ""]
+  foreach mode $modes {
+    foreach corner $corners {
+      set path $readback/skew_${mode}_$corner.txt
+      if {![file readable $path]} {
+        lappend faults "$mode $corner: the skew session did not finish (skew_${mode}_$corner.log)"
+        continue
+      }
+      set skew [load $path]
+      set allowances {}
+      foreach kind {late early} {
+        foreach side {late early} {
+          if {![dict exists $skew [list allowance $kind $side]]} {
+            lappend faults "$mode $corner: sic_${mode}_${corner}_$side.lib has no aclk_${kind}_allowance"
+            continue
+          }
+          dict set allowances $kind $side [dict get $skew [list allowance $kind $side]]
+        }
+        if {[dict exists $allowances $kind late] && [dict exists $allowances $kind early] &&
+            [dict get $allowances $kind late] != [dict get $allowances $kind early]} {
+          lappend faults "$mode $corner: aclk_${kind}_allowance is [dict get $allowances $kind late] in the late file and [dict get $allowances $kind early] in the early"
+        }
+      }
+      foreach shift {none late early} {
+        set slacks {}
+        foreach {launch capture side} {clk aclk max clk aclk min aclk clk max aclk clk min} {
+          lappend slacks [dict get $skew [list slack $shift $launch $capture $side]]
+        }
+        set result ok
+        if {$shift ne "none"} {
+          foreach slack $slacks {
+            if {$slack ne "-" && $slack < 0} { set result FAIL }
+          }
+          # the allowance is the slack it may take, so the kinds that bound it
+          # end near zero
+          set bounding [expr {$shift eq "late" ? [list [lindex $slacks 1] [lindex $slacks 2]] : [list [lindex $slacks 0] [lindex $slacks 3]]}]
+          set bounding [lsearch -all -inline -not -exact $bounding -]
+          if {[llength $bounding] && [tcl::mathfunc::min {*}$bounding] > $pessimistic_limit} { set result "FAIL" }
+          if {$result ne "ok"} {
+            lappend faults "$mode $corner: with aclk shifted by the $shift allowance the worst slacks are [join $slacks {, }] ps"
+          }
+        }
+        set shown 0
+        if {$shift ne "none"} {
+          set shown [expr {[dict exists $allowances $shift late] ? [dict get $allowances $shift late] : "?"}]
+          set shown [string cat [expr {$shift eq "late" ? "+" : "-"}] $shown]
+        }
+        lappend lines [format $row $mode $corner $shift $shown {*}$slacks $result]
+      }
+    }
+  }
+  lappend lines ""
+}
+
+set file [open $readback/faults.txt w]
+foreach fault $faults { puts $file "views-readback: $fault" }
+close $file
+
+set report [open $readback/summary.txt w]
 foreach channel [list stdout $report] {
-  puts $channel "timing views against the netlist with its parasitics, no derate, ps, tolerance $tolerance"
   puts $channel [join $lines \n]
-  puts $channel ""
-  puts $channel "views derated as a parent derates a cell, against the netlist with the functional derates, ps"
-  puts $channel [join $ocv_lines \n]
-  puts $channel ""
-  foreach fault [lrange $faults 0 29] { puts $channel "views-readback: $fault" }
-  if {[llength $faults] > 30} { puts $channel "views-readback: [expr {[llength $faults] - 30}] more" }
+  foreach fault [lrange $faults 0 59] { puts $channel "views-readback: $fault" }
+  if {[llength $faults] > 60} { puts $channel "views-readback: [expr {[llength $faults] - 60}] more faults" }
   puts $channel "views-readback: [expr {[llength $faults] ? "FAIL, [llength $faults] faults" : "PASS"}]"
 }
 close $report

@@ -1,36 +1,14 @@
-# boundary timing of one view or of the netlist, at one corner
+# boundary timing of the block at one mode and corner, from the netlist or through the views
 set views $::env(VIEWS_DIR)
 set readback $::env(READBACK_DIR)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set source $::env(VIEW_SOURCE)
 set platform $::env(PLATFORM_DIR)
-set figures {}
+set started [clock seconds]
 
 # design
-if {$source eq "model"} {
-  set model $views/sic_$corner.lib
-  read_liberty $model
-  read_verilog $readback/sic_parent.v
-  link_design sic_parent
-
-  # The clock tree paths of the view give its insertion delay. OpenSTA has no
-  # command that reports them, so they are read from the text.
-  set file [open $model]
-  set text [read $file]
-  close $file
-  foreach clock {clk aclk} {
-    if {![regexp "pin\\(\"$clock\"\\) \{(.*?)\n    \}" $text -> body]} { error "$model: no pin $clock" }
-    foreach side {min max} {
-      set pattern "timing_type : ${side}_clock_tree_path;\\s*cell_rise\\(scalar\\) \{\\s*values\\(\"(\[-0-9.\]+)\"\\)"
-      if {![regexp $pattern $body -> value]} { error "$model: no ${side}_clock_tree_path on $clock" }
-      dict set figures "nominal tree_$side $clock" $value
-    }
-  }
-  foreach item {voltage temperature} {
-    regexp "nom_$item\\s*:\\s*(\[-0-9.\]+)" $text -> value
-    dict set figures "corner nom_$item library" $value
-  }
-} else {
+if {$source eq "netlist"} {
   foreach vt $::env(VT_LIST) {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
@@ -43,102 +21,185 @@ if {$source eq "model"} {
   read_verilog $views/sic.v
   link_design sic
   read_spef $views/sic.spef
-
-  # the kit's corner, for the view's own header
-  set file [open $platform/lib/NLDM/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
-  set text [read $file 4000]
-  close $file
-  foreach item {voltage temperature} {
-    regexp "nom_$item\\s*:\\s*(\[-0-9.\]+)" $text -> value
-    dict set figures "corner nom_$item library" $value
-  }
+  set stubs {set_input_delay set_output_delay set_driving_cell set_load set_clock_uncertainty}
+} else {
+  read_liberty -max $views/sic_${mode}_${corner}_late.lib
+  read_liberty -min $views/sic_${mode}_${corner}_early.lib
+  read_verilog $readback/sic_parent.v
+  link_design sic_parent
+  set stubs {set_input_delay set_output_delay set_driving_cell set_load set_clock_uncertainty set_timing_derate}
 }
 
-# clocks
-# Both sessions time the block as its views were written: functional mode,
-# propagated clocks, no driving cell and 10 fF on every output.
-set period $::env(CLOCK_PERIOD)
-create_clock -name clk -period $period [get_ports clk]
-create_clock -name aclk -period [expr {2 * $period}] -waveform [list 0 $period] [get_ports aclk]
+# constraints of the mode without its port budgets
+# The netlist keeps the mode's derates and case analysis. The parent keeps only
+# its clocks and case analysis, since the block's variation is inside the arcs.
+foreach command $stubs {
+  rename $command readback_$command
+  proc $command {args} {}
+}
+source $views/sic_$mode.sdc
+foreach command $stubs {
+  rename $command {}
+  rename readback_$command $command
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_en]
 
-# ports by clock, every external delay zero
-set axi_ports [lmap port [get_ports {aresetn s_axi_* scan_in[15] scan_out[15]}] { get_full_name $port }]
-set inputs {}
-set outputs {}
-foreach port [get_ports *] {
-  set name [get_full_name $port]
-  if {$name in {clk aclk scan_en}} continue
-  set clock [expr {$name in $axi_ports ? "aclk" : "clk"}]
-  if {[get_property $port direction] eq "input"} {
-    set_input_delay 0 -clock $clock $port
-    lappend inputs $port
-  } else {
-    set_output_delay 0 -clock $clock $port
-    set_load 10 $port
-    lappend outputs $port
+# scan enable in shift
+# OpenSTA passes no clock edge through a clock gate whose SE is held at 1, which
+# leaves the registers behind every gate unclocked. The constant therefore goes on
+# the scan flops' SE pins in place of the scan_en port, and the gates pass the clock
+# as they do on silicon.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach pin [get_pins */SE] {
+    if {[string match SDFH* [get_property [$pin instance] ref_name]]} { lappend scan_enables $pin }
+  }
+  set_case_analysis 1 $scan_enables
+}
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+
+# A port's figure for one clock counts only the registers of that clock.
+foreach launch $clocks {
+  foreach capture $clocks {
+    if {$launch ne $capture} { set_false_path -from [get_clocks $launch] -to [get_clocks $capture] }
   }
 }
 
-# The worst path of each side, in ps from the clock edge at the block's pin: an
-# input's setup and hold time and an output's late and early arrival.
-proc worst_path {direction port side} {
-  set worst {}
-  foreach end [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay $side] {
-    if {![llength $worst] || [$end slack] < [$worst slack]} { set worst $end }
-  }
-  if {![llength $worst]} { return - }
-  set arrival [$worst data_arrival_time]
-  set margin [$worst margin]
-  set clock [$worst target_clk_delay]
-  switch $direction,$side {
-    input,max { set value [expr {$arrival + $margin - $clock}] }
-    input,min { set value [expr {$clock + $margin - $arrival}] }
-    default { set value $arrival }
-  }
-  return [format %.2f [sta::time_sta_ui $value]]
+set clock_ports {}
+foreach clock [all_clocks] {
+  lappend clock_ports {*}[lmap port [get_property $clock sources] { get_full_name $port }]
 }
+set data_in {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} { lappend data_in $port }
+}
+set outputs [all_outputs]
 
-# A view is written without derates, so both are timed without them first. The
-# second pass derates every cell delay of both, as an integrating level would,
-# and shows what the view leaves out.
-foreach pass {nominal ocv} {
-  if {$pass eq "ocv"} {
-    set_timing_derate -early 0.95 -cell_delay -net_delay
-    set_timing_derate -late 1.05 -cell_delay -net_delay
-    if {$source eq "netlist"} {
-      set memories [get_lib_cells {*/fakeram7_256x32 */fakeregfile_128x64}]
-      set_timing_derate -early 0.90 -cell_delay $memories
-      set_timing_derate -late 1.10 -cell_delay $memories
+proc ps {seconds} { format %.3f [sta::time_sta_ui $seconds] }
+
+# clock tree paths of the views
+if {$source eq "parent"} {
+  source [file join [file dirname [info script]] views_liberty.tcl]
+  foreach side {late early} kind {max_clock_tree_path min_clock_tree_path} {
+    set library [liberty_read $views/sic_${mode}_${corner}_$side.lib]
+    set cell [lindex [liberty_groups $library cell] 0]
+    set pins [liberty_pins $library $cell]
+    foreach clock $clock_ports {
+      dict set trees $kind $clock {}
+      if {![dict exists $pins $clock]} continue
+      foreach timing [lindex [dict get $pins $clock] 1] {
+        if {[liberty_attribute $timing timing_type] ne $kind} continue
+        foreach edge {rise fall} {
+          set tables [liberty_groups $timing cell_$edge]
+          if {[llength $tables]} { dict set trees $kind $clock $edge [liberty_table $library [lindex $tables 0]] }
+        }
+      }
     }
   }
-  foreach port $inputs {
-    dict set figures "$pass setup [get_full_name $port]" [worst_path input $port max]
-    dict set figures "$pass hold [get_full_name $port]" [worst_path input $port min]
+}
+
+set figures {}
+set points {{10 10 2} {10 160 40} {80 10 2} {80 160 40} {30 100 25}}
+foreach point $points {
+  lassign $point clock_slew data_slew load
+  set name [join $point /]
+  set_input_transition $clock_slew [get_ports $clock_ports]
+  set_input_transition $data_slew $data_in
+  set_load $load $outputs
+
+  # inputs, data at the port at the capture clock's edge
+  # A port that reaches no check, because it is unread or held constant, is an
+  # endpoint of its own with a required time equal to its arrival of zero.
+  foreach clock $clocks {
+    unset_input_delay $data_in
+    set_input_delay 0 -clock $clock $data_in
+    set period [get_property [get_clocks $clock] period]
+    sta::find_requireds
+    foreach port $data_in {
+      set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+      foreach side {max min} {
+        foreach edge {rise fall} {
+          set paths [$vertex path_iterator $edge $side]
+          while {[$paths has_next]} {
+            set path [$paths next]
+            set required [$path required]
+            if {abs($required) > 1e-3 || $required == 0.0} continue
+            set slack [ps [$path slack]]
+            if {$side eq "max"} {
+              dict set figures "$name setup [get_full_name $port] $edge $clock" [format %.3f [expr {$period - $slack}]]
+            } else {
+              dict set figures "$name hold [get_full_name $port] $edge $clock" [format %.3f [expr {-$slack}]]
+            }
+          }
+          $paths finish
+        }
+      }
+    }
   }
+
+  # outputs, from the rising edge of the launching clock
   foreach port $outputs {
-    dict set figures "$pass late [get_full_name $port]" [worst_path output $port max]
-    dict set figures "$pass early [get_full_name $port]" [worst_path output $port min]
-  }
-}
-
-# insertion delay of each clock over its registers
-if {$source eq "netlist"} {
-  unset_timing_derate
-  foreach clock {clk aclk} {
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock_pins -clock $clock] {
-      lappend early [get_property $pin arrival_min_rise]
-      lappend late [get_property $pin arrival_max_rise]
+    set pin [sta::get_port_pin $port]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {max min} kind {late early} {
+      foreach edge {rise fall} {
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+          set path [$paths next]
+          if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) \^ } [$path tag] -> clock]} continue
+          if {abs([$path arrival]) > 1e-3} continue
+          set key "$name $kind [get_full_name $port] $edge $clock"
+          set arrival [ps [$path arrival]]
+          if {![dict exists $figures $key] || ($side eq "max" ? $arrival > [dict get $figures $key] : $arrival < [dict get $figures $key])} {
+            dict set figures $key $arrival
+          }
+          dict set figures "$name ${kind}_transition [get_full_name $port] $edge $clock" \
+            [format %.3f [get_property $pin slew_${side}_$edge]]
+        }
+        $paths finish
+      }
     }
-    dict set figures "nominal tree_min $clock" [format %.2f [tcl::mathfunc::min {*}$early]]
-    dict set figures "nominal tree_max $clock" [format %.2f [tcl::mathfunc::max {*}$late]]
+  }
+
+  # clock insertion delay
+  foreach clock $clocks port $clock_ports {
+    if {$source eq "netlist"} {
+      set early {}
+      set late {}
+      foreach pin [all_registers -clock_pins -rise_clock $clock] {
+        lappend early [get_property $pin arrival_min_rise]
+        lappend late [get_property $pin arrival_max_rise]
+      }
+      if {[llength $early]} {
+        dict set figures "$name tree_min $clock rise $clock" [format %.3f [tcl::mathfunc::min {*}$early]]
+        dict set figures "$name tree_max $clock rise $clock" [format %.3f [tcl::mathfunc::max {*}$late]]
+      }
+    } else {
+      foreach kind {min_clock_tree_path max_clock_tree_path} short {tree_min tree_max} {
+        if {[dict exists $trees $kind $port rise]} {
+          set value [liberty_lookup [dict get $trees $kind $port rise] $clock_slew]
+          dict set figures "$name $short $clock rise $clock" [format %.3f $value]
+        }
+      }
+    }
   }
 }
 
-set file [open $readback/timing_${source}_$corner.txt w]
+# In the parent the clock reaches the block's pin with no delay, so anything
+# more is a clock tree path counted twice.
+if {$source eq "parent"} {
+  foreach clock $clocks port $clock_ports {
+    set pin [get_pins u_sic/$port]
+    foreach side {min max} {
+      set arrival [get_property $pin arrival_${side}_rise]
+      dict set figures "meta pin_arrival_$side $port rise $clock" [format %.3f $arrival]
+    }
+  }
+}
+
+set file [open $readback/timing_${source}_${mode}_$corner.txt.tmp w]
 dict for {key value} $figures { puts $file "$key $value" }
 close $file
-puts "timing_${source}_$corner.txt: [dict size $figures] figures"
+file rename -force $readback/timing_${source}_${mode}_$corner.txt.tmp $readback/timing_${source}_${mode}_$corner.txt
+puts "timing_${source}_${mode}_$corner.txt: [dict size $figures] figures in [expr {[clock seconds] - $started}] s"
