@@ -314,12 +314,14 @@ netlist, and KLayout streams the GDS with the kit's cell layouts. The
 memories have no layout in the kit, so their cells stay empty in the GDS.
 
 ``make views`` gathers the hand-off views in ``views/`` of the build folder:
-GDS, the LEF abstract, Liberty timing views at SS and FF, the netlist, the
-parasitics of the final database and the SDC of both modes. Each timing view
-is written in a session that loads its own corner alone, since with several
-corners loaded a fast view takes the slow corner's delays, and from the
-constraints without their driving cells, which the integrating level times on
-its own side.
+GDS, the LEF abstract, Liberty timing views of both modes at SS and FF, the
+netlist, the parasitics of the final database and the SDC of both modes.
+``flow/views_liberty.tcl`` measures the timing views on the netlist with its
+parasitics and the derates of the mode, one mode and corner a session with
+that corner alone loaded, since with several corners loaded a fast view takes
+the slow corner's delays. It writes a late view for setup and an early view
+for hold, each arc a table over the transitions at the pins and the output
+load. :doc:`integration` gives their contents and the rules for the parent.
 
 The block is flat, with no hardened partition inside it, so the sign-off
 timing of the routed block is already the timing of the whole design, and no

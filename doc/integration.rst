@@ -30,36 +30,118 @@ Views
    * - ``sic.gds``
      - layout with the kit's cell layouts merged
      - stream-out merge at the parent
-   * - ``sic_SS.lib``, ``sic_FF.lib``
-     - timing views of the functional mode at SS and FF
-     - parent timing while planning, one corner a session
+   * - ``sic_func_SS_late.lib``, ``sic_func_SS_early.lib``,
+       ``sic_func_FF_late.lib``, ``sic_func_FF_early.lib``
+     - timing views of the functional mode
+     - parent timing in functional mode
+   * - ``sic_shift_SS_late.lib``, ``sic_shift_SS_early.lib``,
+       ``sic_shift_FF_late.lib``, ``sic_shift_FF_early.lib``
+     - timing views of scan shift
+     - parent timing in scan shift
    * - ``sic.v``
      - netlist, including tap, decap and filler cells
-     - parent sign-off timing, LVS
+     - flat timing of the parent, LVS
    * - ``sic.spef``
      - parasitics of the routed block
-     - parent sign-off timing with ``sic.v``
+     - flat timing of the parent with ``sic.v``
    * - ``sic_func.sdc``, ``sic_shift.sdc``
      - constraints of the block in functional and scan shift mode
      - timing the block alone
 
-The timing views are written by OpenSTA from the routed block with propagated
-clocks, so each arc contains the block's own clock insertion delay. They carry
-no derate, no power data and no transition or capacitance limits on their
-pins. Each clock-to-output arc has one table, the late one, so the early
-arrival of an output in a timing view is its late arrival. The parent's hold checks on the
-block's outputs and its OCV margin on the block's inputs must therefore come
-from ``sic.v`` with ``sic.spef`` (see "Boundary timing").
-
-Note that the Liberty cell lists ``VDD`` and ``VSS`` as plain input pins
-without timing, while ``sic.v`` has no supply ports. They are left unconnected
-in the parent's netlist and joined by the parent's power grid through the
-LEF. The ``area`` attribute of the Liberty cell (19,660.7 um², run r23) is not
-the area of the outline (34,518.0 um²).
-
 The constraints source the SDC library of the installed sign-off command,
 which defines ``at_mean_arrival``. They describe the block alone and are not
 parent constraints.
+
+Timing views
+------------
+
+The timing views are written by ``flow/views_liberty.tcl``. It times the
+routed netlist with its extracted parasitics in OpenSTA, one mode and corner
+a session with only that corner's libraries loaded, and writes the Liberty
+from the figures it measures. Each session applies the mode's derates (5% on
+cells and wires, 10% on the memories) and case analysis, and propagates both
+clocks. The clock uncertainty, port delays, driving cells and loads of the
+constraints are left out, because they belong to the parent. Every arc
+therefore holds the block's clock insertion delay and its on-chip variation,
+and time zero of every arc is the rising edge at the block's clock pin.
+
+.. list-table:: Arcs of the timing views
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - Late view
+     - Early view
+   * - data inputs
+     - ``setup_rising``
+     - latest data arrival at the register plus its setup time, less the
+       earliest capture clock arrival
+     - as the late view
+   * - data inputs
+     - ``hold_rising``
+     - latest capture clock arrival plus the register's hold time, less the
+       earliest data arrival
+     - as the late view
+   * - outputs
+     - ``rising_edge``
+     - latest arrival at the pin with late derates, and its transition
+     - earliest arrival at the pin with early derates, and its transition
+   * - ``clk``, ``aclk``
+     - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - earliest and latest arrival at a register or memory clock pin
+     - as the late view
+
+Each arc is a table. The constraint arcs are indexed by the clock pin's
+transition and the data pin's transition, the output arcs by the clock pin's
+transition and the load on the output, and the clock tree paths by the clock
+pin's transition.
+
+.. list-table:: Table indexes
+   :header-rows: 1
+
+   * - Index
+     - Points
+   * - transition at ``clk`` and ``aclk`` (ps)
+     - 10, 20, 40, 60, 80
+   * - transition at a data input (ps)
+     - 10, 20, 30, 40, 60, 80, 120, 140, 160
+   * - load on an output (fF)
+     - 2, 5, 8, 11, 15, 20, 22.5, 30, 40
+
+The pin limits close the tables, so a parent that meets them never reads a
+view beyond its range: ``max_transition`` is 80 ps on ``clk`` and ``aclk`` and
+160 ps on every data input, and ``max_capacitance`` is 40 fF on every output.
+Each input carries the capacitance of its pin and wire at the corner. The
+outputs carry none, because the net behind each output is inside its arcs and
+OpenSTA adds an output pin's capacitance to the load that it drives. ``VDD``
+and ``VSS`` are supply pins (``pg_pin``, primary power and ground) and every
+signal pin is related to them. The cell's area is the outline's, 34,518.0 um²,
+and each library takes the process, voltage and temperature of the kit's
+corner. Pins with no path inside the block (see "Outline and pins") and
+``scan_en``, which is a constant in both modes, have no arc.
+
+The skew that the parent may leave between the ``clk`` and ``aclk`` pins is
+carried by each view as the cell attributes ``aclk_late_allowance`` and
+``aclk_early_allowance`` in ps (see "Clocks").
+
+A parent times the block through the views by these rules.
+
+* One corner a session. For SS, the late view is read with
+  ``read_liberty -corner SS -max`` and the early view with
+  ``read_liberty -corner SS -min``, and FF likewise. The late view serves
+  setup and the early view hold.
+* The parent applies no derate to the ``sic`` instance, since the block's
+  variation is inside the arcs. Its own derates apply to its cells and wires,
+  the wires to the block's pins included, and its clock uncertainty to every
+  path through the block's pins as to any other path.
+* Functional timing uses the ``func`` views with ``scan_en`` held at 0. Shift
+  timing uses the ``shift`` views with ``scan_en`` held at 1 and both clocks at
+  100 MHz from one edge.
+* The transition at each pin and the load on each output stay within the pin
+  limits, and the two clock pins within the skew allowance.
+
+A parent that times the block flat uses ``sic.v`` and ``sic.spef`` with the
+block's derates instead.
 
 Outline and pins
 ----------------
@@ -509,79 +591,77 @@ Readback
 --------
 
 ``make views-readback`` (``mk/handoff.mk``) reads the views of the build
-folder as the parent's tools do. A parent netlist with one instance of
-``sic`` links the LEF and both timing views in OpenROAD, which holds the pins
-to the edges and layers above, the supply pins to M8 and M9, and every layer to
-be blocked. OpenSTA then times every port through each timing view and
-through ``sic.v`` with ``sic.spef``, one corner a session, with propagated
-clocks, zero external delays and 10 fF on the outputs. Each setup and hold
-time, each late arrival and each clock's earliest and latest insertion delay
-must agree within 2.0 ps. A second pass derates both by 5% as a parent would
-and reports how far the view is optimistic, without judging it. The early
-arrivals are reported and not judged, because a view has one table per arc.
-The check fails on a timing view of the wrong corner, on one setup time moved
-by 3 ps, on a pin moved to another layer and on a layer left unblocked.
-Only the worse transition of each port is compared.
+folder as a parent does and judges them against the netlist. Its layout part
+links the LEF and every timing view to a parent netlist with one instance of
+``sic`` in OpenROAD. It holds the pins to the edges and layers above, the
+supply pins to M8 and M9, every layer to be blocked and the outline's aspect.
+Of each timing view it requires the netlist's ports, the two supply pins as
+``pg_pin``, the outline's area, the pin limits given above, the kit's corner,
+and setup and hold tables equal in the late and early view.
 
-.. list-table:: Agreement of the timing views with the netlist, worst of each kind, ps
-   :header-rows: 1
+The timing part runs two OpenSTA sessions for each mode and corner, with
+that corner alone loaded.
 
-   * - Views
-     - Corner
-     - Setup and hold
-     - Late arrival
-     - Insertion delay
-     - Result
-   * - run r23
-     - SS
-     - 0.0
-     - 0.9
-     - 0.0
-     - PASS
-   * - run r23
-     - FF
-     - 0.0
-     - 0.8
-     - 0.0
-     - PASS
-   * - run r20, earlier view script
-     - SS
-     - up to 472.6
-     - up to 447.8
-     - 0.0
-     - FAIL
-   * - run r20, earlier view script
-     - FF
-     - up to 284.3
-     - up to 263.8
-     - 0.0
-     - FAIL
+* The netlist session reads ``sic.v`` with ``sic.spef`` and the kit's
+  libraries, and the mode's derates and case analysis from its constraints.
+* The parent session reads the parent netlist with the early view as its
+  ``-min`` library and the late view as its ``-max`` library, and applies no
+  derate.
 
-The views of run r20 were written with ideal clocks, so their arcs lacked the
-insertion delay, and with the constraints' 10 fF kept in every clock-to-output
-arc on top of the parent's load. The view script now propagates the clocks and
-leaves the output load to the parent.
+Both propagate the clocks, put every port's external delay at zero on its
+clock, drive each input by a transition and load each output, and measure
+every port at five points: the four corners of the tables' ranges (clock pin
+10 and 80 ps, data pin 10 and 160 ps, output load 2 and 40 fF) and the inner
+point of 30 ps, 100 ps and 27.5 fF, which lies between grid points of every
+index. At each point they compare each port's setup and hold time, late and
+early arrival and late and early transition, for a rising and a falling
+transition each, and each clock's earliest and latest register clock pin
+against the view's clock tree paths. A view is optimistic where it shows a
+smaller setup time, hold time, late arrival or late transition, a larger
+early arrival or early transition, or a clock tree range inside the
+netlist's. The check fails where a view is optimistic by more than 2.0 ps or
+pessimistic by more than 5.0 ps, where a figure exists on one side only, and
+where the parent sees its clock reach the block's pins at other than zero.
 
-With the 5% derate applied by a parent, the views of run r23 are optimistic
-on input setup and hold by up to 46.7 ps at SS and 25.0 ps at FF, because
-OpenSTA writes every arc without derates and a parent's derate does not reach
-the setup and hold arcs. Their early output arrivals are up to 35.8 ps (SS)
-and 15.6 ps (FF) later than the netlist's. The parent keeps these margins or
-times the block from ``sic.v`` and ``sic.spef``.
+The skew part reads the allowances of both views of each mode and corner,
+which must agree, and times the netlist with the mode's delivered
+constraints as they are. It moves ``aclk`` by the late allowance and then by
+the early one (``set_clock_latency -source``) and requires every path
+between registers of ``clk`` and ``aclk``, in both directions, for setup and
+hold, to keep a slack of zero or more. The slack of the kind that bounds each
+allowance must also end within 5.0 ps of zero, so that an allowance cannot be
+much smaller than the block permits.
+
+A session that does not finish leaves no figures, and the check then fails.
+In shift mode OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1, which leaves the registers behind every gate unclocked.
+The views and the readback therefore hold the scan flops' ``SE`` pins at 1
+in place of the ``scan_en`` port in shift, so that the gates pass the clock as
+they do on silicon. OpenSTA 3.1 also keeps an output net's reduced parasitics
+when the load on the port changes (in run r23's database ``s_axi_awready`` read
+808.6 ps at 40 fF after other loads, and 812.8 ps with the parasitics read
+again), so both the views and the readback read the parasitics again at every
+load.
+
+RESULTS_PLACEHOLDER
+
+``make views-faults`` (``scripts/views_faults.sh``) puts three faults into
+copies of the views and requires the readback to fail on each. It runs only
+the sessions that a fault needs.
+
+FAULTS_PLACEHOLDER
 
 What was not checked
 --------------------
 
 * The GDS is not read back. The memories' cells in it are empty, because the
   kit has no layout for them.
-* There is no timing view of shift mode and none at TT. Shift timing of the
-  block is only in its own sign-off.
-* The boundary figures use an ideal input transition. With a driving cell
-  the input paths grow by that cell's delay and transition effect, which the
-  scalar setup and hold arcs of a view do not follow.
-* The abstract has no antenna data on its pins, so the parent's antenna check
-  cannot account for the gate area behind them.
-* The slack of the paths between ``clk`` and ``aclk``, and so the skew that
-  the parent may leave between the two clock pins, is not given here.
-* The delivered constraints are not read by the readback. They are read by the
-  block's own sign-off.
+* There is no timing view at TT.
+* ASAP7 has no antenna rules, so the abstract's pins carry no antenna data.
+* The input pin capacitances of the views are not compared with the
+  netlist's, because the readback drives the inputs by a transition.
+* Each table is judged at the five points above, not at every grid point.
+* The readback's skew part looks at the 200 paths of least slack between the
+  clocks for each kind and keeps those that start and end at registers.
+* Every register and memory of the block is clocked on the rising edge, so
+  the readback times no falling-edge launch.

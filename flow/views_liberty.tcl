@@ -46,9 +46,11 @@ if {$mode eq "shift"} {
 }
 
 # table indexes, ps and fF
+# The kit's cells bend at loads of 5.76, 11.52 and 23.04 fF, which the wire of an
+# output's net moves a little lower, so the loads have points just below each bend.
 set clock_slews {10 20 40 60 80}
-set data_slews {10 20 40 60 80 120 160}
-set loads {2 5 10 15 20 30 40}
+set data_slews {10 20 30 40 60 80 120 140 160}
+set loads {2 5 8 11 15 20 22.5 30 40}
 
 # ports
 set clocks {}
@@ -132,42 +134,58 @@ proc slack {port property} {
   if {abs($value) > 1e20} { return {} }
   return $value
 }
-set figures {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports $clock_ports]
-  foreach name [dict values $clocks] {
-    set early {}
-    set late {}
-    foreach pin [all_registers -clock_pins -clock $name] {
-      lappend early [get_property $pin arrival_min_rise]
-      lappend late [get_property $pin arrival_max_rise]
+# OpenSTA 3.1 keeps the reduced parasitics of an output's net when set_load changes:
+# s_axi_awready read 808.6 ps at 40 fF after other loads and 812.8 ps with the
+# parasitics read again. The parasitics are therefore read again at every load.
+set measured {}
+foreach data_slew $data_slews load $loads column [lsearch -all $loads *] {
+  set_input_transition $data_slew [get_ports $inputs]
+  set_load $load [get_ports $outputs]
+  read_spef $::env(BUILD)/final.spef
+  foreach clock_slew $clock_slews row [lsearch -all $clock_slews *] {
+    set_input_transition $clock_slew [get_ports $clock_ports]
+    if {$column == 0} {
+      foreach name [dict values $clocks] {
+        set early {}
+        set late {}
+        foreach pin [all_registers -clock_pins -clock $name] {
+          lappend early [get_property $pin arrival_min_rise]
+          lappend late [get_property $pin arrival_max_rise]
+        }
+        dict set measured "$name min_tree" $row [tcl::mathfunc::min {*}$early]
+        dict set measured "$name max_tree" $row [tcl::mathfunc::max {*}$late]
+      }
     }
-    dict lappend figures "$name min_tree" [tcl::mathfunc::min {*}$early]
-    dict lappend figures "$name max_tree" [tcl::mathfunc::max {*}$late]
-  }
-  foreach data_slew $data_slews load $loads {
-    set_input_transition $data_slew [get_ports $inputs]
-    set_load $load [get_ports $outputs]
     dict for {port name} $port_clock {
       set period [get_property [get_clocks $name] period]
       foreach edge {rise fall} {
         set setup [slack $port slack_max_$edge]
         set hold [slack $port slack_min_$edge]
         if {$port in $inputs} {
-          if {$setup ne ""} { dict lappend figures "$port setup $edge" [expr {$period - $setup}] }
-          if {$hold ne ""} { dict lappend figures "$port hold $edge" [expr {-$hold}] }
+          if {$setup ne ""} { dict set measured "$port setup $edge" $row,$column [expr {$period - $setup}] }
+          if {$hold ne ""} { dict set measured "$port hold $edge" $row,$column [expr {-$hold}] }
         } else {
           if {$setup ne ""} {
-            dict lappend figures "$port late $edge" [expr {$period - $setup}]
-            dict lappend figures "$port late_slew $edge" [get_property [get_ports $port] slew_max_$edge]
+            dict set measured "$port late $edge" $row,$column [expr {$period - $setup}]
+            dict set measured "$port late_slew $edge" $row,$column [get_property [get_ports $port] slew_max_$edge]
           }
           if {$hold ne ""} {
-            dict lappend figures "$port early $edge" $hold
-            dict lappend figures "$port early_slew $edge" [get_property [get_ports $port] slew_min_$edge]
+            dict set measured "$port early $edge" $row,$column $hold
+            dict set measured "$port early_slew $edge" $row,$column [get_property [get_ports $port] slew_min_$edge]
           }
         }
       }
     }
+  }
+}
+
+# tables, a row for each clock transition
+set figures {}
+dict for {key points} $measured {
+  set wanted [expr {[string match *_tree $key] ? [llength $clock_slews] : [llength $clock_slews] * [llength $loads]}]
+  if {[dict size $points] != $wanted} { error "$key has [dict size $points] of $wanted table points" }
+  dict for {point value} [lsort -stride 2 -dictionary $points] {
+    dict lappend figures $key $value
   }
 }
 

@@ -100,13 +100,18 @@ if {$source eq "parent"} {
 }
 
 set figures {}
-set points {{10 10 2} {10 160 40} {80 10 2} {80 160 40} {30 100 25}}
+set points {{10 10 2} {10 160 40} {80 10 2} {80 160 40} {30 100 27.5}}
 foreach point $points {
   lassign $point clock_slew data_slew load
   set name [join $point /]
   set_input_transition $clock_slew [get_ports $clock_ports]
   set_input_transition $data_slew $data_in
   set_load $load $outputs
+  # OpenSTA 3.1 keeps an output net's reduced parasitics when its load changes,
+  # so the netlist's parasitics are read again at every point.
+  if {$source eq "netlist"} {
+    read_spef $views/sic.spef
+  }
 
   # inputs, data at the port at the capture clock's edge
   # A port that reaches no check, because it is unread or held constant, is an
