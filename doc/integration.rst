@@ -133,7 +133,16 @@ A parent times the block through the views by these rules.
 * The parent applies no derate to the ``sic`` instance, since the block's
   variation is inside the arcs. Its own derates apply to its cells and wires,
   the wires to the block's pins included, and its clock uncertainty to every
-  path through the block's pins as to any other path.
+  path through the block's pins as to any other path. In OpenSTA the instance
+  (here ``u_sic``) is excluded after the parent's own derates are set::
+
+     set_timing_derate -early 1.0 -cell_delay [get_cells u_sic]
+     set_timing_derate -late 1.0 -cell_delay [get_cells u_sic]
+
+  With these lines a parent with 5% derates elsewhere reads the arcs of the
+  views unchanged (``rx_out_i[0]`` at SS: 554.09 ps late and 479.94 ps early,
+  against 581.79 and 455.94 ps without them, views of commit 308f68d on run
+  r23's database).
 * Functional timing uses the ``func`` views with ``scan_en`` held at 0. Shift
   timing uses the ``shift`` views with ``scan_en`` held at 1 and both clocks at
   100 MHz from one edge.
@@ -146,12 +155,12 @@ block's derates instead.
 Outline and pins
 ----------------
 
-The outline is 235.008 x 146.880 um (run r23, ``sic.lef``), class ``BLOCK``,
+The outline is 235.008 x 146.880 um (runs r23 and r24, ``sic.lef``), class ``BLOCK``,
 with its origin at the south-west corner. Each signal pin is one shape on the
 boundary, 0.024 um along the edge and 0.096 um deep. The pins of a group are
 spread in bit order over the stretch given below.
 
-.. list-table:: Signal pins (run r23, read from ``sic.lef``)
+.. list-table:: Signal pins (runs r23 and r24, read from ``sic.lef``)
    :header-rows: 1
 
    * - Ports
@@ -214,21 +223,21 @@ Some pins have no load or a constant driver inside the block, because the
 register map uses no bit there. ``s_axi_awaddr[1:0]``, ``s_axi_araddr[1:0]``,
 ``s_axi_wdata[31:18]`` and ``s_axi_wstrb[3]`` are not read, and
 ``s_axi_bresp`` and ``s_axi_rresp`` are tied to OKAY. The timing views have
-no arc on these pins (run r23).
+no arc on these pins (run r24).
 
 Blocked layers and supply pins
 ------------------------------
 
 The abstract blocks every metal layer, M1 to M9, over the outline except a
 strip of 1.291 um along the south edge (99.12% of the outline on every layer,
-run r23, ``sic.lef``). Nothing of the block lies in that strip. The parent
+runs r23 and r24, ``sic.lef``). Nothing of the block lies in that strip. The parent
 routes no signal over the block, because the block's signals use M1 to M7 and
 its supply mesh M8 and M9.
 
 The supply pins are on M9 only. The block's M8 mesh lies under them and is
 blocked.
 
-.. list-table:: Supply pins (run r23, read from ``sic.lef``)
+.. list-table:: Supply pins (runs r23 and r24, read from ``sic.lef``)
    :header-rows: 1
 
    * - Pin
@@ -264,12 +273,12 @@ Static IR drop
 --------------
 
 The static drop is computed by sign-off on the routed block at 0.7 V with the
-power of its workload activity, which puts 4.0 to 6.6 mW in each memory (run
-r23). The limit is 2% of the supply per rail for the block and its parent
+power of its workload activity, which puts 4.0 to 6.6 mW in each memory (runs
+r23 and r24, which agree to the digits given). The limit is 2% of the supply per rail for the block and its parent
 together, since their drops add, so the parent's grid may drop no more than
 the remainder between its supply and the block's pins.
 
-.. list-table:: Static IR drop (run r23, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
+.. list-table:: Static IR drop (run r24, sign-off ``ir`` check, ``ir/VDD.log`` and ``ir/VSS.log``)
    :header-rows: 1
 
    * - Rail
@@ -301,13 +310,63 @@ edges aligned at its pins, so any skew that the parent leaves between the
 ``clk`` and ``aclk`` pins comes off the slack of those paths. In shift mode
 both clocks run at 100 MHz from the same edge.
 
+The skew allowance is the least slack of the paths between registers of the
+two clocks, after the uncertainty (30 ps for setup and 8 ps for hold) and the
+derates of the block's constraints, on the netlist with its parasitics. An
+``aclk`` edge that reaches its pin late eats into the hold slack of the paths
+from ``clk`` to ``aclk`` and the setup slack of those from ``aclk`` to
+``clk``, and an early one into the other two. The parent must hold the
+``aclk`` pin within these bounds of the ``clk`` pin, early and late arrivals
+of both pins included. The timing views carry the allowance as
+``aclk_late_allowance`` and ``aclk_early_allowance``, and ``make
+views-readback`` moves ``aclk`` by each and finds every such path with slack
+left.
+
+.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r24, the timing views)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Late
+     - Bound by
+     - Early
+     - Bound by
+   * - func
+     - SS
+     - 30.4
+     - hold, ``clk`` to ``aclk``
+     - 77.9
+     - hold, ``aclk`` to ``clk``
+   * - func
+     - FF
+     - 16.5
+     - hold, ``clk`` to ``aclk``
+     - 29.9
+     - hold, ``aclk`` to ``clk``
+   * - shift
+     - SS
+     - 30.4
+     - hold, ``clk`` to ``aclk``
+     - 77.9
+     - hold, ``aclk`` to ``clk``
+   * - shift
+     - FF
+     - 16.5
+     - hold, ``clk`` to ``aclk``
+     - 29.9
+     - hold, ``aclk`` to ``clk``
+
+Hold binds both ways, so the allowance is set by the fast corner: ``aclk``
+may reach its pin at most 16.5 ps after ``clk`` and at most 29.9 ps before
+it. The two modes share their hold paths between the clocks.
+
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
-the block's clock pin. The ``clk`` pin is 12.02 fF and the ``aclk`` pin
-0.81 fF (run r23, ``sic_SS.lib``).
+the block's clock pin. The ``clk`` pin is 11.99 fF and the ``aclk`` pin 0.81 fF
+at SS, and 12.91 and 0.89 fF at FF (run r24, the timing views).
 
-.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r23)
+.. list-table:: Clock insertion delay in ps, pin to register clock pin (run r24)
    :header-rows: 1
 
    * - Clock
@@ -317,23 +376,23 @@ the block's clock pin. The ``clk`` pin is 12.02 fF and the ``aclk`` pin
      - Mean over the registers
    * - ``clk``
      - SS
-     - 307.2
-     - 482.4
+     - 293.9
+     - 508.9
      - 426.8
    * - ``clk``
      - TT
      -
      -
-     - 310.6
+     - 310.7
    * - ``clk``
      - FF
-     - 182.2
-     - 310.1
-     - 246.2
+     - 174.2
+     - 327.1
+     - 246.3
    * - ``aclk``
      - SS
-     - 454.4
-     - 478.9
+     - 434.4
+     - 505.9
      - 474.7
    * - ``aclk``
      - TT
@@ -342,14 +401,15 @@ the block's clock pin. The ``clk`` pin is 12.02 fF and the ``aclk`` pin
      - 348.8
    * - ``aclk``
      - FF
-     - 266.3
-     - 276.3
+     - 255.5
+     - 292.9
      - 274.1
 
-The earliest and latest registers are the timing views' clock tree paths,
-without derate, which the readback found equal to the netlist's. The means
-are those of the sign-off ``clocks`` check, with the 5% OCV derate, taken
-midway between early and late. There is no TT timing view.
+The earliest and latest registers are the netlist's at a transition of
+10 ps at the clock pin, with early derates for the earliest and late derates
+for the latest, as the timing views' clock tree paths give them. The means are
+those of the sign-off ``clocks`` check, with the 5% OCV derate, taken midway
+between early and late. There is no TT timing view.
 
 Resets
 ------
@@ -438,12 +498,13 @@ The tables give what the parent sees at the block's pins, with the clock edge
 at the block's clock pin as time zero. An input's setup time is how long
 before that edge its data must be present (a negative value allows it to
 arrive after the edge), and its hold time how long after the edge it must
-stay. An output's late and early arrivals are measured from the same edge
-with 10 fF on the pin. The figures are the worst of each group, from the
-netlist with its parasitics and the 5% OCV derate, with no driving cell at
-the inputs.
+stay. An output's late and early arrivals are measured from the same edge.
+The figures are the worst of each group from the readback's netlist session,
+with the block's derates, at its first point: 10 ps at the clock and data
+pins and 2 fF on the outputs. The timing views give them over the whole
+range.
 
-.. list-table:: Boundary timing in ps (run r23, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Boundary timing in ps (run r24, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -454,54 +515,54 @@ the inputs.
      - FF hold
    * - ``rx_in_*``
      - ``clk``
-     - -65.5
-     - 279.9
-     - -89.5
+     - -69.2
+     - 280.5
+     - -90.6
      - 185.6
    * - ``tx_*``
      - ``clk``
-     - -74.8
-     - 276.2
-     - -91.6
-     - 182.1
+     - -75.4
+     - 276.4
+     - -91.1
+     - 181.7
    * - ``obs_*``
      - ``clk``
-     - -91.0
-     - 297.0
-     - -98.1
-     - 195.0
+     - -91.3
+     - 297.2
+     - -97.6
+     - 195.2
    * - ``rst_n``
      - ``clk``
-     - -121.6
-     - 265.4
-     - -115.1
-     - 180.1
+     - -122.4
+     - 265.8
+     - -114.7
+     - 179.7
    * - ``scan_in[14:0]``
      - ``clk``
-     - -52.2
-     - 328.3
-     - -77.7
-     - 189.1
+     - -53.1
+     - 327.1
+     - -76.9
+     - 186.6
    * - ``aresetn``
      - ``aclk``
-     - -167.4
-     - 312.7
+     - -167.6
+     - 312.5
      - -129.4
-     - 194.5
+     - 194.6
    * - ``s_axi_*`` inputs
      - ``aclk``
-     - 65.8
-     - 384.6
-     - -3.2
-     - 226.6
+     - 65.4
+     - 383.8
+     - -3.8
+     - 226.5
    * - ``scan_in[15]``
      - ``aclk``
-     - -253.1
-     - 362.5
-     - -158.9
-     - 216.9
+     - -253.8
+     - 362.7
+     - -159.3
+     - 217.7
 
-.. list-table:: Output arrivals in ps (run r23, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Output arrivals in ps (run r24, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -512,30 +573,30 @@ the inputs.
      - FF early
    * - ``rx_out_*``
      - ``clk``
-     - 586.8
-     - 484.5
-     - 338.4
-     - 288.8
+     - 567.0
+     - 470.8
+     - 330.7
+     - 281.1
    * - ``scan_out[14:0]``
      - ``clk``
-     - 832.1
-     - 527.4
-     - 458.4
-     - 298.3
+     - 815.7
+     - 512.2
+     - 449.8
+     - 289.8
    * - ``s_axi_*`` outputs
      - ``aclk``
-     - 727.6
-     - 552.9
-     - 396.9
-     - 315.3
+     - 705.7
+     - 538.7
+     - 388.7
+     - 307.9
    * - ``scan_out[15]``
      - ``aclk``
-     - 756.4
-     - 666.8
-     - 423.8
-     - 375.4
+     - 737.0
+     - 653.1
+     - 416.7
+     - 368.4
 
-The hold times of 180 to 385 ps are the insertion delay seen from outside. A
+The hold times of 180 to 384 ps are the insertion delay seen from outside. A
 parent register clocked at the block's clock pin with no insertion delay of
 its own would need that much data path delay, so the parent's tree must be
 balanced to the means in "Clocks".
@@ -553,11 +614,11 @@ the chain inverts at every flop, and a chain with an odd number of flops
 delivers its ``scan_in`` inverted at ``scan_out``. ``make check-scan`` traces
 the inversions of each chain.
 
-Run r23 builds every stage from a clean checkout, and its ECO changes only
+Run r24 builds every stage from a clean checkout, and its ECO changes only
 the flavour of one cell, so the chains and spare cells of its placement are
 those of the hand-off netlist.
 
-.. list-table:: Scan chains (run r23, read from the placement log, ``logs/4_place.log``)
+.. list-table:: Scan chains (runs r23 and r24, read from the placement log, ``logs/4_place.log``)
    :header-rows: 1
 
    * - Chains
@@ -580,7 +641,7 @@ Spare cells
 -----------
 
 The block holds 550 spare cells in 55 clusters spread on a regular grid over
-the core (run r23, ``logs/4_place.log``). Each cluster contains one each of
+the core (runs r23 and r24, ``logs/4_place.log``). Each cluster contains one each of
 ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``INVx2``, ``BUFx2``,
 ``AND2x2``, ``OR2x2`` and ``XOR2x1`` (LVT) and one ``TIELOx1`` that holds
 every input of the cluster low. The instances are named
@@ -643,13 +704,69 @@ when the load on the port changes (in run r23's database ``s_axi_awready`` read
 again), so both the views and the readback read the parasitics again at every
 load.
 
-RESULTS_PLACEHOLDER
+.. list-table:: Readback of the views of run r24, worst optimism and pessimism in ps over the ports, both transitions and the five points
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup and hold
+     - Arrivals
+     - Output transitions
+     - Clock tree paths
+     - Result
+   * - func
+     - SS
+     - 0.10 and 0.08
+     - 0.91 and 1.00
+     - 1.68 and 1.68
+     - 0.10 and 0.00
+     - PASS
+   * - func
+     - FF
+     - 0.07 and 0.05
+     - 0.90 and 1.00
+     - 1.74 and 1.73
+     - 0.06 and 0.01
+     - PASS
+   * - shift
+     - SS
+     - 0.10 and 0.09
+     - 0.91 and 1.00
+     - 1.68 and 1.68
+     - 0.10 and 0.00
+     - PASS
+   * - shift
+     - FF
+     - 0.07 and 0.05
+     - 0.90 and 1.00
+     - 1.74 and 1.73
+     - 0.06 and 0.01
+     - PASS
+
+Every figure of 249 ports in func and 250 in shift was judged, 1,630 and
+1,640 input figures and 860 output figures at each corner. The largest
+differences are in the output transitions at the inner point, where the
+tables interpolate between grid points. With ``aclk`` moved by the late
+allowance the worst hold slack from ``clk`` to ``aclk`` was +0.09 ps at SS
+and +0.08 ps at FF, and with the early allowance the worst hold slack from
+``aclk`` to ``clk`` +0.09 and +0.08 ps. No other slack between the clocks
+came near zero.
 
 ``make views-faults`` (``scripts/views_faults.sh``) puts three faults into
 copies of the views and requires the readback to fail on each. It runs only
 the sessions that a fault needs.
 
-FAULTS_PLACEHOLDER
+.. list-table:: Faults put into the views of run r24 (``make views-faults``)
+   :header-rows: 1
+
+   * - Fault
+     - Readback
+   * - func SS views written without the derates (``VIEW_DERATE=0``)
+     - FAIL, 5,000 faults, ``obs_valid`` setup optimistic by 26.99 ps
+   * - hold tables of ``aresetn`` 5 ps lower in ``sic_func_SS_early.lib``
+     - FAIL, 10 faults, hold optimistic by 5.00 ps
+   * - ``aclk_late_allowance`` 10 ps wider in ``sic_func_SS_late.lib``
+     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.91 ps with ``aclk`` moved
 
 What was not checked
 --------------------

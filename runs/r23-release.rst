@@ -6,8 +6,8 @@ commit 9bfa19f with an empty build folder, on the machine of r22 (15 cores,
 47 GB). The only change from release 1.0 is the flow's port stage,
 ``flow/cts_ports.tcl``, which now gives the port registers branches of their
 own (run r22p) in place of taps up their own branches. The flow ran on 8
-threads and detailed routing on 12. Release 1.1 (tag ``v1.1``) is the
-commit that records this run, with the design, flow and check files of
+threads and detailed routing on 12. Release 1.1 is commit da5dcd4, which
+records this run, with the design, flow and check files of
 9bfa19f.
 
 Verdict

@@ -60,3 +60,7 @@ r23,repair on the global routes (0.4 ps under the +10 ps aim),global route repai
 r23,detailed route (12 threads; 57 min; 40.0 GB; 8 iterations); extracted,detailed route,12.4,0.0,7.4,,0,,r23-release.rst
 r23,ECO: one scan flop changes flavour in place for slew; every wire kept,ECO,12.4,0.0,7.4,,0,,r23-release.rst
 r23,sign-off run in make signoff (20 min; --record): SIGNOFF PASS; 27 checks pass in both modes at three corners; own checks pass (2 h 47 min in all),sign-off,12.4,0.0,7.4,,0,18433,r23-release.rst
+r24,make signoff of 308f68d from a clean checkout: tree and port branches as r23 (placement differs from r23 in one cell's orientation),clock tree repair,39.8,0.0,22.2,,,,r24-release.rst
+r24,global route and its repair (24.4% of the routing resource as r23),global route repair,9.6,0.0,8.9,0,,,r24-release.rst
+r24,detailed route (12 threads; 70 min; 39.8 GB; 6 iterations); extracted; ECO: the scan flop of r23 changes flavour,ECO,10.2,0.0,7.0,,0,,r24-release.rst
+r24,sign-off run in make signoff (--release; 27 min beside the views): SIGNOFF PASS; 29 checks pass with lock and record compared; own checks and the new views-readback pass,sign-off,10.2,0.0,7.0,,0,18433,r24-release.rst
