@@ -168,9 +168,10 @@ from r23's placement in a folder of its own, with both.
 
 The mirroring pass reported 31,811 flipped cells at placement in r22 and
 r24 and 31,810 in r23, and 48,036 in the repair after the tree in r23
-against 48,035 in r24 and in the rerun. The flipped cells are ones whose
-wire length is the same either way, so the pass can leave each in either
-orientation. Timing after the tree's repair and on the global routes
+against 48,035 in r24 and in the rerun. The wire length after the pass was
+the same in each run (527,796 um after the tree's repair, to 0.1 um), so the
+cells that differ are ones whose flip leaves it unchanged, and the pass
+settles such ties differently from run to run. Timing after the tree's repair and on the global routes
 agreed with r23's to 0.1 ps, and the routed block differs a little:
 
 .. list-table:: Sign-off of r24 against r23 (release 1.1)

@@ -63,8 +63,10 @@ the tree did not: from r23's port stage, a second run and r24 each gave a
 database of their own, again differing only in orientations (`_141997_`, and
 a column of six clock delay buffers, `delaybuf_143_clk` to
 `delaybuf_148_clk`, flipped as a group). The detailed placer's mirroring pass
-(`optimize_mirroring`) picks either orientation of a cell whose flip leaves
-the wire length unchanged, and it picks differently from run to run. A
+(`optimize_mirroring`) left the same wire length in each run (527,796 um
+after the tree's repair, to 0.1 um), so the cells that differ are ones whose
+flip leaves it unchanged, and the pass settles such ties differently from
+run to run. A
 flipped cell moves its pins, so the parasitics estimated from there on
 differ, the repairs choose other cells, and every later stage differs. The
 cause inside the placer was not traced. Timing after the tree's repair and
