@@ -14,8 +14,8 @@ ci: model-test cases-check function flow-ci early check-reset-x
 # side once the layout is built; each keeps its output in a log of its own, which
 # is printed when all have ended.
 SIGNOFF_FIRST := tools model-test cases-check function
-SIGNOFF_CHECKS := views-readback signoff-run check-power check-clocks check-scan check-cells check-reset-x \
-  check-floorplan
+SIGNOFF_CHECKS := views-readback signoff-run check-power views-noderate check-clocks check-scan check-cells \
+  check-reset-x check-floorplan views-faults
 SIGNOFF_JOBS ?= 3
 SIGNOFF_LOGS := $(BUILD)/signoff-parts
 SIGNOFF_DESIGNS := SCAN_DESIGN=$(BUILD)/final.odb CLOCKS_DESIGN=$(BUILD)/final.odb CHECK_DESIGN=$(BUILD)/final.v \
@@ -36,6 +36,9 @@ signoff:
 	  failed="$$failed layout $(SIGNOFF_CHECKS)" ; \
 	fi ; \
 	if [ -n "$$failed" ] ; then echo "make signoff: failed:$$failed" ; exit 1 ; fi
+
+# The faults are put into copies of the views that the readback's part builds.
+signoff-part-views-faults: signoff-part-views-readback signoff-part-views-noderate
 
 signoff-part-%:
 	@echo "$$(date -u +%T) start $*"

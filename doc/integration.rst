@@ -111,7 +111,11 @@ pin's transition.
 The pin limits close the tables, so a parent that meets them never reads a
 view beyond its range: ``max_transition`` is 80 ps on ``clk`` and ``aclk`` and
 160 ps on every data input, and ``max_capacitance`` is 40 fF on every output.
-Each input carries the capacitance of its pin and wire at the corner. The
+Each input carries the capacitance of the pins and the wire of its net at
+the corner: the kit's pins give a range, whose lower end OpenSTA uses for
+early paths, so each input has ``rise_capacitance_range`` and
+``fall_capacitance_range`` from the least to the greatest, and
+``capacitance``, ``rise_capacitance`` and ``fall_capacitance`` at the greatest. The
 outputs carry none, because the net behind each output is inside its arcs and
 OpenSTA adds an output pin's capacitance to the load that it drives. ``VDD``
 and ``VSS`` are supply pins (``pg_pin``, primary power and ground) and every
@@ -677,19 +681,27 @@ point of 30 ps, 100 ps and 27.5 fF, which lies between grid points of every
 index. At each point they compare each port's setup and hold time, late and
 early arrival and late and early transition, for a rising and a falling
 transition each, and each clock's earliest and latest register clock pin
-against the view's clock tree paths. A view is optimistic where it shows a
+against the view's clock tree paths. Both sessions also report the net of
+each input, clock pins included: in the netlist the pin capacitance of the
+net's loads and its extracted wire, in the parent the view's pin
+capacitance. These are the loads that a parent's driver sees. A view is optimistic where it shows a
 smaller setup time, hold time, late arrival or late transition, a larger
 early arrival or early transition, or a clock tree range inside the
-netlist's. The check fails where a view is optimistic by more than 2.0 ps or
-pessimistic by more than 5.0 ps, where a figure exists on one side only, and
-where the parent sees its clock reach the block's pins at other than zero.
+netlist's, or a smaller input capacitance for late paths or a larger one for
+early paths. The check fails where a view is optimistic by more than 2.0 ps or
+pessimistic by more than 5.0 ps, where an input capacitance differs from the
+netlist's by more than 0.05 fF either way, where a figure exists on one side
+only, and where the parent sees its clock reach the block's pins at other
+than zero.
 
 The skew part reads the allowances of both views of each mode and corner,
 which must agree, and times the netlist with the mode's delivered
-constraints as they are. It moves ``aclk`` by the late allowance and then by
-the early one (``set_clock_latency -source``) and requires every path
-between registers of ``clk`` and ``aclk``, in both directions, for setup and
-hold, to keep a slack of zero or more. The slack of the kind that bounds each
+constraints without their port budgets, so that only paths between
+registers and memories are timed between the two clocks. It moves ``aclk``
+by the late allowance and then by the early one (``set_clock_latency
+-source``) and requires the worst path between ``clk`` and ``aclk``, in both
+directions, for setup and hold, and so every such path, to keep a slack of
+zero or more. A kind of path that has no path fails the check. The slack of the kind that bounds each
 allowance must also end within 5.0 ps of zero, so that an allowance cannot be
 much smaller than the block permits.
 
@@ -775,10 +787,6 @@ What was not checked
   kit has no layout for them.
 * There is no timing view at TT.
 * ASAP7 has no antenna rules, so the abstract's pins carry no antenna data.
-* The input pin capacitances of the views are not compared with the
-  netlist's, because the readback drives the inputs by a transition.
 * Each table is judged at the five points above, not at every grid point.
-* The readback's skew part looks at the 200 paths of least slack between the
-  clocks for each kind and keeps those that start and end at registers.
 * Every register and memory of the block is clocked on the rising edge, so
   the readback times no falling-edge launch.

@@ -217,6 +217,8 @@ set early_allowance [format %.1f [expr {floor(10 * [tcl::mathfunc::min {*}$early
 puts "views: aclk allowance late $late_allowance ps, early $early_allowance ps"
 
 # pin capacitance with the wire of the port's net
+# The kit's pins give a range for each edge, whose lower end times the early paths,
+# so each input carries the range of its net, the wire included.
 # It is read last and with no load on the outputs. OpenSTA 3.1 can drop the wires of the
 # outputs' nets when a load is set after such a reading, which would upset the sweep.
 set_load 0 [get_ports $outputs]
@@ -224,11 +226,11 @@ set scene [sta::cmd_scene]
 set capacitance {}
 foreach port [concat $clock_ports $inputs] {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
-  set value 0.0
+  set values {0.0 0.0}
   if {$net ne "NULL"} {
-    set value [sta::capacitance_sta_ui [[get_nets [$net getName]] capacitance $scene max]]
+    set values [lmap side {min max} { sta::capacitance_sta_ui [[get_nets [$net getName]] capacitance $scene $side] }]
   }
-  dict set capacitance $port $value
+  dict set capacitance $port $values
 }
 
 # the kit's corner
@@ -261,6 +263,16 @@ proc list_index {values} {
   return "\"[join $values {, }]\""
 }
 
+proc write_capacitance {out indent port} {
+  global capacitance
+  lassign [lmap value [dict get $capacitance $port] { format %.3f $value }] low high
+  puts $out "${indent}capacitance : $high;"
+  foreach edge {rise fall} {
+    puts $out "${indent}${edge}_capacitance : $high;"
+    puts $out "${indent}${edge}_capacitance_range ($low, $high);"
+  }
+}
+
 proc write_pin {out indent port side} {
   global figures capacitance clocks port_clock inputs data_slews loads
   set bit [expr {[string match {*\[*\]} $port] ? "\"$port\"" : $port}]
@@ -270,7 +282,7 @@ proc write_pin {out indent port side} {
     set name [dict get $clocks $port]
     puts $out "${in}direction : input;"
     puts $out "${in}clock : true;"
-    puts $out "${in}capacitance : [format %.3f [dict get $capacitance $port]];"
+    write_capacitance $out $in $port
     puts $out "${in}max_transition : 80;"
     puts $out "${in}related_power_pin : VDD;"
     puts $out "${in}related_ground_pin : VSS;"
@@ -283,7 +295,7 @@ proc write_pin {out indent port side} {
     }
   } elseif {$port in $inputs} {
     puts $out "${in}direction : input;"
-    puts $out "${in}capacitance : [format %.3f [dict get $capacitance $port]];"
+    write_capacitance $out $in $port
     puts $out "${in}max_transition : 160;"
     puts $out "${in}related_power_pin : VDD;"
     puts $out "${in}related_ground_pin : VSS;"

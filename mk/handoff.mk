@@ -15,9 +15,12 @@ export VIEWS_DIR READBACK_DIR VIEWS_NODERATE_DIR VIEW_MODES VIEW_CORNERS READBAC
 READBACK_SESSIONS := layout $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
   timing_netlist_$(mode)_$(corner) timing_parent_$(mode)_$(corner) skew_$(mode)_$(corner)))
 
-.PHONY: views-readback views-readback-only views-faults
+.PHONY: views-readback views-readback-only views-noderate views-faults
 
-views-readback: views
+# The views' sessions run side by side, on as many threads each as a readback session.
+VIEW_JOBS ?= 4
+views-readback:
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views VIEW_THREADS=$(READBACK_THREADS)
 	$(MAKE) --no-print-directory views-readback-only
 
 # the readback of an existing views folder
@@ -40,6 +43,11 @@ $(READBACK_DIR)/skew_%.txt:
 	set -- $(subst _, ,$*) ; \
 	VIEW_MODE=$$1 VIEW_CORNER=$$2 $(READBACK_STA) scripts/views_skew.tcl > $(READBACK_DIR)/skew_$*.log 2>&1
 
-# The readback must fail on each fault put into a copy of the views.
-views-faults:
+# The readback must fail on each fault put into a copy of the views. One fault is
+# the func SS view written without the block's derates, in a folder of its own.
+views-noderate:
+	$(MAKE) --no-print-directory $(VIEWS_NODERATE_DIR)/sic_func_SS_late.lib VIEW_DERATE=0 VIEWS_DIR=$(VIEWS_NODERATE_DIR) \
+	  VIEW_THREADS=$(READBACK_THREADS)
+
+views-faults: views views-noderate
 	sh scripts/views_faults.sh

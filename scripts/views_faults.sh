@@ -19,7 +19,7 @@ for file in sic.v sic.spef sic_func.sdc sic_func_SS_late.lib sic_func_SS_early.l
 done
 
 # copies of the views, links to the files left as they are
-for fault in noderate hold allowance ; do
+for fault in noderate hold allowance capacitance ; do
   mkdir -p "$base/$fault/views" "$base/$fault/readback"
   for file in "$views"/* ; do
     ln -s "$file" "$base/$fault/views/$(basename "$file")"
@@ -65,7 +65,29 @@ assert count == 1
 open(sys.argv[2], 'w').write(text)
 EOF
 
-# sessions: the netlist's figures serve both timing faults
+# the timed data input of largest capacitance at half its capacitance in both views
+for side in late early ; do
+  rm "$base/capacitance/views/sic_func_SS_$side.lib"
+  python3 - "$views/sic_func_SS_$side.lib" "$base/capacitance/views/sic_func_SS_$side.lib" > "$base/capacitance/changed.txt" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+best = None
+for pin in re.finditer(r'pin\s*\(\s*"?([^")]+)"?\s*\)\s*\{\s*direction\s*:\s*input\s*;\s*capacitance\s*:\s*([0-9.]+)\s*;', text):
+    own = text[pin.end():].split('pin (')[0]
+    if 'setup_rising' in own and (best is None or float(pin.group(2)) > float(best.group(2))):
+        best = pin
+start = best.start()
+end = text.index('timing', start)
+halved = re.sub(r'(capacitance\w*\s*(?::|\())([^;]*);',
+                lambda m: m.group(1) + re.sub(r'[0-9.]+', lambda v: '%.3f' % (float(v.group(0)) / 2), m.group(2)) + ';',
+                text[start:end])
+open(sys.argv[2], 'w').write(text[:start] + halved + text[end:])
+print(best.group(1))
+EOF
+done
+echo "views-faults: capacitance of pin $(cat "$base/capacitance/changed.txt") halved in sic_func_SS_late.lib and sic_func_SS_early.lib"
+
+# sessions: the netlist's figures serve every timing fault
 netlist=$base/netlist
 mkdir -p "$netlist"
 export PLATFORM_DIR VT_LIST MACROS
@@ -73,19 +95,21 @@ VIEWS_DIR=$views READBACK_DIR=$netlist VIEW_SOURCE=netlist VIEW_MODE=func VIEW_C
   sta -no_init -exit -threads "$threads" scripts/views_timing.tcl > "$netlist/timing_netlist_func_SS.log" 2>&1 &
 VIEWS_DIR=$base/allowance/views READBACK_DIR=$base/allowance/readback VIEW_MODE=func VIEW_CORNER=SS \
   sta -no_init -exit -threads "$threads" scripts/views_skew.tcl > "$base/allowance/readback/skew_func_SS.log" 2>&1 &
-for fault in noderate hold ; do
+for fault in noderate hold capacitance ; do
   VIEWS_DIR=$base/$fault/views READBACK_DIR=$base/$fault/readback tclsh scripts/views_parent.tcl > /dev/null
   VIEWS_DIR=$base/$fault/views READBACK_DIR=$base/$fault/readback VIEW_SOURCE=parent VIEW_MODE=func VIEW_CORNER=SS \
     sta -no_init -exit -threads 1 scripts/views_timing.tcl > "$base/$fault/readback/timing_parent_func_SS.log" 2>&1
 done
 wait
-for fault in noderate hold ; do
+for fault in noderate hold capacitance ; do
   [ -r "$netlist/timing_netlist_func_SS.txt" ] && cp "$netlist/timing_netlist_func_SS.txt" "$base/$fault/readback/"
 done
 
 # each fault must fail the readback for its own reason
 pin=$(sed 's/[][]/\\&/g' "$base/hold/changed.txt")
-for entry in "noderate timing optimistic" "hold timing hold.$pin.*optimistic" "allowance skew shifted.by.the.late.allowance" ; do
+cpin=$(sed 's/[][]/\\&/g' "$base/capacitance/changed.txt")
+for entry in "noderate timing optimistic" "hold timing hold.$pin.*optimistic" "allowance skew shifted.by.the.late.allowance" \
+  "capacitance timing capacitance_max.$cpin.*optimistic" ; do
   set -- $entry
   READBACK_DIR=$base/$1/readback VIEW_MODES=func VIEW_CORNERS=SS READBACK_PARTS=$2 \
     tclsh scripts/views_readback.tcl > "$base/$1/readback.log" 2>&1

@@ -5,6 +5,8 @@ set corners $::env(VIEW_CORNERS)
 set parts [expr {[info exists ::env(READBACK_PARTS)] ? $::env(READBACK_PARTS) : "layout timing skew"}]
 set optimistic_limit 2.0
 set pessimistic_limit 5.0
+# an input's capacitance, in fF, either way
+set capacitance_limit 0.05
 set faults {}
 set lines {}
 
@@ -37,10 +39,11 @@ if {"layout" in $parts} {
 # the netlist does: a smaller setup, hold, late arrival or late transition, a
 # larger early arrival or early transition, a clock tree range inside the
 # netlist's.
-set signs {setup -1 hold -1 late -1 late_transition -1 tree_max -1 early 1 early_transition 1 tree_min 1}
+set signs {setup -1 hold -1 late -1 late_transition -1 tree_max -1 early 1 early_transition 1 tree_min 1
+  capacitance_max -1 capacitance_min 1}
 set row "%-6s %-6s %-17s %8s  %-40s %8s  %-40s %6s  %s"
 if {"timing" in $parts} {
-  lappend lines "boundary timing, view against netlist, ps (optimistic limit $optimistic_limit, pessimistic limit $pessimistic_limit)"
+  lappend lines "boundary timing, view against netlist, ps (optimistic limit $optimistic_limit, pessimistic limit $pessimistic_limit; input capacitance in fF, limit $capacitance_limit)"
   lappend lines [format $row mode corner kind optimism where pessimism where points result]
   foreach mode $modes {
     foreach corner $corners {
@@ -78,12 +81,13 @@ if {"timing" in $parts} {
         if {$optimism > $high} { set high $optimism ; set high_where $where }
         if {-$optimism > $low} { set low [expr {-$optimism}] ; set low_where $where }
         dict set worst $kind [list $high $high_where $low $low_where]
-        if {$optimism > $optimistic_limit} {
-          lappend faults [format "%s %s %s %s %s %s (%s): view %.2f, netlist %.2f, optimistic by %.2f ps" \
-            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value $optimism]
-        } elseif {-$optimism > $pessimistic_limit} {
-          lappend faults [format "%s %s %s %s %s %s (%s): view %.2f, netlist %.2f, pessimistic by %.2f ps" \
-            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value [expr {-$optimism}]]
+        set limits [expr {[string match capacitance* $kind] ? [list $capacitance_limit $capacitance_limit fF] : [list $optimistic_limit $pessimistic_limit ps]}]
+        if {$optimism > [lindex $limits 0]} {
+          lappend faults [format "%s %s %s %s %s %s (%s): view %.3f, netlist %.3f, optimistic by %.3f %s" \
+            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value $optimism [lindex $limits 2]]
+        } elseif {-$optimism > [lindex $limits 1]} {
+          lappend faults [format "%s %s %s %s %s %s (%s): view %.3f, netlist %.3f, pessimistic by %.3f %s" \
+            $mode $corner $point $kind $port $edge $clock [dict get $view $key] $value [expr {-$optimism}] [lindex $limits 2]]
         }
       }
       dict for {key value} $view {
@@ -91,14 +95,15 @@ if {"timing" in $parts} {
         lassign $key point kind port edge clock
         lappend faults "$mode $corner $point $kind $port $edge ($clock): the view has $value ps, the netlist no path"
       }
-      foreach kind {setup hold late early late_transition early_transition tree_min tree_max} {
+      foreach kind {setup hold late early late_transition early_transition tree_min tree_max capacitance_max capacitance_min} {
         if {![dict exists $worst $kind]} {
           lappend lines [format $row $mode $corner $kind - "" - "" 0 "no figures"]
           lappend faults "$mode $corner: no $kind figures"
           continue
         }
         lassign [dict get $worst $kind] high high_where low low_where
-        set result [expr {$high > $optimistic_limit || $low > $pessimistic_limit ? "FAIL" : "ok"}]
+        set limits [expr {[string match capacitance* $kind] ? [list $capacitance_limit $capacitance_limit] : [list $optimistic_limit $pessimistic_limit]}]
+        set result [expr {$high > [lindex $limits 0] || $low > [lindex $limits 1] ? "FAIL" : "ok"}]
         lappend lines [format $row $mode $corner $kind [format %.2f $high] $high_where [format %.2f $low] $low_where \
           [dict get $count $mode,$corner,$kind] $result]
       }
@@ -141,6 +146,10 @@ if {"skew" in $parts} {
           lappend slacks [dict get $skew [list slack $shift $launch $capture $side]]
         }
         set result ok
+        if {"-" in $slacks} {
+          set result FAIL
+          lappend faults "$mode $corner: with aclk shifted by the $shift allowance a kind of path between the clocks has no path (slacks [join $slacks {, }])"
+        }
         if {$shift ne "none"} {
           foreach slack $slacks {
             if {$slack ne "-" && $slack < 0} { set result FAIL }

@@ -34,9 +34,19 @@ read_verilog $views/sic.v
 link_design sic
 read_spef $views/sic.spef
 
-# the delivered constraints as they are, on the routed tree
+# the delivered constraints on the routed tree, without the port budgets
+# With no external delay on a port, no path from or to a port is timed, so the
+# worst path between the two clocks is the worst between their registers.
 set ::clock_tree_built 1
+foreach command {set_input_delay set_output_delay} {
+  rename $command readback_$command
+  proc $command {args} {}
+}
 source $views/sic_$mode.sdc
+foreach command {set_input_delay set_output_delay} {
+  rename $command {}
+  rename readback_$command $command
+}
 set_propagated_clock [all_clocks]
 
 # scan enable in shift
@@ -55,10 +65,13 @@ if {$mode eq "shift"} {
 
 # worst slack of the paths from registers of one clock to registers of the other
 proc worst {launch capture side} {
-  foreach end [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
-                 -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+  set ends [find_timing_paths -from [get_clocks $launch] -to [get_clocks $capture] -path_delay $side \
+              -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  foreach end $ends {
     set start [[[$end path] start_path] pin]
-    if {[$start is_top_level_port] || [[$end pin] is_top_level_port]} continue
+    if {[$start is_top_level_port] || [[$end pin] is_top_level_port]} {
+      error "a path between $launch and $capture from or to a port is timed: [get_full_name $start]"
+    }
     return [format %.3f [sta::time_sta_ui [$end slack]]]
   }
   return -

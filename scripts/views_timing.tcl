@@ -25,6 +25,8 @@ if {$source eq "netlist"} {
 } else {
   read_liberty -max $views/sic_${mode}_${corner}_late.lib
   read_liberty -min $views/sic_${mode}_${corner}_early.lib
+  # the kit's buffers, which drive the block's inputs in the parent
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
   read_verilog $readback/sic_parent.v
   link_design sic_parent
   set stubs {set_input_delay set_output_delay set_driving_cell set_load set_clock_uncertainty set_timing_derate}
@@ -201,6 +203,26 @@ if {$source eq "parent"} {
       dict set figures "meta pin_arrival_$side $port rise $clock" [format %.3f $arrival]
     }
   }
+}
+
+# capacitance of the inputs
+# A parent's driver sees the pin and the wire of the port's net in the netlist,
+# and the pin's capacitance in the view. OpenSTA's net report gives both.
+if {$source eq "netlist"} {
+  read_spef $views/sic.spef
+}
+foreach port [concat [get_ports $clock_ports] $data_in] {
+  set net [sta::find_net [get_full_name $port]]
+  if {$net eq "NULL"} { error "no net of the name of port [get_full_name $port]" }
+  sta::redirect_string_begin
+  report_net -digits 4 [get_full_name $net]
+  set report [sta::redirect_string_end]
+  if {![regexp {Total capacitance:\s*([0-9.]+(?:e[-+]?[0-9]+)?)(?:-([0-9.]+(?:e[-+]?[0-9]+)?))?\s} $report -> low high]} {
+    error "no total capacitance in the report of net [get_full_name $net]"
+  }
+  if {$high eq ""} { set high $low }
+  dict set figures "pin capacitance_min [get_full_name $port] - -" [format %.4f $low]
+  dict set figures "pin capacitance_max [get_full_name $port] - -" [format %.4f $high]
 }
 
 set file [open $readback/timing_${source}_${mode}_$corner.txt.tmp w]

@@ -177,13 +177,12 @@ side 58, of which the views and their readback took all 58 (four sessions of
 17 to 21 minutes and the readback), the sign-off run 27 and the own checks
 38.
 
-`make views-faults` puts three faults into copies of the views (a view
+`make views-faults` puts four faults into copies of the views (a view
 written without derates, a hold table lowered by 5 ps, an allowance widened
-by 10 ps) and requires the readback to fail on each. It needs the func SS
-view without derates first:
-
-    make build/sic/views-noderate/sic_func_SS_late.lib VIEW_DERATE=0 VIEWS_DIR=build/sic/views-noderate
-    make views-faults VIEWS_NODERATE_DIR=build/sic/views-noderate
+by 10 ps, an input's capacitance halved) and requires the readback to fail
+on each. It builds the func SS view without derates that the first fault
+needs (`make views-noderate`, in `views-noderate/` of the build folder), and
+`make signoff` runs it once the readback has passed or failed.
 
 Required tools, all on the path: `signoff` (the project's sign-off command),
 `yosys` with `read_slang`, `openroad`, `sta`, `verilator`, `iverilog`,
