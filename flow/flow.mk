@@ -188,16 +188,15 @@ $(BUILD)/stamps/final_extract: $(BUILD)/final.odb FORCE
 $(BUILD)/final.spef: $(BUILD)/stamps/final_extract
 	EXTRACT_STAGE=final $(OPENROAD) -log $(BUILD)/logs/final_extract.log flow/extract.tcl
 
-# the stamps are kept, although a pattern rule makes them
-.PRECIOUS: $(VIEW_STAMPS)_%
-
 $(VIEW_STAMPS)_lef: $(BUILD)/final.odb FORCE
 	$(call stamp,$< $(FLOW_TCL) flow/views.tcl,)
 
 $(VIEWS_DIR)/sic.lef: $(VIEW_STAMPS)_lef
 	VIEW_CORNER=SS THREADS=$(VIEW_THREADS) $(VIEW_OPENROAD) -log $(BUILD)/logs/$(notdir $(VIEWS_DIR))_lef.log flow/views.tcl
 
-$(VIEW_STAMPS)_%: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
+# A static pattern rule: with a plain pattern rule make remade every view on each call,
+# however equal the stamp, and so rebuilt the views in make signoff's fault part (run r25).
+$(addprefix $(VIEW_STAMPS)_,$(VIEW_SESSIONS)): $(VIEW_STAMPS)_%: $(BUILD)/final.odb $(BUILD)/final.spef FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(FLOW_TCL) flow/views_liberty.tcl $(VIEW_SDC_$(firstword $(subst _, ,$*))),$* $(VIEW_DERATE))
 
 $(VIEWS_DIR)/sic_%_late.lib $(VIEWS_DIR)/sic_%_early.lib: $(VIEW_STAMPS)_%

@@ -17,8 +17,12 @@ READBACK_SESSIONS := layout $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW
 
 .PHONY: views-readback views-readback-only views-noderate views-faults
 
-# The views' sessions run side by side, on as many threads each as a readback session.
-VIEW_JOBS ?= 4
+# The views' sessions run two at a time, on as many threads each as a readback session.
+# In make signoff they share the machine with the sign-off run and the power check,
+# whose gate-level testbench must build within its time limit: with four sessions
+# at a time (run r25) the load stood near 20 on 15 cores and the build was stopped
+# at 30 minutes, where it had taken 24 beside one session (run r24).
+VIEW_JOBS ?= 2
 views-readback:
 	$(MAKE) --no-print-directory -j $(VIEW_JOBS) views VIEW_THREADS=$(READBACK_THREADS)
 	$(MAKE) --no-print-directory views-readback-only
