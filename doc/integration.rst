@@ -362,13 +362,20 @@ left.
 
 Hold binds both ways, so the allowance is set by the fast corner: ``aclk``
 may reach its pin at most 16.5 ps after ``clk`` and at most 29.9 ps before
-it. The two modes share their hold paths between the clocks.
+it. The two modes share their hold paths between the clocks. The allowance
+follows the layout of each run, since the layout does not repeat exactly
+(see the README): the views of run r25 (commit a8df18a) give 29.7 ps late
+and 74.9 ps early at SS and 15.1 and 29.5 ps at FF. A parent applies the
+figures of the views that it receives.
 
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
 the block's clock pin. The ``clk`` pin is 11.99 fF and the ``aclk`` pin 0.81 fF
-at SS, and 12.91 and 0.89 fF at FF (run r24, the timing views).
+at SS, and 12.91 and 0.89 fF at FF (run r24, the timing views). With the
+ranges of the views of run r25, the ``clk`` pin is 10.84 to 11.98 fF and the
+``aclk`` pin 0.67 to 0.81 fF at SS, and 11.82 to 12.89 and 0.75 to 0.89 fF
+at FF.
 
 .. list-table:: Clock insertion delay in ps, pin to register clock pin (run r24)
    :header-rows: 1
@@ -682,10 +689,11 @@ index. At each point they compare each port's setup and hold time, late and
 early arrival and late and early transition, for a rising and a falling
 transition each, and each clock's earliest and latest register clock pin
 against the view's clock tree paths. Both sessions also report the net of
-each input, clock pins included: in the netlist the pin capacitance of the
-net's loads and its extracted wire, in the parent the view's pin
-capacitance. These are the loads that a parent's driver sees. A view is optimistic where it shows a
-smaller setup time, hold time, late arrival or late transition, a larger
+each input, clock pins included, at the low and the high end of its range:
+in the netlist the pin capacitance of the net's loads and its extracted
+wire, in the parent the view's pin capacitance. These are the loads that a
+parent's driver sees. A view is optimistic where it shows a smaller setup
+time, hold time, late arrival or late transition, a larger
 early arrival or early transition, or a clock tree range inside the
 netlist's, or a smaller input capacitance for late paths or a larger one for
 early paths. The check fails where a view is optimistic by more than 2.0 ps or
@@ -701,8 +709,8 @@ registers and memories are timed between the two clocks. It moves ``aclk``
 by the late allowance and then by the early one (``set_clock_latency
 -source``) and requires the worst path between ``clk`` and ``aclk``, in both
 directions, for setup and hold, and so every such path, to keep a slack of
-zero or more. A kind of path that has no path fails the check. The slack of the kind that bounds each
-allowance must also end within 5.0 ps of zero, so that an allowance cannot be
+zero or more. A kind with no path at all fails the check. The slack of the
+kind that bounds each allowance must also end within 5.0 ps of zero, so that an allowance cannot be
 much smaller than the block permits.
 
 A session that does not finish leaves no figures, and the check then fails.
@@ -716,7 +724,7 @@ when the load on the port changes (in run r23's database ``s_axi_awready`` read
 again), so both the views and the readback read the parasitics again at every
 load.
 
-.. list-table:: Readback of the views of run r24, worst optimism and pessimism in ps over the ports, both transitions and the five points
+.. list-table:: Readback of the views of run r25 (commit a8df18a), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
    :header-rows: 1
 
    * - Mode
@@ -725,60 +733,73 @@ load.
      - Arrivals
      - Output transitions
      - Clock tree paths
+     - Input capacitance
      - Result
    * - func
      - SS
      - 0.10 and 0.08
      - 0.91 and 1.00
      - 1.68 and 1.68
-     - 0.10 and 0.00
+     - 0.10 and 0.01
+     - 0.00 and 0.00
      - PASS
    * - func
      - FF
-     - 0.07 and 0.05
+     - 0.06 and 0.05
      - 0.90 and 1.00
-     - 1.74 and 1.73
+     - 1.73 and 1.73
      - 0.06 and 0.01
+     - 0.00 and 0.00
      - PASS
    * - shift
      - SS
      - 0.10 and 0.09
      - 0.91 and 1.00
      - 1.68 and 1.68
-     - 0.10 and 0.00
+     - 0.10 and 0.01
+     - 0.00 and 0.00
      - PASS
    * - shift
      - FF
-     - 0.07 and 0.05
+     - 0.06 and 0.05
      - 0.90 and 1.00
-     - 1.74 and 1.73
+     - 1.73 and 1.73
      - 0.06 and 0.01
+     - 0.00 and 0.00
      - PASS
 
 Every figure of 249 ports in func and 250 in shift was judged, 1,630 and
-1,640 input figures and 860 output figures at each corner. The largest
-differences are in the output transitions at the inner point, where the
-tables interpolate between grid points. With ``aclk`` moved by the late
-allowance the worst hold slack from ``clk`` to ``aclk`` was +0.09 ps at SS
-and +0.08 ps at FF, and with the early allowance the worst hold slack from
-``aclk`` to ``clk`` +0.09 and +0.08 ps. No other slack between the clocks
-came near zero.
+1,640 input figures, 860 output figures and 185 input capacitances, each at
+its late and early end, at each corner. The largest differences are in the
+output transitions at the inner point, where the tables interpolate between
+grid points; the input capacitances agree to the 0.001 fF that the views
+give. With ``aclk`` moved by the late allowance the worst hold slack from
+``clk`` to ``aclk`` was +0.09 ps at SS and +0.06 ps at FF, and with the
+early allowance the worst hold slack from ``aclk`` to ``clk`` +0.09 and
++0.10 ps. No other slack between the clocks came near zero. The views of
+run r24 (release 1.2) passed the readback of their commit in the same way
+(setup and hold within 0.10 ps, output transitions within 1.74 ps), which
+did not yet compare the input capacitances.
 
-``make views-faults`` (``scripts/views_faults.sh``) puts three faults into
+``make views-faults`` (``scripts/views_faults.sh``) puts four faults into
 copies of the views and requires the readback to fail on each. It runs only
 the sessions that a fault needs.
 
-.. list-table:: Faults put into the views of run r24 (``make views-faults``)
+.. list-table:: Faults put into the views of run r25 (commit a8df18a, ``make views-faults`` in ``make signoff``)
    :header-rows: 1
 
    * - Fault
      - Readback
    * - func SS views written without the derates (``VIEW_DERATE=0``)
-     - FAIL, 5,000 faults, ``obs_valid`` setup optimistic by 26.99 ps
+     - FAIL, 5,000 faults, ``obs_valid`` setup optimistic by 26.98 ps
    * - hold tables of ``aresetn`` 5 ps lower in ``sic_func_SS_early.lib``
      - FAIL, 10 faults, hold optimistic by 5.00 ps
    * - ``aclk_late_allowance`` 10 ps wider in ``sic_func_SS_late.lib``
      - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.91 ps with ``aclk`` moved
+   * - every capacitance figure of ``obs_q[12]``, the timed input of largest
+       capacitance, halved in both views of func SS
+     - FAIL, 2 faults, capacitance optimistic by 1.257 fF at the high end
+       (and pessimistic at the low end)
 
 What was not checked
 --------------------

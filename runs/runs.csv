@@ -64,3 +64,7 @@ r24,make signoff of 308f68d from a clean checkout: tree and port branches as r23
 r24,global route and its repair (24.4% of the routing resource as r23),global route repair,9.6,0.0,8.9,0,,,r24-release.rst
 r24,detailed route (12 threads; 70 min; 39.8 GB; 6 iterations); extracted; ECO: the scan flop of r23 changes flavour,ECO,10.2,0.0,7.0,,0,,r24-release.rst
 r24,sign-off run in make signoff (--release; 27 min beside the views): SIGNOFF PASS; 29 checks pass with lock and record compared; own checks and the new views-readback pass,sign-off,10.2,0.0,7.0,,0,18433,r24-release.rst
+r25,make signoff of a8df18a from a clean checkout: placement as r23; tree and port branches as r24,clock tree repair,39.8,0.0,22.1,,,,r25-release.rst
+r25,global route and its repair (24.4% of the routing resource as r24),global route repair,9.4,0.0,8.9,0,,,r25-release.rst
+r25,detailed route (12 threads; 86 min; 39.2 GB; 7 iterations); extracted; ECO,ECO,21.8,0.0,8.2,,0,,r25-release.rst
+r25,sign-off run in make signoff (--release; 33 min beside four view sessions): SIGNOFF PASS; 29 checks pass with lock and record compared; views-readback and views-faults pass; check-power stopped at its 30-minute build limit so make signoff failed,sign-off,21.8,0.0,8.2,,0,18433,r25-release.rst

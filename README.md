@@ -43,6 +43,30 @@ parent's rules, and `make views-readback` judges every arc against the
 netlist. `make signoff` now installs the model's Python packages itself
 (`make tools`) and runs the checks of the routed block side by side.
 
+### After release 1.2
+
+Commit a8df18a strengthens the readback and the views without touching the
+design, the flow up to the final database or the constraints: the readback
+also compares every input's capacitance with the netlist's net (pins and
+wire, 0.05 fF either way), its skew part times the worst of every path
+between the two clocks' registers instead of looking through the 200 worst
+paths, the views give each input's capacitance as a range, whose lower end
+OpenSTA uses for early paths, and `make views-faults` (now a part of `make
+signoff`) puts a fourth fault, a halved input capacitance, into the views.
+Run r25, `make signoff SIGNOFF_ARGS=--release` from a clean checkout of
+a8df18a, gave SIGNOFF PASS with 29 checks (lock and record compared), and
+`views-readback`, `views-faults` and every own check but one passed; the
+power check's gate-level testbench was stopped at its 30-minute build limit,
+because that commit ran four view sessions at a time beside it. `make
+signoff` therefore failed (exit status 2 after 4 h 21 min), and a8df18a is
+not a release. The power check was started again alone on r25's build once
+the run had ended; its result is not in these records. Commit 3e0bbc8 runs
+the view sessions two at a time and makes the views' stamps by a static
+pattern rule, since with a plain pattern rule make remade every view on each
+call (r25's fault part rebuilt all eight, byte for byte equal to those
+judged). No whole `make signoff` of it has run yet, so the next release
+waits for one.
+
 Earlier releases, each named by the commit that records its run: release
 1.1 is commit da5dcd4 (design files of 9bfa19f, run r23,
 runs/r23-release.rst), and release 1.0 is commit f265fa6 (run r22,
@@ -98,6 +122,7 @@ of the core's free area at the floorplan.
 | die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r24 |
 | starting utilisation | 52% | 52.2% (53% placed, 60% after the tree and hold repair) | r21 and r23 |
 | hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | optimistic by at most 0.10 ps on setup and hold, 0.91 ps on arrivals and 1.74 ps on output transitions; pessimistic by at most 1.73 ps; `aclk` within 16.5 ps late and 29.9 ps early of `clk` leaves every path between the clocks with slack | `make views-readback`, r24 |
+| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r25, a8df18a |
 
 Closed: the specification with the planned size and its derivation, the
 reference model, the RTL of every unit at full size and its freeze, the block
@@ -114,7 +139,10 @@ the `clk` to `aclk` skew allowance in
 and the project's own checks of the reset state, power ratios on the routed
 netlist, cell count and SLVT share, scan shift and clock arrival.
 
-Open: nothing in [signoff/pending](signoff/pending). Setup on the global
+Open: nothing in [signoff/pending](signoff/pending). The readback of
+commit a8df18a and later (input capacitances, every path between the
+clocks, a fourth fault) is not yet in a release: its run r25 failed `make
+signoff` on the power check's time-out (see "After release 1.2"). Setup on the global
 routes after their repair was +9.6 ps in r23 and r24, 0.4 ps short of the
 +10 ps that the flow aims for before detailed routing; the routed block
 reached +10.2 ps (r23: +12.4 ps). Two runs of one commit do not give the same layout (see
@@ -164,9 +192,11 @@ the model, bench and mutant checks, builds the layout to the GDS (clock tree
 and its repair, global routing and the repair on its routes, detailed
 routing, extraction and ECO), and then runs side by side, three at a time,
 the whole `signoff run`, the hand-off views with their readback
-(`views-readback`) and the project's own checks (`check-floorplan`,
-`check-cells`, `check-power`, `check-reset-x`, `check-scan` and
-`check-clocks`), each with its log in `signoff-parts/` of the build folder.
+(`views-readback`), the faults put into copies of the views
+(`views-noderate`, then `views-faults` once the readback has ended) and the
+project's own checks (`check-floorplan`, `check-cells`, `check-power`,
+`check-reset-x`, `check-scan` and `check-clocks`), each with its log in
+`signoff-parts/` of the build folder.
 Each part runs even when an earlier one fails, and the target fails if any
 did. In run r24 it took 3 h 26 min on 15 cores: the tools, model, bench
 and mutant checks 7 minutes, synthesis to placement 11, the tree, the port
@@ -175,7 +205,10 @@ detailed routing 70 on 12 threads (39.8 GB at its peak, so nothing heavy
 should run beside it), extraction, ECO and GDS 13, and the checks side by
 side 58, of which the views and their readback took all 58 (four sessions of
 17 to 21 minutes and the readback), the sign-off run 27 and the own checks
-38.
+38. In run r25 (commit a8df18a) the views ran four sessions at a time, 31
+to 32 minutes each, and the power check's testbench build beside them was
+stopped at its limit (see "After release 1.2"); later commits run two at a
+time.
 
 `make views-faults` puts four faults into copies of the views (a view
 written without derates, a hold table lowered by 5 ps, an allowance widened
