@@ -69,10 +69,19 @@ the view sessions two at a time (``VIEW_JOBS``), which keeps the load below
 the core count; it has not yet been run through a whole ``make signoff``.
 
 The power check was started again alone on r25's build folder once the run
-had ended, on the idle machine (log beside the run's, not committed). Its
-result was not in when these records were written; the figures of release
-1.2 (r24) stand until then, and the power check's inputs (the final netlist
-and its parasitics) differ from r24's only as the layout does.
+had ended (``make check-power`` with ``make signoff``'s design settings, on
+the idle machine, 03:59 to 04:24). The testbench built in 13 minutes, and
+the check passed::
+
+   check_power: idle     idle    load    5.591 mW: clock 2.785, register 1.846, combinational 0.489, leakage 0.471 (memories 16.382 left out)
+   check_power: frozen   partial load   19.262 mW: clock 4.719, register 4.644, combinational 9.478, leakage 0.420 (memories 16.388 left out)
+   check_power: workload full    load   45.990 mW: clock 10.774, register 15.550, combinational 19.361, leakage 0.305 (memories 16.393 left out)
+   check_power: idle/full 12.2% (limit 15%) PASS
+   check_power: partial/full 41.9% (limit 60%) PASS
+   check_power: PASS
+
+This run of the check is outside ``make signoff`` and does not make a8df18a
+a release.
 
 The fault part also took longer than it should. ``make views-faults``
 depends on ``views``, and make remade all eight views there, although their

@@ -59,8 +59,9 @@ a8df18a, gave SIGNOFF PASS with 29 checks (lock and record compared), and
 power check's gate-level testbench was stopped at its 30-minute build limit,
 because that commit ran four view sessions at a time beside it. `make
 signoff` therefore failed (exit status 2 after 4 h 21 min), and a8df18a is
-not a release. The power check was started again alone on r25's build once
-the run had ended; its result is not in these records. Commit 3e0bbc8 runs
+not a release. Run alone on r25's build afterwards, the power check passed
+(idle 12.2% and partial load 41.9% of full load, as in r24), outside `make
+signoff`. Commit 3e0bbc8 runs
 the view sessions two at a time and makes the views' stamps by a static
 pattern rule, since with a plain pattern rule make remade every view on each
 call (r25's fault part rebuilt all eight, byte for byte equal to those
