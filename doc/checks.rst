@@ -180,9 +180,14 @@ The earlier method set RTL register activity on the flops by name and let
 the timer propagate it through the logic of a netlist without wires. On r20
 it gave 96.5 mW at full load, 68.3 mW of it combinational, against the
 18.7 mW simulated here, so its idle ratio (5.7%) was half the simulated one.
-The whole check takes about 25 minutes on 2 threads (13.8 minutes of it the
-Verilator build, which is reused while the netlist is unchanged) and peaks
-at 3.1 GB.
+The Verilator build is reused while the netlist and the sources are
+unchanged. It has a time limit of its own, 60 minutes (``POWER_BUILD_LIMIT``),
+and compiles on four jobs (``POWER_BUILD_JOBS``); each simulation and the
+power analysis have 30 minutes (``POWER_TIME_LIMIT``). On the idle machine
+the whole check took 20 minutes on r26's final netlist, 8.0 of them the
+build, and peaked at 3.2 GB. On two jobs and beside the rest of ``make
+signoff`` the build took 29 minutes in r26, and was stopped at the 30 minutes
+that it then shared with the simulations in r25.
 
 Cell count and SLVT share
 -------------------------

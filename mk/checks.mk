@@ -3,6 +3,8 @@ CHECK_DESIGN ?= build/sic/1_synth.v
 POWER_DESIGN ?= $(CHECK_DESIGN)
 POWER_SPEF ?= $(BUILD)/final.spef
 POWER_TIME_LIMIT ?= 1800
+POWER_BUILD_LIMIT ?= 3600
+POWER_BUILD_JOBS ?= 4
 CELLS_DESIGN ?= $(CHECK_DESIGN)
 SCAN_DESIGN ?= build/sic/4_place.odb
 CLOCKS_DESIGN ?= build/sic/5_cts.odb
@@ -17,7 +19,8 @@ check-reset-x:
 	OUT=$(CHECKS_BUILD)/reset_x scripts/check_reset_x.sh
 
 check-power-activity:
-	POWER_DESIGN=$(POWER_DESIGN) OUT=$(CHECKS_BUILD)/power TIME_LIMIT=$(POWER_TIME_LIMIT) scripts/power_activity.sh
+	POWER_DESIGN=$(POWER_DESIGN) OUT=$(CHECKS_BUILD)/power TIME_LIMIT=$(POWER_TIME_LIMIT) \
+	  BUILD_TIME_LIMIT=$(POWER_BUILD_LIMIT) BUILD_JOBS=$(POWER_BUILD_JOBS) scripts/power_activity.sh
 
 check-power: check-power-activity
 	POWER_DESIGN=$(POWER_DESIGN) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(CHECKS_BUILD)/power \

@@ -4,6 +4,10 @@ set -euo pipefail
 design=${POWER_DESIGN:-build/sic/final.v}
 out=${OUT:-build/checks/power}
 time_limit=${TIME_LIMIT:-1800}
+# the build alone took 13 minutes on 15 idle cores at two jobs; beside the sign-off run and the views it
+# passed 30 minutes twice (runs r25 and r26), so it has a longer limit of its own and four jobs
+build_limit=${BUILD_TIME_LIMIT:-3600}
+build_jobs=${BUILD_JOBS:-4}
 runs=${RUNS:-workload frozen idle}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
@@ -36,7 +40,7 @@ python3 scripts/power_cells.py "$design" "$out/cells.sv" --liberty "${libraries[
   || fail "no cell models for $design"
 
 # gate-level testbench
-# the build takes about 14 minutes, so it is kept while the netlist and every source are the same
+# the build is kept while the netlist and every source are the same
 mapfile -t bench < <(python3 -c '
 import json
 print("\n".join(json.load(open("design.json"))["bench"]["files"]))
@@ -49,7 +53,7 @@ stamp=$(cat "${sources[@]}" tb/*.svh 2> /dev/null | sha256sum | cut -d' ' -f1)
 if [ ! -x "$out/obj/sic_power" ] || [ "$(cat "$out/obj/stamp" 2> /dev/null)" != "$stamp" ]; then
   rm -rf "$out/obj"
   # -fno-localize avoids an internal error of Verilator 5.046 on this bench
-  if ! timeout "$time_limit" verilator --binary --timing --trace-saif --trace-underscore -j 2 -fno-localize \
+  if ! timeout "$build_limit" verilator --binary --timing --trace-saif --trace-underscore -j "$build_jobs" -fno-localize \
       --no-sched-zero-delay -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN -Itb \
       --top-module sic_power_tb -Mdir "$out/obj" -o sic_power "${sources[@]}" > "$out/build.log" 2>&1; then
     tail -n 20 "$out/build.log" >&2
