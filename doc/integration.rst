@@ -13,6 +13,14 @@ Every figure in this document names the run that produced it and the file
 that it was read from. Figures that include the memories rest on the kit's
 typical-only abstract memory views and are estimates.
 
+Release 1.3 delivers the views of run r26. The skew allowances, the clock
+pins' capacitance ranges, the readback and the faults below are that run's.
+The boundary timing, output arrival, clock insertion and IR tables are those
+of run r24 (release 1.2), whose design, flow and constraints are the same;
+the layout does not repeat exactly from run to run (see the README), so the
+figures of r26 differ from them slightly, and a parent reads its figures
+from the views that it receives.
+
 Views
 -----
 
@@ -326,7 +334,7 @@ of both pins included. The timing views carry the allowance as
 views-readback`` moves ``aclk`` by each and finds every such path with slack
 left.
 
-.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r24, the timing views)
+.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r26, release 1.3, the timing views)
    :header-rows: 1
 
    * - Mode
@@ -337,45 +345,46 @@ left.
      - Bound by
    * - func
      - SS
-     - 30.4
+     - 30.5
      - hold, ``clk`` to ``aclk``
-     - 77.9
+     - 74.7
      - hold, ``aclk`` to ``clk``
    * - func
      - FF
-     - 16.5
+     - 17.2
      - hold, ``clk`` to ``aclk``
-     - 29.9
+     - 29.2
      - hold, ``aclk`` to ``clk``
    * - shift
      - SS
-     - 30.4
+     - 30.5
      - hold, ``clk`` to ``aclk``
-     - 77.9
+     - 74.7
      - hold, ``aclk`` to ``clk``
    * - shift
      - FF
-     - 16.5
+     - 17.2
      - hold, ``clk`` to ``aclk``
-     - 29.9
+     - 29.2
      - hold, ``aclk`` to ``clk``
 
 Hold binds both ways, so the allowance is set by the fast corner: ``aclk``
-may reach its pin at most 16.5 ps after ``clk`` and at most 29.9 ps before
+may reach its pin at most 17.2 ps after ``clk`` and at most 29.2 ps before
 it. The two modes share their hold paths between the clocks. The allowance
 follows the layout of each run, since the layout does not repeat exactly
-(see the README): the views of run r25 (commit a8df18a) give 29.7 ps late
-and 74.9 ps early at SS and 15.1 and 29.5 ps at FF. A parent applies the
-figures of the views that it receives.
+(see the README): the views of run r24 (release 1.2) give 30.4 ps late and
+77.9 ps early at SS and 16.5 and 29.9 ps at FF, and those of run r25 29.7,
+74.9, 15.1 and 29.5 ps. A parent applies the figures of the views that it
+receives.
 
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
 that drives and receives the block's ports at about that mean after it reaches
 the block's clock pin. The ``clk`` pin is 11.99 fF and the ``aclk`` pin 0.81 fF
 at SS, and 12.91 and 0.89 fF at FF (run r24, the timing views). With the
-ranges of the views of run r25, the ``clk`` pin is 10.84 to 11.98 fF and the
-``aclk`` pin 0.67 to 0.81 fF at SS, and 11.82 to 12.89 and 0.75 to 0.89 fF
-at FF.
+ranges of the views of run r26 (release 1.3), the ``clk`` pin is 10.83 to
+11.97 fF and the ``aclk`` pin 0.67 to 0.81 fF at SS, and 11.82 to 12.89 and
+0.75 to 0.89 fF at FF.
 
 .. list-table:: Clock insertion delay in ps, pin to register clock pin (run r24)
    :header-rows: 1
@@ -724,7 +733,7 @@ when the load on the port changes (in run r23's database ``s_axi_awready`` read
 again), so both the views and the readback read the parasitics again at every
 load.
 
-.. list-table:: Readback of the views of run r25 (commit a8df18a), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
+.. list-table:: Readback of the views of run r26 (release 1.3, commit 86c0f3a), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
    :header-rows: 1
 
    * - Mode
@@ -737,8 +746,8 @@ load.
      - Result
    * - func
      - SS
-     - 0.10 and 0.08
-     - 0.91 and 1.00
+     - 0.10 and 0.09
+     - 0.90 and 1.00
      - 1.68 and 1.68
      - 0.10 and 0.01
      - 0.00 and 0.00
@@ -746,7 +755,7 @@ load.
    * - func
      - FF
      - 0.06 and 0.05
-     - 0.90 and 1.00
+     - 0.90 and 0.99
      - 1.73 and 1.73
      - 0.06 and 0.01
      - 0.00 and 0.00
@@ -754,7 +763,7 @@ load.
    * - shift
      - SS
      - 0.10 and 0.09
-     - 0.91 and 1.00
+     - 0.90 and 1.00
      - 1.68 and 1.68
      - 0.10 and 0.01
      - 0.00 and 0.00
@@ -762,7 +771,7 @@ load.
    * - shift
      - FF
      - 0.06 and 0.05
-     - 0.90 and 1.00
+     - 0.90 and 0.99
      - 1.73 and 1.73
      - 0.06 and 0.01
      - 0.00 and 0.00
@@ -774,18 +783,19 @@ its late and early end, at each corner. The largest differences are in the
 output transitions at the inner point, where the tables interpolate between
 grid points; the input capacitances agree to the 0.001 fF that the views
 give. With ``aclk`` moved by the late allowance the worst hold slack from
-``clk`` to ``aclk`` was +0.09 ps at SS and +0.06 ps at FF, and with the
-early allowance the worst hold slack from ``aclk`` to ``clk`` +0.09 and
-+0.10 ps. No other slack between the clocks came near zero. The views of
-run r24 (release 1.2) passed the readback of their commit in the same way
-(setup and hold within 0.10 ps, output transitions within 1.74 ps), which
-did not yet compare the input capacitances.
+``clk`` to ``aclk`` was +0.05 ps at SS and +0.04 ps at FF, and with the
+early allowance the worst hold slack from ``aclk`` to ``clk`` +0.04 and
++0.04 ps. No other slack between the clocks came near zero. The views of
+run r25 (commit a8df18a) passed the same readback with figures within
+0.1 ps of these, and those of run r24 (release 1.2) passed the readback of
+their commit (setup and hold within 0.10 ps, output transitions within
+1.74 ps), which did not yet compare the input capacitances.
 
 ``make views-faults`` (``scripts/views_faults.sh``) puts four faults into
 copies of the views and requires the readback to fail on each. It runs only
 the sessions that a fault needs.
 
-.. list-table:: Faults put into the views of run r25 (commit a8df18a, ``make views-faults`` in ``make signoff``)
+.. list-table:: Faults put into the views of run r26 (release 1.3, commit 86c0f3a, ``make views-faults`` in ``make signoff``)
    :header-rows: 1
 
    * - Fault
@@ -795,7 +805,7 @@ the sessions that a fault needs.
    * - hold tables of ``aresetn`` 5 ps lower in ``sic_func_SS_early.lib``
      - FAIL, 10 faults, hold optimistic by 5.00 ps
    * - ``aclk_late_allowance`` 10 ps wider in ``sic_func_SS_late.lib``
-     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.91 ps with ``aclk`` moved
+     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.95 ps with ``aclk`` moved
    * - every capacitance figure of ``obs_q[12]``, the timed input of largest
        capacitance, halved in both views of func SS
      - FAIL, 2 faults, capacitance optimistic by 1.257 fF at the high end

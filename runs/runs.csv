@@ -68,3 +68,7 @@ r25,make signoff of a8df18a from a clean checkout: placement as r23; tree and po
 r25,global route and its repair (24.4% of the routing resource as r24),global route repair,9.4,0.0,8.9,0,,,r25-release.rst
 r25,detailed route (12 threads; 86 min; 39.2 GB; 7 iterations); extracted; ECO,ECO,21.8,0.0,8.2,,0,,r25-release.rst
 r25,sign-off run in make signoff (--release; 33 min beside four view sessions): SIGNOFF PASS; 29 checks pass with lock and record compared; views-readback and views-faults pass; check-power stopped at its 30-minute build limit so make signoff failed,sign-off,21.8,0.0,8.2,,0,18433,r25-release.rst
+r26,make signoff of 86c0f3a from a clean checkout: placement as r25; tree and port branches as r25,clock tree repair,39.8,0.0,22.2,,,,r26-release.rst
+r26,global route and its repair,global route repair,9.4,0.0,8.9,0,,,r26-release.rst
+r26,detailed route (12 threads; 82 min; 40.1 GB; 7 iterations); extracted; ECO,ECO,21.4,0.0,7.3,,0,,r26-release.rst
+r26,sign-off run in make signoff (--release; 29 min beside two view sessions and the power check): SIGNOFF PASS; 29 checks pass with lock and record compared; views-readback; views-faults and every own check pass (release 1.3),sign-off,21.4,0.0,7.3,,0,18433,r26-release.rst
