@@ -51,7 +51,7 @@ each. The view sessions run two at a time.
 
 ### After release 1.3
 
-The commit after 86c0f3a that records r26 also gives the power check's
+Commit c3ac4d2 gives the power check's
 gate-level testbench build a time limit of its own (60 minutes, against 30
 for each simulation) and four compile jobs: in r26 the build took 1,744 s of
 its 1,800 s beside the sign-off run and two view sessions, and in r25 it was
