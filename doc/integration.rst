@@ -13,13 +13,14 @@ Every figure in this document names the run that produced it and the file
 that it was read from. Figures that include the memories rest on the kit's
 typical-only abstract memory views and are estimates.
 
-Release 1.3 delivers the views of run r26. The skew allowances, the clock
-pins' capacitance ranges, the readback and the faults below are that run's.
-The boundary timing, output arrival, clock insertion and IR tables are those
-of run r24 (release 1.2), whose design, flow and constraints are the same;
-the layout does not repeat exactly from run to run (see the README), so the
-figures of r26 differ from them slightly, and a parent reads its figures
-from the views that it receives.
+Release 1.3 delivers the views of run r26. The boundary timing, output
+arrivals, skew allowances, clock pins' capacitance ranges, readback and
+faults below are that run's. The clock insertion, IR drop and pin tables
+are those of run r24 (release 1.2), whose design, flow and constraints are
+the same; the layout does not repeat exactly from run to run (see the
+README), so r26's figures may differ from them slightly (its sign-off gives
+the same IR drop to 0.01%, and its boundary figures are within 3.8 ps of
+r24's), and a parent reads its figures from the views that it receives.
 
 Views
 -----
@@ -524,7 +525,7 @@ with the block's derates, at its first point: 10 ps at the clock and data
 pins and 2 fF on the outputs. The timing views give them over the whole
 range.
 
-.. list-table:: Boundary timing in ps (run r24, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Boundary timing in ps (run r26, release 1.3, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -535,54 +536,54 @@ range.
      - FF hold
    * - ``rx_in_*``
      - ``clk``
-     - -69.2
-     - 280.5
-     - -90.6
-     - 185.6
+     - -71.2
+     - 281.8
+     - -91.6
+     - 186.4
    * - ``tx_*``
      - ``clk``
-     - -75.4
-     - 276.4
-     - -91.1
-     - 181.7
+     - -73.7
+     - 274.4
+     - -90.4
+     - 180.9
    * - ``obs_*``
      - ``clk``
-     - -91.3
-     - 297.2
-     - -97.6
-     - 195.2
+     - -93.1
+     - 295.3
+     - -98.8
+     - 193.9
    * - ``rst_n``
      - ``clk``
-     - -122.4
-     - 265.8
-     - -114.7
-     - 179.7
+     - -124.0
+     - 267.5
+     - -115.5
+     - 180.6
    * - ``scan_in[14:0]``
      - ``clk``
-     - -53.1
-     - 327.1
-     - -76.9
-     - 186.6
+     - -51.2
+     - 328.6
+     - -75.8
+     - 187.8
    * - ``aresetn``
      - ``aclk``
-     - -167.6
-     - 312.5
-     - -129.4
-     - 194.6
+     - -166.9
+     - 311.7
+     - -128.9
+     - 194.1
    * - ``s_axi_*`` inputs
      - ``aclk``
-     - 65.4
-     - 383.8
-     - -3.8
-     - 226.5
+     - 65.2
+     - 384.1
+     - -3.9
+     - 226.7
    * - ``scan_in[15]``
      - ``aclk``
-     - -253.8
+     - -253.9
      - 362.7
      - -159.3
      - 217.7
 
-.. list-table:: Output arrivals in ps (run r24, ``sic.v`` and ``sic.spef``, ``make views-readback``)
+.. list-table:: Output arrivals in ps (run r26, release 1.3, ``sic.v`` and ``sic.spef``, ``make views-readback``)
    :header-rows: 1
 
    * - Ports
@@ -593,28 +594,28 @@ range.
      - FF early
    * - ``rx_out_*``
      - ``clk``
-     - 567.0
-     - 470.8
-     - 330.7
-     - 281.1
+     - 568.1
+     - 471.0
+     - 331.4
+     - 281.3
    * - ``scan_out[14:0]``
      - ``clk``
-     - 815.7
-     - 512.2
-     - 449.8
-     - 289.8
+     - 815.8
+     - 508.4
+     - 449.7
+     - 287.8
    * - ``s_axi_*`` outputs
      - ``aclk``
-     - 705.7
-     - 538.7
-     - 388.7
-     - 307.9
+     - 704.2
+     - 539.6
+     - 388.8
+     - 308.5
    * - ``scan_out[15]``
      - ``aclk``
-     - 737.0
-     - 653.1
+     - 736.9
+     - 653.0
      - 416.7
-     - 368.4
+     - 368.3
 
 The hold times of 180 to 384 ps are the insertion delay seen from outside. A
 parent register clocked at the block's clock pin with no insertion delay of
