@@ -186,8 +186,8 @@ on the placed database and runs the four-state reset simulation.
 
 From a clean checkout of commit 86c0f3a with an empty home folder, `bash
 .ci/run` (which calls `make ci`) passed in 24 minutes on 15 cores, at low
-priority beside the first half hour of run r26 (17 minutes for da5dcd4 on
-the idle machine).
+priority beside the first half hour of run r26, and from a clean checkout
+of df48108 in 21 minutes on the idle machine.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
