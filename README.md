@@ -51,13 +51,14 @@ each. The view sessions run two at a time.
 
 ### After release 1.3
 
-Commit c3ac4d2 gives the power check's
-gate-level testbench build a time limit of its own (60 minutes, against 30
-for each simulation) and four compile jobs: in r26 the build took 1,744 s of
-its 1,800 s beside the sign-off run and two view sessions, and in r25 it was
-stopped at that limit beside four. Run alone on r26's final netlist, the
-check passed with the new settings (see runs/r26-release.rst). No whole
-`make signoff` of that commit has run, so it is not a release.
+Commit c3ac4d2 gives the power check's gate-level testbench build a time
+limit of its own (60 minutes, against 30 for each simulation) and four
+compile jobs: in r26 the build took 1,744 s of its 1,800 s beside the
+sign-off run and two view sessions, and in r25 it was stopped at that limit
+beside four. Run alone on r26's final netlist, the check passed with the new
+settings and gave the run's figures (see runs/r26-release.rst). No whole
+`make signoff` of that commit has run, so it is not a release. The other
+commits after 86c0f3a change only records and documents.
 
 ### Earlier releases
 
