@@ -1,8 +1,9 @@
 Project checks
 ==============
 
-Five checks cover the targets that the sign-off command does not measure:
-the state of the outputs after reset in a four-state simulation, the
+Six checks cover the targets that the sign-off command does not measure:
+the range of the leakage FIR length, the state of the outputs after reset
+in a four-state simulation, the
 standard-cell power at idle and partial load against full load, the
 cell count and SLVT share, the scan chains in shift mode, and the clock
 arrival at the registers and memories. Each one is a make target in ``mk/checks.mk`` and
@@ -18,6 +19,12 @@ a FAIL line and a non-zero status.
      - Runs
      - Reads
      - Passes when
+   * - ``check-taps-range``
+     - ``scripts/check_taps_range.sh``: Yosys with its SystemVerilog
+       frontend, Verilator in lint mode
+     - RTL listed in ``design.json``, memory models, clock-gate model
+     - both tools elaborate the design at 12 and 32 taps and stop at 11
+       and 33 with the range message
    * - ``check-reset-x``
      - ``scripts/check_reset_x.sh``, Icarus Verilog
      - RTL listed in ``design.json``, memory models, clock-gate model,
@@ -58,6 +65,19 @@ a FAIL line and a non-zero status.
 ``POWER_DESIGN`` and ``CELLS_DESIGN`` default to ``CHECK_DESIGN``, which is
 ``build/sic/1_synth.v``, and ``make signoff`` sets it to
 ``$(BUILD)/final.v``. ``POWER_SPEF`` defaults to ``$(BUILD)/final.spef``.
+
+Leakage FIR length
+------------------
+
+The specification accepts ``LEAK_TAPS`` from 12 to 32, and ``sic`` stops
+elaboration with ``$fatal`` outside that range. Synthesis sets the length as
+a parameter of the top (``-G LEAK_TAPS``) and the benches of other lengths
+through the define ``SIC_LEAK_TAPS``, so the check elaborates each of 11,
+12, 32 and 33 taps both ways: Yosys reads the design as synthesis does, and
+Verilator lints it with the fatal message raised to an error. It was seen to
+fail once, with the range block taken out of a copy of the RTL: both tools
+then elaborated 11 and 33 taps and the check reported each as not stopped.
+It takes 9 seconds.
 
 Reset simulation
 ----------------

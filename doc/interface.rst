@@ -438,11 +438,12 @@ With ``rst_n`` low at the pin in cycles L to R:
   waits and is issued after the core reset, at the first aclk edge from
   R + 5 on. It acts on the registers as they stand after the reset, and its
   response is OKAY.
-* A request is only issued when the register file is out of reset for the
-  next three cycles, so an issued request is always completed, and its
-  response is given, before a core reset can reach the register file. If a
-  core reset follows, it returns every register that the write changed to
-  its reset value.
+* A request is only issued at an aclk edge I when the register file is out
+  of reset in cycles I and I + 1. The request acts on the register file at
+  edge I + 2 and its response is given there, so an issued request is always
+  completed before a core reset can reach the register file. If a core reset
+  follows, it returns every register that the write changed to its reset
+  value.
 
 The minimum length of the core reset is 2 ``clk`` cycles at the pin. The
 port register and the two stages pass a pulse of any length unchanged. The

@@ -13,7 +13,10 @@ CHECK_TIME_LIMIT ?= 600
 CHECK_OPENROAD := timeout $(CHECK_TIME_LIMIT) openroad -exit -no_init -threads 4
 POWER_STA := timeout $(POWER_TIME_LIMIT) sta -no_init -exit -threads 2
 
-.PHONY: check-reset-x check-power-activity check-power check-cells check-scan check-clocks
+.PHONY: check-taps-range check-reset-x check-power-activity check-power check-cells check-scan check-clocks
+
+check-taps-range:
+	OUT=$(CHECKS_BUILD)/taps_range scripts/check_taps_range.sh
 
 check-reset-x:
 	OUT=$(CHECKS_BUILD)/reset_x scripts/check_reset_x.sh

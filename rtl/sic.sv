@@ -1,5 +1,11 @@
+// The leakage FIR's length: 12 to 32 taps. The default can be set for a whole
+// build with the define SIC_LEAK_TAPS, as the benches of other lengths do.
+`ifndef SIC_LEAK_TAPS
+`define SIC_LEAK_TAPS 12
+`endif
+
 module sic #(
-  parameter int LEAK_TAPS = 12
+  parameter int LEAK_TAPS = `SIC_LEAK_TAPS
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -54,6 +60,11 @@ module sic #(
   localparam int RESET_OBSBUF    = 9;
   localparam int RESET_RLS       = 10;
   localparam int RESET_UNITS     = 11;
+
+  // The specification accepts a leakage FIR of 12 to 32 taps; any other length stops elaboration.
+  if (LEAK_TAPS < 12 || LEAK_TAPS > 32) begin : g_leak_taps_out_of_range
+    $fatal(1, "LEAK_TAPS = %0d: the leakage FIR takes 12 to 32 taps", LEAK_TAPS);
+  end
 
   // frame counter copies; the three users of the window index come first
   localparam int FRAME_RLS       = 0;

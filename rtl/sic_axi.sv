@@ -74,7 +74,7 @@ module sic_axi #(
   // a write to a shadowed register waits here while a commit is pending, so it cannot join that commit.
   function automatic logic shadowed(input logic [11:0] address);
     shadowed = (address[11:2] == 10'd8) || (address[11:2] == 10'd9)
-            || ((address[11:8] == 4'h1) && (address[7:3] < 5'(LEAK_TAPS)));
+            || ((address[11:8] == 4'h1) && ({1'b0, address[7:3]} < 6'(LEAK_TAPS)));
   endfunction
 
   assign held_off    = commit_pending & shadowed(aw_addr);
