@@ -3,17 +3,18 @@ include mk/pictures.mk
 include mk/handoff.mk
 include mk/verify.mk
 include mk/checks.mk
+include mk/lengths.mk
 
 .PHONY: ci signoff
 
-ci: model-test cases-check function flow-ci early check-reset-x
+ci: model-test cases-check check-taps-range function bench-taps32 flow-ci early check-reset-x
 
 # Every result from a clean checkout to GDS, the sign-off run and the own checks.
 # Each part runs even when an earlier one fails, and the target fails if any did.
 # The checks of the routed block read it without changing it, so they run side by
 # side once the layout is built; each keeps its output in a log of its own, which
 # is printed when all have ended.
-SIGNOFF_FIRST := tools model-test cases-check function
+SIGNOFF_FIRST := tools model-test cases-check cases-lengths-check check-taps-range function bench-lengths
 SIGNOFF_CHECKS := views-readback signoff-run check-power views-noderate check-clocks check-scan check-cells \
   check-reset-x check-floorplan views-faults
 SIGNOFF_JOBS ?= 3

@@ -403,6 +403,87 @@ run passes on both netlists from random and all-ones starting states of its
 flops and memories (Verilator with ``--x-initial unique``). On the RTL, such
 a start stops most runs on an assertion before the first reset (see Resets).
 
+Other leakage FIR lengths
+-------------------------
+
+The specification allows a leakage FIR of 12 to 32 taps, and the main
+testbench runs the default of 12. The same testbench is also run at 16 and
+32 taps. The length is set for a whole build by the define
+``SIC_LEAK_TAPS``, because the testbench may not override parameters.
+``python3 tests/gen_cases.py --taps N`` writes the case files of length N
+into ``tests/cases_tapsN`` (``tests/cases`` at 12), and every tap count in
+the generator follows the option: the leakage channel, the tap writes, the
+reads just past the last tap word and the model. The testbench reads its
+case files from the folder given by ``+cases=`` (``tests/cases/`` by
+default). ``scripts/design_lengths.py`` writes
+``build/lengths/tapsN/design.json`` for each length from the design's own
+file, with the define, the length's case folder and the runs of the table
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Taps
+     - Case files
+     - Runs
+   * - 12
+     - ``tests/cases``
+     - ``tap_holdoff`` alone, since the main bench already has the twelve
+       runs that the sign-off command allows
+   * - 16, 32
+     - ``tests/cases_taps16``, ``tests/cases_taps32``
+     - every run of the main bench except ``reset_min,reset_cycles``, and
+       ``tap_holdoff``
+
+The length sizes the shadow and active tap registers with their decode and
+reset, the hold-off decode of the front end, and the FIR's lanes, history
+and quiet count (LEAK_TAPS + 1 windows). Every run that loads taps, commits
+or lets the FIR go quiet therefore depends on it, so the other lengths keep
+the whole set. ``reset_min,reset_cycles`` is left out to stay within twelve
+runs, because ``reset_cycles`` is judged by length-free rules and
+``reset_min`` loads only four taps. The twelve runs simulate in 3.3 s at
+16 taps and 3.5 s at 32 (run r27-taps).
+
+``tap_holdoff`` adapts for 280 windows, freezes the engine, and then writes
+``CTRL`` = 0x9 (commit with cancellation on) followed by both words of one
+tap, in eight events 40 windows apart. The commit is written in each of the
+eight ``aclk`` phases of a window, so that in six events the first tap write
+is accepted while ``commit_pending`` is high and must wait for the copy.
+The events alternate between tap 0 and tap LEAK_TAPS - 1, and the last four
+write ``TAP_Q`` before ``TAP_I``. A tap write that joins the pending commit
+changes the B handshake cycles and leaves the active set mixed until the next
+event's commit, 40 windows of receive output that the model does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Target
+     - Work
+     - Time (run r27-taps)
+   * - ``cases-lengths-check``
+     - regenerates the 16 and 32 tap case files and fails on a difference
+       from git or on a file that git does not hold
+     - 25 s
+   * - ``bench-taps12``, ``bench-taps16``, ``bench-taps32``
+     - ``signoff run signoff/sic.toml -D
+       design=build/lengths/tapsN/design.json --only design,bench``, failing
+       unless its exit status is zero and its report shows design and bench
+       passed
+     - 30 s, 33 s, 35 s
+   * - ``bench-lengths``
+     - the three lengths one after another
+     - 93 s
+
+Most of each bench target is the Verilator build of the testbench.
+``make ci`` runs ``bench-taps32``, the length at which a narrow tap index
+first goes wrong, and ``make signoff`` runs ``cases-lengths-check`` and
+``bench-lengths``. Coverage, mutants and the netlist simulations run only at
+12 taps. At 32 taps the read just past the last tap word in ``collisions``
+is 0x200, the first coefficient word, so no unmapped word of the tap page is
+read at that length.
+
 Not covered
 -----------
 

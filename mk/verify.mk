@@ -23,6 +23,8 @@ cases:
 
 cases-check: cases
 	git diff --exit-code --stat -- tests/cases
+	@untracked=$$(git ls-files --others --exclude-standard -- tests/cases) ; \
+	  [ -z "$$untracked" ] || { echo "case files not in git:" $$untracked ; exit 1 ; }
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function

@@ -1,10 +1,11 @@
 include = "signoff/sic.limits.toml"
-design = "design.json"
+design = "$design"
 related_clocks = [["clk", "aclk"]]
 patience = 4
 
 [vars]
 build = "build/sic"
+design = "design.json"
 
 [files]
 synth = "$build/1_synth.v"

@@ -110,6 +110,7 @@ module sic_tb;
 
   string test_name;
   string follow_name;
+  string case_folder;
   bit case_done;
   real period_ns;
   int errors;
@@ -163,7 +164,7 @@ module sic_tb;
   bit update_seen;
 
   function automatic string hex_path(string suffix);
-    return {"tests/cases/", test_name, ".", suffix, ".hex"};
+    return {case_folder, test_name, ".", suffix, ".hex"};
   endfunction
 
   task automatic fail_now(string message);
@@ -603,6 +604,12 @@ module sic_tb;
     if (follow_name != "" && follow_name != "reset_cycles")
       fail_now({"unknown test ", follow_name});
     case_done = 1'b0;
+
+    // case files of another leakage FIR length
+    case_folder = "tests/cases/";
+    if ($value$plusargs("cases=%s", case_folder) && case_folder.len() > 0 && case_folder[case_folder.len() - 1] != "/")
+      case_folder = {case_folder, "/"};
+
     period_ns = 1.01725;
     if ($value$plusargs("period_ns=%s", period_text))
       period_ns = period_text.atoreal();

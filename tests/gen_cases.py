@@ -304,17 +304,28 @@ def write_hex(path, records):
     path.write_text("\n".join(lines) + "\n")
 
 
+def case_folder(taps):
+    return ROOT / "tests" / ("cases" if taps == 12 else f"cases_taps{taps}")
+
+
 def main():
+    global LEAK_TAPS
+
     parser = argparse.ArgumentParser()
-    parser.add_argument("--out", default=str(ROOT / "tests" / "cases"))
+    parser.add_argument("--taps", type=int, default=12, choices=range(12, 33), metavar="12..32")
+    parser.add_argument("--out")
     parser.add_argument("names", nargs="*")
     options = parser.parse_args()
 
-    out = pathlib.Path(options.out)
+    # every case reads the length from here, the model included
+    LEAK_TAPS = options.taps
+    out = pathlib.Path(options.out) if options.out else case_folder(LEAK_TAPS)
     out.mkdir(parents=True, exist_ok=True)
-    for name, build in CASES.items():
-        if options.names and name not in options.names:
-            continue
+    names = options.names or (list(CASES) if LEAK_TAPS == 12 else LENGTH_CASES)
+    for name in names:
+        if name not in CASES:
+            parser.error(f"unknown case {name}")
+        build = CASES[name]
         case = Case(name)
         build(case)
         records, received, responses = simulate(case)
@@ -965,6 +976,34 @@ def rounding_ties(case):
     cycle = read_all(case, t0 + WINDOW * window, COUNTERS + COEFS[:4] + [DELAY, TAP_BASE])
     case.end(cycle + 60)
 
+
+def tap_holdoff(case):
+    rng = np.random.default_rng(23)
+    adapt_windows = 300
+    spacing = 40
+    windows = adapt_windows + 8 * spacing + 20
+    cycle = boot(case)
+    tx, obs, rx, taps = link(rng, windows)
+    cycle = program(case, cycle + 2, settings(delay=TX_DELAY, phase=TX_PHASE, taps=taps))
+    t0 = even(cycle + 20)
+    streams(case, t0, tx, obs, rx)
+    case.write(t0 + WINDOW * (adapt_windows - 20), CTRL, CANCEL)
+
+    # commit written in each even cycle of a window, so that some tap writes are accepted while it is pending
+    for k in range(8):
+        start = t0 + WINDOW * (adapt_windows + spacing * k) + 2 * k
+        tap = (0, LEAK_TAPS - 1)[k % 2]
+        value = 0.3 * np.exp(2j * np.pi * rng.uniform())
+        words = [(TAP_BASE + 8 * tap, value.real), (TAP_BASE + 8 * tap + 4, value.imag)]
+        case.write(start, CTRL, CANCEL | COMMIT)
+        for address, part in words if k < 4 else words[::-1]:
+            case.write(start, address, tap_word(part))
+        case.read(start + 4, STATUS)
+        case.read(start + 8, TAP_BASE + 8 * tap)
+        case.read(start + 40, TAP_BASE + 8 * tap + 4)
+    cycle = read_all(case, t0 + WINDOW * windows, [STATUS, CTRL, TAP_BASE, TAP_BASE + 8 * (LEAK_TAPS - 1) + 4])
+    case.end(cycle + 60)
+
 CASES = {
     "workload": workload,
     "frozen": frozen,
@@ -978,7 +1017,11 @@ CASES = {
     "rls_phases": rls_phases,
     "saturation": saturation,
     "rounding_ties": rounding_ties,
+    "tap_holdoff": tap_holdoff,
 }
+
+# reset_min carries reset_cycles, which is judged by its own rules and not the model
+LENGTH_CASES = [name for name in CASES if name != "reset_min"]
 
 if __name__ == "__main__":
     main()
