@@ -352,6 +352,41 @@ Review of the changed plan
        transmit sample, status read), also ``resets`` and ``reset_min``
      - closed
 
+Reading of the released RTL
+---------------------------
+
+Release 1.3 (commit 86c0f3a) was read against the interface description at
+``LEAK_TAPS`` = 32, the longest leakage FIR that the specification accepts,
+after it had been signed off at 12 taps (row L1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 27 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - L1
+     - At 32 taps the front end's test for a shadowed tap word compared
+       address bits [7:3] with ``5'(LEAK_TAPS)``, which is 0, so no
+       ``TAP_I`` or ``TAP_Q`` write was held while a commit was pending.
+       With frames running, ``CTRL`` = 0x9 issued at aclk edge I and a
+       write of ``TAP_I[0]`` accepted at I + 6, the write was issued at
+       I + 8 and answered at I + 10, before the copy at I + 18, instead of
+       at I + 20 and I + 22. The active set then held the new tap 0 with
+       the old taps 1 to 31 until the next commit, and every receive
+       output came from that mixed set.
+     - high at 32 taps, none at 12 to 31
+     - The tap index is compared at 6 bits. ``sic`` also stops elaboration
+       for a length outside 12 to 32. The netlist at 12 taps is unchanged.
+     - bench run ``tap_holdoff`` at 32 taps, which fails on the RTL of
+       release 1.3 and passes with the fix (run r27-taps); also at 12 and
+       16 taps, and ``check-taps-range``
+     - closed
+
 Open rows
 ---------
 

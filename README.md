@@ -102,7 +102,10 @@ port stages gave r24's, and the repair after the tree gave a database of
 its own each time; the routed setup at SS was +21.8 and +21.4 ps, against
 +10.2 in r24 (runs/r26-release.rst).
 
-The RTL is frozen at commit ce19169. The die is 235.008 x 146.880 um
+The RTL is frozen at commit ce19169, with one change since: commit b3371e7
+holds tap writes off during a commit at 32 taps and stops elaboration
+outside 12 to 32 taps (design review row L1). The synthesis netlist at 12
+taps is byte for byte that of release 1.3. The die is 235.008 x 146.880 um
 (aspect 1.600), the core 230.688 x 142.560 um, with standard cells on 52.2%
 of the core's free area at the floorplan.
 
@@ -179,7 +182,9 @@ It checks that the tools are on the path and installs `numpy` and `pytest`
 where `python3` lacks them (`make tools`), runs the reference model's tests,
 regenerates the bench vectors and checks that they equal the committed ones,
 runs `signoff run signoff/sic.toml --only
-lock,design,bench,coverage,mutants`, takes the design through synthesis,
+lock,design,bench,coverage,mutants`, checks that elaboration stops at 11 and
+33 taps and not at 12 or 32 (`make check-taps-range`), runs the bench at 32
+taps (`make bench-taps32`), takes the design through synthesis,
 floorplan, grid and global placement (failing on an unconstrained endpoint,
 an unmatched constraint, an illegal macro or an unconnected supply), holds
 the placement to the floorplan and scan targets, runs `signoff run --early`
@@ -192,7 +197,8 @@ of df48108 in 21 minutes on the idle machine.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
-the model, bench and mutant checks, builds the layout to the GDS (clock tree
+the model, bench and mutant checks, the range check, the case files and
+benches of 16 and 32 taps (`make cases-lengths-check bench-lengths`), builds the layout to the GDS (clock tree
 and its repair, global routing and the repair on its routes, detailed
 routing, extraction and ECO), and then runs side by side, three at a time,
 the whole `signoff run`, the hand-off views with their readback
