@@ -4,6 +4,7 @@ include mk/handoff.mk
 include mk/verify.mk
 include mk/checks.mk
 include mk/lengths.mk
+include mk/sizes.mk
 
 .PHONY: ci signoff
 

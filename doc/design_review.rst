@@ -138,8 +138,8 @@ First review of the plan
      - FIR built from real MAC lanes, one per four taps. Size table
        corrected.
      - cell count per unit of the first synthesis (run r01) and of the
-       frozen RTL (commit ce19169), and 114,425 cells after synthesis in
-       run r20
+       frozen RTL (commit ce19169), and 114,421 standard cells after
+       synthesis in run r20
      - accepted, because the RLS engine alone takes 70,178 cells and no
        setting of ``LEAK_TAPS`` from 12 to 32 reaches 52,000.
        ``LEAK_TAPS`` is 12, and the planned size is corrected to 115,000

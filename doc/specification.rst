@@ -190,20 +190,22 @@ Size
 ----
 
 The block is planned at 115,000 standard cells. The figure is the count of
-the frozen netlist with ``LEAK_TAPS`` at its floor of 12, which is 114,425
-cells after synthesis in run r20 (commit ce19169). The 52,000 cells of the
-statement of work is an estimate made before the first synthesis and is not
-a target. No setting of ``LEAK_TAPS`` from 12 to 32 comes near it, because
-the RLS engine alone takes 70,178 cells. The sign-off size check counts the
-cells other than buffers and ties against the specification's limit of
-104,000 and accepts up to half again (156,000). Run r20 has 106,026 such
-cells.
+the frozen netlist with ``LEAK_TAPS`` at its floor of 12, which is 114,421
+standard cells and the four memories after synthesis (114,425 instances in
+run r20, commit ce19169). The 52,000 cells of the statement of work is an
+estimate made before the first synthesis and is not a target. No setting of
+``LEAK_TAPS`` from 12 to 32 comes near it, because the RLS engine alone
+takes 70,178 cells. The sign-off size check counts the cells other than
+buffers and ties against the specification's limit of 104,000 and accepts
+up to half again (156,000). Run r20 has 106,026 such cells.
 
 The cells of each unit come from a synthesis with the hierarchy kept
 (``make synth-units``) of commit ce19169, with the synthesis script and
 settings of run r20, so each module is mapped exactly as in the flat
-netlist. Flattening then removes 459 cells across module ports. The plan
-column gives the estimate made before the first synthesis.
+netlist. Flattening then removes 463 cells across module ports. The plan
+column gives the estimate made before the first synthesis. Run r27-sizes repeated
+both syntheses on the RTL of commit b3371e7 and gave the same
+figures, and a flat netlist equal byte for byte to that of release 1.3.
 
 .. list-table:: Standard cells per unit, ``LEAK_TAPS`` = 12, commit ce19169
    :header-rows: 1
@@ -278,11 +280,11 @@ column gives the estimate made before the first synthesis.
      - 114,884
      - 16,406
      - 15,301
-   * - flat netlist of run r20
+   * - flat netlist, run r27-sizes
      -
-     - 114,425
+     - 114,421
      - 16,361
-     - 15,232
+     - 15,258
 
 Every multiplier is a radix-4 Booth array whose nine partial-product rows
 are reduced in carry-save form to a sum and carry pair, with the operands
@@ -321,13 +323,142 @@ history of twelve complex PA outputs (432 flops). The register file holds
 the tap shadows and the active taps (864 flops at 12 taps) and the read
 multiplexer over the tap, coefficient and control words.
 
-``LEAK_TAPS`` moves the size most. The same synthesis with ``LEAK_TAPS`` at
-16 gives 120,089 cells. The fourth FIR lane with its four taps of history
-adds 3,130 cells (348 flops), and the register file 1,460 cells for the
-shadows, active taps and read multiplexer of the four taps. Each step of
-four taps therefore adds about 4,600 cells, so 32 taps would give about
-138,000 cells. The other units differ by up to 786 cells between the two
-syntheses with no change to their RTL, which is the spread of the mapping.
+``LEAK_TAPS`` moves the size most. Run r27-sizes (``make sizes``) synthesised the
+RTL of commit b3371e7 at 12, 16 and 32 taps, flat and with the
+hierarchy kept, with the flow's script and settings. Each step of four taps
+adds a FIR lane with its four taps of history and, in the register file,
+the shadows, active taps and read multiplexer of the four taps. From 12 to
+16 taps the lane takes 3,130 cells (348 flops) and the register file 1,460
+(296 flops). From 16 to 32 taps a step adds 4,287 cells with the hierarchy
+kept, of which 3,041 are the lane's and 1,246 the register file's. The other
+units differ by up to 786 cells between the syntheses with no change to
+their RTL, which is the spread of the mapping.
+
+.. list-table:: Standard cells per unit by ``LEAK_TAPS``, hierarchy kept, run r27-sizes
+   :header-rows: 1
+
+   * - Unit
+     - 12 taps
+     - 16 taps
+     - 32 taps
+   * - RLS engine
+     - 70,178
+     - 70,964
+     - 70,898
+   * - of which P-unit 0
+     - 22,088
+     - 22,263
+     - 22,263
+   * - of which P-unit 1
+     - 22,075
+     - 22,409
+     - 22,400
+   * - of which scalar unit
+     - 24,168
+     - 24,445
+     - 24,385
+   * - of which divider and sequencer
+     - 1,761
+     - 1,761
+     - 1,764
+   * - PA model
+     - 12,398
+     - 12,274
+     - 12,378
+   * - leakage FIR
+     - 9,920
+     - 13,050
+     - 25,213
+   * - basis generator
+     - 7,257
+     - 7,264
+     - 7,266
+   * - fractional delay
+     - 5,691
+     - 5,646
+     - 5,606
+   * - register file and AXI front end
+     - 6,843
+     - 8,303
+     - 13,288
+   * - receive path, port unit, ring controls, frame counter, reset
+     - 2,578
+     - 2,569
+     - 2,569
+   * - top level and memory wrappers
+     - 19
+     - 19
+     - 19
+   * - total
+     - 114,884
+     - 120,089
+     - 137,237
+   * - flops
+     - 16,406
+     - 17,050
+     - 19,630
+
+Every length passes the size check. At 32 taps the flat netlist is 18.9%
+above the planned 115,000 cells and its count for the check is 81% of the
+bar.
+
+.. list-table:: Flat netlist by ``LEAK_TAPS``, run r27-sizes
+   :header-rows: 1
+
+   * - Figure
+     - 12 taps
+     - 16 taps
+     - 32 taps
+   * - standard cells
+     - 114,421
+     - 119,637
+     - 136,788
+   * - against the planned 115,000
+     - -579 (-0.5%)
+     - +4,637 (+4.0%)
+     - +21,788 (+18.9%)
+   * - size check, cells other than buffers and ties (at most 156,000)
+     - 106,026, pass
+     - 110,804, pass
+     - 125,779, pass
+   * - flops
+     - 16,361
+     - 17,005
+     - 19,585
+   * - cell area, memories aside (um²)
+     - 15,258
+     - 15,946
+     - 18,272
+   * - worst setup slack at SS, ``clk`` (ps)
+     - +340.7
+     - +319.7
+     - +319.7
+   * - worst setup slack at SS, ``aclk`` (ps)
+     - +714.3
+     - +701.6
+     - +686.1
+
+The slack is that of each flat netlist as synthesised, timed by OpenSTA
+(in OpenROAD) with the SS Liberty files of the three flavours and the
+memories' typical views as the flow loads them, and the functional
+constraints with their uncertainty, derates, port budgets, drivers and
+loads. The clocks are ideal with no latency, and each net carries only the
+capacitance of its pins, because nothing is placed and the kit's Liberty
+files have no wire-load model. The synthesis buffers are still in the
+netlist. No endpoint fails at any length, so the TNS is zero. The figures
+compare the lengths with one another and are no estimate of the placed
+block, whose 12-tap netlist had +39.8 ps after the tree and its repair
+(run r26). Paths at the memories rest on their typical views and are
+estimates.
+
+At every length the longest ``clk`` paths are in the RLS engine, whose RTL
+does not depend on ``LEAK_TAPS``. At 12 taps the worst runs from the
+divider's quotient (``u_rls.u_div.quot_mant``) to ``u_rls.u_scalar.a_value``,
+and at 16 and 32 taps from ``q_sum_part`` to ``q_part`` in P-unit 0. The
+worst FIR path, into a lane's partial sum or the estimate sum, has +465.5 to
++509.9 ps, and the worst in the register file +631.2 to +645.9 ps. On
+``aclk`` the worst path runs from the register file's acknowledge
+(``u_regs.ack``, on ``clk``) to the AXI read data register.
 
 The final netlist of run r20 has 121,220 standard cells, with the clock
 tree, the hold cells and the port-register taps added by the flow.
