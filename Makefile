@@ -5,6 +5,7 @@ include mk/verify.mk
 include mk/checks.mk
 include mk/lengths.mk
 include mk/sizes.mk
+include mk/power.mk
 
 .PHONY: ci signoff
 

@@ -503,10 +503,9 @@ Limits
 * The matching of packed register arrays assumes element 0 in the low bits.
   A wrong order swaps the activity between elements of one array, which
   changes little in the total.
-* Only flops, input ports, clock gates and memory outputs carry simulated
-  activity. Combinational nets get OpenSTA's probabilistic estimate, which
-  counts no glitches, and flops that the flow renames or adds after synthesis
-  (scan, spares) get propagated activity.
+* The power check's activity is simulated at every pin of the final netlist
+  (446,969 pins in r26), but with no cell delays, so glitches are not
+  counted.
 * Each toggle count includes one change at the start of the window for a bit
   that is high there, about 0.01% of the toggle rate of ``clk`` on the shortest
   window.

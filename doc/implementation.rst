@@ -234,9 +234,10 @@ well ahead of their registers. Their clock pins are therefore taken off the
 net for the tree build and joined again to the leaf net of their clock, so
 that their insertion delay matches that of the registers beside them.
 
-Every clock gate is a ``sic_clkgate`` around ``ICGx1_ASAP7_75t_R``, with SE on
-``scan_en``. Coarse gates per unit sit high in the tree and register-group
-gates below them.
+Every clock gate of the RTL is a ``sic_clkgate`` around ``ICGx1_ASAP7_75t_R``,
+with SE on ``scan_en``. Coarse gates per unit sit high in the tree and
+register-group gates below them. The port step adds copies of some of them
+on the port registers' branches (8 in run r26).
 
 Each memory gets a ``BUFx12f`` of its own beside its clock pins, driven
 from the net above the nearest leaf buffer of its clock. Joined to the leaf

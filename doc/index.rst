@@ -12,4 +12,5 @@ Prizzi-SIC
    integration
    verification
    checks
+   power
    design_review
