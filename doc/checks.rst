@@ -207,7 +207,9 @@ power analysis have 30 minutes (``POWER_TIME_LIMIT``). On the idle machine
 the whole check took 20 minutes on r26's final netlist, 8.0 of them the
 build, and peaked at 3.2 GB. On two jobs and beside the rest of ``make
 signoff`` the build took 29 minutes in r26, and was stopped at the 30 minutes
-that it then shared with the simulations in r25.
+that it then shared with the simulations in r25. On four jobs beside the
+sign-off run and two view sessions it took 27 minutes in r27, and the whole
+check 39.
 
 Cell count and SLVT share
 -------------------------

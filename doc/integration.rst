@@ -13,14 +13,15 @@ Every figure in this document names the run that produced it and the file
 that it was read from. Figures that include the memories rest on the kit's
 typical-only abstract memory views and are estimates.
 
-Release 1.3 delivers the views of run r26. The boundary timing, output
-arrivals, skew allowances, clock pins' capacitance ranges, readback and
-faults below are that run's. The clock insertion, IR drop and pin tables
-are those of run r24 (release 1.2), whose design, flow and constraints are
-the same; the layout does not repeat exactly from run to run (see the
-README), so r26's figures may differ from them slightly (its sign-off gives
-the same IR drop to 0.01%, and its boundary figures are within 3.8 ps of
-r24's), and a parent reads its figures from the views that it receives.
+Release 1.4 delivers the views of run r27. The skew allowances, readback
+and faults below are that run's. The boundary timing, output arrivals and
+clock pins' capacitance ranges are those of run r26 (release 1.3), and the
+clock insertion, IR drop and pin tables those of run r24 (release 1.2).
+The three runs have the same synthesis netlist, flow and constraints, but
+the layout does not repeat exactly from run to run (see the README), so
+r27's figures may differ from the older ones slightly (its sign-off gives
+the same IR drop to 0.01%, and r26's boundary figures are within 3.8 ps of
+r24's). A parent reads its figures from the views that it receives.
 
 Views
 -----
@@ -335,7 +336,7 @@ of both pins included. The timing views carry the allowance as
 views-readback`` moves ``aclk`` by each and finds every such path with slack
 left.
 
-.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r26, release 1.3, the timing views)
+.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r27, release 1.4, the timing views)
    :header-rows: 1
 
    * - Mode
@@ -346,36 +347,37 @@ left.
      - Bound by
    * - func
      - SS
-     - 30.5
+     - 30.7
      - hold, ``clk`` to ``aclk``
-     - 74.7
+     - 77.0
      - hold, ``aclk`` to ``clk``
    * - func
      - FF
-     - 17.2
+     - 16.8
      - hold, ``clk`` to ``aclk``
-     - 29.2
+     - 29.8
      - hold, ``aclk`` to ``clk``
    * - shift
      - SS
-     - 30.5
+     - 30.7
      - hold, ``clk`` to ``aclk``
-     - 74.7
+     - 77.0
      - hold, ``aclk`` to ``clk``
    * - shift
      - FF
-     - 17.2
+     - 16.8
      - hold, ``clk`` to ``aclk``
-     - 29.2
+     - 29.8
      - hold, ``aclk`` to ``clk``
 
 Hold binds both ways, so the allowance is set by the fast corner: ``aclk``
-may reach its pin at most 17.2 ps after ``clk`` and at most 29.2 ps before
+may reach its pin at most 16.8 ps after ``clk`` and at most 29.8 ps before
 it. The two modes share their hold paths between the clocks. The allowance
 follows the layout of each run, since the layout does not repeat exactly
 (see the README): the views of run r24 (release 1.2) give 30.4 ps late and
-77.9 ps early at SS and 16.5 and 29.9 ps at FF, and those of run r25 29.7,
-74.9, 15.1 and 29.5 ps. A parent applies the figures of the views that it
+77.9 ps early at SS and 16.5 and 29.9 ps at FF, those of run r25 29.7,
+74.9, 15.1 and 29.5 ps, and those of run r26 (release 1.3) 30.5, 74.7, 17.2
+and 29.2 ps. A parent applies the figures of the views that it
 receives.
 
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
@@ -734,7 +736,7 @@ when the load on the port changes (in run r23's database ``s_axi_awready`` read
 again), so both the views and the readback read the parasitics again at every
 load.
 
-.. list-table:: Readback of the views of run r26 (release 1.3, commit 86c0f3a), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
+.. list-table:: Readback of the views of run r27 (release 1.4, commit a291608), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
    :header-rows: 1
 
    * - Mode
@@ -747,10 +749,10 @@ load.
      - Result
    * - func
      - SS
-     - 0.10 and 0.09
-     - 0.90 and 1.00
-     - 1.68 and 1.68
-     - 0.10 and 0.01
+     - 0.10 and 0.08
+     - 0.91 and 1.00
+     - 1.68 and 1.67
+     - 0.10 and 0.00
      - 0.00 and 0.00
      - PASS
    * - func
@@ -758,15 +760,15 @@ load.
      - 0.06 and 0.05
      - 0.90 and 0.99
      - 1.73 and 1.73
-     - 0.06 and 0.01
+     - 0.06 and 0.00
      - 0.00 and 0.00
      - PASS
    * - shift
      - SS
      - 0.10 and 0.09
-     - 0.90 and 1.00
-     - 1.68 and 1.68
-     - 0.10 and 0.01
+     - 0.91 and 1.00
+     - 1.68 and 1.67
+     - 0.10 and 0.00
      - 0.00 and 0.00
      - PASS
    * - shift
@@ -774,7 +776,7 @@ load.
      - 0.06 and 0.05
      - 0.90 and 0.99
      - 1.73 and 1.73
-     - 0.06 and 0.01
+     - 0.06 and 0.00
      - 0.00 and 0.00
      - PASS
 
@@ -784,11 +786,11 @@ its late and early end, at each corner. The largest differences are in the
 output transitions at the inner point, where the tables interpolate between
 grid points; the input capacitances agree to the 0.001 fF that the views
 give. With ``aclk`` moved by the late allowance the worst hold slack from
-``clk`` to ``aclk`` was +0.05 ps at SS and +0.04 ps at FF, and with the
-early allowance the worst hold slack from ``aclk`` to ``clk`` +0.04 and
-+0.04 ps. No other slack between the clocks came near zero. The views of
-run r25 (commit a8df18a) passed the same readback with figures within
-0.1 ps of these, and those of run r24 (release 1.2) passed the readback of
+``clk`` to ``aclk`` was +0.08 ps at SS and +0.04 ps at FF, and with the
+early allowance the worst hold slack from ``aclk`` to ``clk`` +0.09 and
++0.08 ps. No other slack between the clocks came near zero. The views of
+runs r25 and r26 (commits a8df18a and 86c0f3a) passed the same readback
+with figures within 0.1 ps of these, and those of run r24 (release 1.2) passed the readback of
 their commit (setup and hold within 0.10 ps, output transitions within
 1.74 ps), which did not yet compare the input capacitances.
 
@@ -796,7 +798,7 @@ their commit (setup and hold within 0.10 ps, output transitions within
 copies of the views and requires the readback to fail on each. It runs only
 the sessions that a fault needs.
 
-.. list-table:: Faults put into the views of run r26 (release 1.3, commit 86c0f3a, ``make views-faults`` in ``make signoff``)
+.. list-table:: Faults put into the views of run r27 (release 1.4, commit a291608, ``make views-faults`` in ``make signoff``)
    :header-rows: 1
 
    * - Fault
@@ -806,7 +808,7 @@ the sessions that a fault needs.
    * - hold tables of ``aresetn`` 5 ps lower in ``sic_func_SS_early.lib``
      - FAIL, 10 faults, hold optimistic by 5.00 ps
    * - ``aclk_late_allowance`` 10 ps wider in ``sic_func_SS_late.lib``
-     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.95 ps with ``aclk`` moved
+     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.92 ps with ``aclk`` moved
    * - every capacitance figure of ``obs_q[12]``, the timed input of largest
        capacitance, halved in both views of func SS
      - FAIL, 2 faults, capacitance optimistic by 1.257 fF at the high end

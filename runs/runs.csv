@@ -75,3 +75,7 @@ r26,sign-off run in make signoff (--release; 29 min beside two view sessions and
 r27-taps,"RTL of b3371e7 with LEAK_TAPS 12, 16 and 32; also release 1.3's sic_axi at 12, 16 and 32",bench (signoff run --only design and bench): every run passes on b3371e7; at 32 taps release 1.3's sic_axi fails tap_holdoff collisions and commit_phases,,,,,,,r27-tap-holdoff.rst
 r27-sizes,"RTL of b3371e7 with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 114421 / 119637 / 136788 standard cells; SS setup on the synthesized netlists +340.7 / +319.7 / +319.7 ps (ideal clocks),,,,,,15258,r27-sizes.rst
 r27-power,"final netlist of r26 (release 1.3, 86c0f3a) with its parasitics and workload activity",power breakdown: 45.994 mW of standard cells at full load (TT); clock tree 10.707; register clock pins 10.547; multipliers and adders 11.984; leakage 0.305 at TT and 2.125 at SS,,,,,,,r27-power.rst
+r27,make signoff of a291608 from a clean checkout: synthesis equal to r26 byte for byte; placement tree and port branches as r26,clock tree repair,39.8,0.0,22.2,,,,r27-release.rst
+r27,global route and its repair,global route repair,9.4,0.0,8.9,0,,,r27-release.rst
+r27,detailed route (12 threads; 74 min; 40.4 GB); extracted; ECO,ECO,21.6,0.0,7.9,,0,,r27-release.rst
+r27,sign-off run in make signoff (--release; 30 min beside two view sessions and the power check): SIGNOFF PASS; 29 checks pass with lock and record compared; benches of 12 16 and 32 taps; range check; views-readback; views-faults and every own check pass (release 1.4),sign-off,21.6,0.0,7.9,,0,18433,r27-release.rst

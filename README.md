@@ -20,26 +20,39 @@ global routes (tracks taken by wires and those removed by blockages and
 layer adjustments, so a gcell without wires shows 30 to 40%), and
 runs/routed.png its routed wires by layer.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 86c0f3a. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of 86c0f3a with an empty home folder (run r26, 3 h 51 min on
+Release 1.4 is commit a291608. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of a291608 with an empty home folder (run r27, 3 h 41 min on
 15 cores) gives SIGNOFF PASS for `sic` in both modes at every corner under
 the release bars, with the locked limits and the record compared, and every
-own check passes in the same run: `views-readback` and `views-faults`
-included. The block is signed off. runs/r26-release.rst gives the verdict,
-the time of each stage and the log's lines. The commits after 86c0f3a are
-named under "After release 1.3".
+own check passes in the same run, `views-readback` and `views-faults`
+included. The block is signed off at 12 taps. runs/r27-release.rst gives the
+verdict, the time of each stage and the log's lines. The commits after
+a291608 are named under "After release 1.4".
 
-Release 1.3 has the design, flow and constraints of releases 1.1 and 1.2
-and the hand-off of release 1.2 with a stricter check. The timing views are
-measured on the routed netlist with its parasitics and the block's derates,
-by mode (functional and scan shift) and corner (SS and FF), with a late view
-for setup and an early view for hold. Each arc is a table over the
-transitions at the pins and the output load, and the views carry pin
-limits, supply pins, the outline's area, each input's capacitance as a
-range (whose lower end OpenSTA uses for early paths) and the skew that the
-parent may leave between the `clk` and `aclk` pins. doc/integration.rst
+Release 1.4 corrects a fault that only a leakage FIR of 32 taps shows
+(design review row L1): the front end compared the tap index at 5 bits, so
+at 32 taps a tap write was not held off during a commit and could join it.
+The compare is now 6 bits wide, and elaboration stops for a length outside
+12 to 32 (`make check-taps-range`). The synthesis netlist at 12 taps is byte
+for byte that of release 1.3, and the flow, constraints and hand-off are
+release 1.3's. The rebuilt layout equals r26's up to the repair after the
+clock tree, which settles mirroring ties differently in every run (see
+"Repeatability"), and its sign-off figures are within 2 ps of r26's. The testbench now also runs
+at 16 and 32 taps through `signoff run` (`make bench-lengths`; 32 taps in
+`make ci`), with a directed case, `tap_holdoff`, that fails on release 1.3's
+RTL at 32 taps and passes with the fix (runs/r27-tap-holdoff.rst). It is
+also the first whole `make signoff` with the power check's own build limit
+(commit c3ac4d2).
+
+The hand-off views are measured on the routed netlist with its parasitics
+and the block's derates, by mode (functional and scan shift) and corner (SS
+and FF), with a late view for setup and an early view for hold. Each arc is
+a table over the transitions at the pins and the output load, and the views
+carry pin limits, supply pins, the outline's area, each input's capacitance
+as a range (whose lower end OpenSTA uses for early paths) and the skew that
+the parent may leave between the `clk` and `aclk` pins. doc/integration.rst
 gives the parent's rules. `make views-readback` judges every arc and every
 input's capacitance against the netlist (pins and extracted wire, 0.05 fF
 either way), and times the worst of every path between the two clocks'
@@ -49,20 +62,22 @@ without derates, a hold table lowered by 5 ps, an allowance widened by
 10 ps, an input's capacitance halved) and requires the readback to fail on
 each. The view sessions run two at a time.
 
-### After release 1.3
+### After release 1.4
 
-Commit c3ac4d2 gives the power check's gate-level testbench build a time
-limit of its own (60 minutes, against 30 for each simulation) and four
-compile jobs: in r26 the build took 1,744 s of its 1,800 s beside the
-sign-off run and two view sessions, and in r25 it was stopped at that limit
-beside four. Run alone on r26's final netlist, the check passed with the new
-settings and gave the run's figures (see runs/r26-release.rst). No whole
-`make signoff` of that commit has run, so it is not a release. The other
-commits after 86c0f3a change only records and documents.
+Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
+32 taps and gives the cells per unit, the size check and the SS setup slack
+of each synthesized netlist (run r27-sizes, the specification's "Size"
+section). Commit c138b5d adds `make power-breakdown` and doc/power.rst, a
+breakdown of release 1.3's full-load power by unit and kind with the levers
+that it points to (run r27-power). Neither changes a design, flow or
+constraint file, and neither target is part of `make ci` or `make signoff`.
+The other commits after a291608 change only records and documents.
 
 ### Earlier releases
 
-Each release is named by a commit. Release 1.2 is commit 308f68d (run r24,
+Each release is named by a commit. Release 1.3 is commit 86c0f3a (run r26,
+runs/r26-release.rst): it brought the stricter readback of the views, with
+the input capacitances and the exact skew part. Release 1.2 is commit 308f68d (run r24,
 runs/r24-release.rst): it brought the hand-off views above, judged without
 the input capacitances and with the skew part reading the 200 worst
 endpoints. Commit a8df18a added the stricter readback; its run r25 gave
@@ -80,7 +95,7 @@ this repository.
 Two runs of one commit at the same thread counts do not give the same
 layout. scripts/compare_builds.sh compares the stamp and the output of each
 stage in two build folders. Synthesis, floorplan and grid were byte for byte
-the same in r22 to r26. Placement gave one of two databases, which
+the same in r22 to r27 (r27's RTL differs from r26's only at 32 taps). Placement gave one of two databases, which
 differ only in the orientation of one cell (`_141997_`, an `OA22x2`, R180 or
 MX at the same site), and the clock tree stage gave the same database from
 either. The port stage repeated exactly from equal input. The repair after
@@ -97,10 +112,10 @@ differ, the repairs choose other cells, and every later stage differs. The
 cause inside the placer was not traced. Timing after the tree's repair and
 on the global routes agreed with r23's to 0.1 ps, and the routed figures of
 r24 differ from r23's as the table in runs/r24-release.rst shows. Runs
-r25 and r26 went the same way: placement gave r23's database, the tree and
+r25 to r27 went the same way: placement gave r23's database, the tree and
 port stages gave r24's, and the repair after the tree gave a database of
-its own each time; the routed setup at SS was +21.8 and +21.4 ps, against
-+10.2 in r24 (runs/r26-release.rst).
+its own each time; the routed setup at SS was +21.8, +21.4 and +21.6 ps,
+against +10.2 in r24 (runs/r27-release.rst).
 
 The RTL is frozen at commit ce19169, with one change since: commit b3371e7
 holds tap writes off during a commit at 32 taps and stops elaboration
@@ -111,26 +126,27 @@ of the core's free area at the floorplan.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r26, 86c0f3a |
+| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r27, a291608 |
 | RLS update, cycles | at most 256 | 238 (224 off the cap) | same run |
 | receive latency, cycles pin to pin | at most 4 | 4 | same run |
-| line and branch coverage | 90% | 98.7% and 97.9% | r26, 86c0f3a |
-| mutants caught | 85% and 70% | 29 of 30, 18 of 20 | r26, 86c0f3a |
-| standard cells | 115,000 planned (first estimate 52,000) | 114,421 after synthesis; 129,726 in the final netlist | r26, 86c0f3a; `make check-cells` |
-| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps | SS setup +39.8 ps; hold +27.4/+27.0/+22.2 ps at SS/TT/FF | r26, 86c0f3a |
-| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +9.4 ps, 0.6 ps short; hold +20.3/+19.4/+8.9 ps; no overflow | r26, 86c0f3a |
-| setup and hold at sign-off, both modes, three corners | not negative | setup +21.4 ps (func, SS); hold +28.0/+16.7/+7.3 ps at SS/TT/FF | r26, 86c0f3a |
-| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 23.0/22.2/20.8 ps at SS/TT/FF; aclk 5.0/2.5/2.9 ps | r26, 86c0f3a |
-| slew at SS | at most 320 ps | none over (worst 313.2 ps) | r26, 86c0f3a |
-| static IR drop per rail | at most 2% | VDD 1.23% (8.6 mV), VSS 1.45% (10.2 mV) | r26, 86c0f3a |
-| SLVT share | at most 28% | 17.7% of 129,726 cells in the final netlist | `make check-cells`, r26 |
-| idle power against full load | at most 15% | 12.2% (5.59 of 45.99 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r26 |
+| line and branch coverage | 90% | 98.7% and 97.9% | r27, a291608 |
+| mutants caught | 85% and 70% | 29 of 30, 18 of 20 | r27, a291608 |
+| standard cells | 115,000 planned (first estimate 52,000) | 114,421 after synthesis; 129,726 in the final netlist | r27, a291608; `make check-cells` |
+| leakage FIR length | 12 to 32 taps | benches pass at 12, 16 and 32 taps; elaboration stops at 11 and 33; 119,637 and 136,788 cells after synthesis at 16 and 32 taps | r27, a291608; r27-sizes |
+| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps | SS setup +39.8 ps; hold +27.4/+27.0/+22.2 ps at SS/TT/FF | r27, a291608 |
+| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +9.4 ps, 0.6 ps short; hold +20.3/+19.4/+8.9 ps; no overflow | r27, a291608 |
+| setup and hold at sign-off, both modes, three corners | not negative | setup +21.6 ps (func, SS); hold +26.2/+17.6/+7.9 ps at SS/TT/FF | r27, a291608 |
+| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 23.5/22.6/21.0 ps at SS/TT/FF; aclk 5.2/2.8/2.6 ps | r27, a291608 |
+| slew at SS | at most 320 ps | none over (worst 313.2 ps) | r27, a291608 |
+| static IR drop per rail | at most 2% | VDD 1.23% (8.6 mV), VSS 1.45% (10.2 mV) | r27, a291608 |
+| SLVT share | at most 28% | 17.7% of 129,726 cells in the final netlist | `make check-cells`, r27 |
+| idle power against full load | at most 15% | 12.2% (5.59 of 45.99 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r27 |
 | partial-load power against full load | at most 60% | 41.9% (19.26 mW) | same run |
-| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r26 |
-| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r26 |
+| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r27 |
+| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r27 |
 | starting utilisation | 52% | 52.2% (53% placed, 60% after the tree and hold repair) | r21 and r23 |
-| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | optimistic by at most 0.10 ps on setup and hold, 0.90 ps on arrivals and 1.73 ps on output transitions; pessimistic by at most 1.73 ps; `aclk` within 17.2 ps late and 29.2 ps early of `clk` (FF; 30.5 and 74.7 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r26, 86c0f3a |
-| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r26, 86c0f3a |
+| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | optimistic by at most 0.10 ps on setup and hold, 0.91 ps on arrivals and 1.73 ps on output transitions; pessimistic by at most 1.73 ps; `aclk` within 16.8 ps late and 29.8 ps early of `clk` (FF; 30.7 and 77.0 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r27, a291608 |
+| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r27, a291608 |
 
 Closed: the specification with the planned size and its derivation, the
 reference model, the RTL of every unit at full size and its freeze, the block
@@ -144,14 +160,21 @@ sign-off of the block, the hand-off views and their readback (`make views`,
 late arcs, netlist, SPEF, SDC; integration notes with the parent's rules and
 the `clk` to `aclk` skew allowance in
 [doc/integration.rst](doc/integration.rst)), the constraints of both modes,
-and the project's own checks of the reset state, power ratios on the routed
-netlist, cell count and SLVT share, scan shift and clock arrival.
+the project's own checks of the reset state, power ratios on the routed
+netlist, cell count and SLVT share, scan shift and clock arrival, the
+leakage FIR's length range (benches at 12, 16 and 32 taps, the range check,
+synthesis of each length in the specification's "Size" section) and a
+breakdown of the full-load power with its levers
+([doc/power.rst](doc/power.rst)).
 
-Open: nothing in [signoff/pending](signoff/pending). The power check's new
-build limit (after release 1.3) has had no whole `make signoff`. Setup on
-the global routes after their repair was +9.4 ps in r25 and r26 (+9.6 ps in
-r23 and r24), 0.6 ps short of the +10 ps that the flow aims for before
-detailed routing; the routed block reached +21.4 ps in r26 (r24: +10.2 ps).
+Open: nothing in [signoff/pending](signoff/pending). Setup on the global
+routes after their repair was +9.4 ps in r25 to r27 (+9.6 ps in r23 and
+r24), 0.6 ps short of the +10 ps that the flow aims for before detailed
+routing; the routed block reached +21.6 ps in r27 (r24: +10.2 ps).
+Coverage, mutants and the netlist simulations run at 12 taps only, and no
+layout of 16 or 32 taps has been built; at 32 taps the `collisions` run's
+read just past the last tap word lands on the first coefficient word, so no
+unmapped word of the tap page is read at that length.
 Two runs of one commit do not give the same layout (see
 "Repeatability"). [doc/design_review.rst](doc/design_review.rst) gives the
 state of every review finding; C5 (a single tone at s = 12 leaves the
@@ -163,7 +186,7 @@ that enable the assertions are not reset (the netlists pass from such
 starts); 7 of 49,965 equivalence points rest on 20,000 random cycles;
 mutants 29, 90 and 103 survive (argued in doc/verification.rst). The timing
 views are judged at five points of their tables, and between grid points the
-output transitions are up to 1.73 ps (r26) from the netlist's at the inner point;
+output transitions are up to 1.73 ps (r27) from the netlist's at the inner point;
 OpenSTA's handling of clock gates in shift and of output loads on nets with
 parasitics is worked round in the views and the readback
 (doc/integration.rst, "Readback"). `duplicates` finds the RTL's repeated
@@ -171,6 +194,10 @@ pipeline shapes, which stay as frozen, the port hookup that the bench and the
 four-state reset simulation both declare, and the shift-mode scan-enable
 setting and the kit's library list, which the view generator and the
 readback each keep, so that the check does not run the generator's code.
+The power breakdown's leakage step reads the corner libraries as the clock
+check does, and the range check and the power check open with the same
+tool tests; these were left apart so that no sign-off check changes after
+release 1.4.
 
 ## Building and testing
 
@@ -190,16 +217,18 @@ an unmatched constraint, an illegal macro or an unconnected supply), holds
 the placement to the floorplan and scan targets, runs `signoff run --early`
 on the placed database and runs the four-state reset simulation.
 
-From a clean checkout of commit 86c0f3a with an empty home folder, `bash
-.ci/run` (which calls `make ci`) passed in 24 minutes on 15 cores, at low
-priority beside the first half hour of run r26, and from a clean checkout
-of df48108 in 21 minutes on the idle machine.
+From a clean checkout of commit a291608 with an empty home folder, `bash
+.ci/run` (which calls `make ci`) passed in 23.4 minutes on 15 cores, at low
+priority beside the first part of run r27, and from a clean checkout of
+c138b5d in 22.9 minutes beside r27's detailed routing and checks. The last
+run on the idle machine, of df48108 before the range check and the 32-tap
+bench were added, took 21 minutes; those two add about 45 seconds.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
 the model, bench and mutant checks, the range check, the case files and
-benches of 16 and 32 taps (`make cases-lengths-check bench-lengths`), builds the layout to the GDS (clock tree
-and its repair, global routing and the repair on its routes, detailed
+benches of 16 and 32 taps (`make cases-lengths-check bench-lengths`),
+builds the layout to the GDS (clock tree and its repair, global routing and the repair on its routes, detailed
 routing, extraction and ECO), and then runs side by side, three at a time,
 the whole `signoff run`, the hand-off views with their readback
 (`views-readback`), the faults put into copies of the views
@@ -208,15 +237,14 @@ project's own checks (`check-floorplan`, `check-cells`, `check-power`,
 `check-reset-x`, `check-scan` and `check-clocks`), each with its log in
 `signoff-parts/` of the build folder.
 Each part runs even when an earlier one fails, and the target fails if any
-did. In run r26 it took 3 h 51 min on 15 cores: the tools, model, bench
-and mutant checks 6 minutes, synthesis to placement 15, the tree, the port
-branches and their repair 33, the global routes and their repair 16,
-detailed routing 82 on 12 threads (40.1 GB at its peak, so nothing heavy
-should run beside it), extraction, ECO and GDS 13, and the checks side by
-side 66: the views two sessions at a time (29 to 30 minutes for the first
-two, 21 for the other two) and their readback 60, the sign-off run 29, the
-power check 41 (its testbench build 29), the view without derates 18 and the
-faults 6. In run r25 the views ran four sessions at a time and the power
+did. In run r27 it took 3 h 41 min on 15 cores: the tools, model, bench,
+length and mutant checks 9 minutes, synthesis to placement 14, the tree,
+the port branches and their repair 32, the global routes and their repair
+15, detailed routing 74 on 12 threads (40.4 GB at its peak, so nothing heavy
+should run beside it), extraction, ECO and GDS 14, and the checks side by
+side 64: the views two sessions at a time and their readback 58, the
+sign-off run 30, the power check 39 (its testbench build 27), the view
+without derates 18 and the faults 6. In run r25 the views ran four sessions at a time and the power
 check's build beside them was stopped at its limit.
 
 `make views-faults` puts four faults into copies of the views (a view
