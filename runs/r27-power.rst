@@ -13,7 +13,7 @@ Commands
 
 ::
 
-   R=/var/cache/prizzi-sic/rel/sic-86c0f3a/build
+   R=<build folder of run r26>
    make power-breakdown POWER_BREAKDOWN_DESIGN=$R/sic/final.v \
      POWER_BREAKDOWN_SPEF=$R/sic/final.spef \
      POWER_BREAKDOWN_ACTIVITY=$R/checks/power POWER_BREAKDOWN_OUT=build/power-r26

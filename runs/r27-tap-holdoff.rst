@@ -42,8 +42,8 @@ define there too::
 
    python3 scripts/design_lengths.py
    cd build/lengths/old-rtl
-   signoff run signoff/sic.toml -D design=/work/main/build/lengths/taps32/design.json \
-     --only design,bench --out /work/main/build/lengths/old-rtl-out/taps32
+   signoff run signoff/sic.toml -D design=<checkout>/build/lengths/taps32/design.json \
+     --only design,bench --out <checkout>/build/lengths/old-rtl-out/taps32
 
 and in the same way at 16 and 12 taps. The corrected RTL was run with
 ``make bench-lengths``, and the default design with
