@@ -220,9 +220,10 @@ on the placed database and runs the four-state reset simulation.
 From a clean checkout of commit a291608 with an empty home folder, `bash
 .ci/run` (which calls `make ci`) passed in 23.4 minutes on 15 cores, at low
 priority beside the first part of run r27, and from a clean checkout of
-c138b5d in 22.9 minutes beside r27's detailed routing and checks. The last
-run on the idle machine, of df48108 before the range check and the 32-tap
-bench were added, took 21 minutes; those two add about 45 seconds.
+c138b5d in 22.9 minutes beside r27's detailed routing and checks. On the
+idle machine a clean checkout of 31694a4 passed in 22.1 minutes, against
+21 minutes for df48108 before the range check and the 32-tap bench were
+added, so CI is about two minutes over its aim of 20.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
