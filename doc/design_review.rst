@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before any design work by working concrete cases
 through it (rows R1 to R13). A second set of cases was then worked against
 the plan, and the plan changed to meet them (rows S1 to S5). The changed plan
-was reviewed again in the same way (rows C1 to C9). Each row gives the
+was reviewed again in the same way (rows C1 to C9). Later rows come from
+readings of a released design and the reviews of their fixes (L1, K1 to
+K12). Each row gives the
 failing case, its severity, the fix or the reason for none, the test or run
 that covers it and the state of the row. A row is closed when its test has
 run and shows the fix, open when the test fails or has not run, and accepted
@@ -219,9 +221,11 @@ Second set of cases
        the gain decayed without bound.
      - high
      - Directional forgetting at the cap: P ← P - α·k·πᴴ with
-       α = max(0, 1 - 2^-s/q). See C5 for its precision limit.
+       α = max(0, 1 - 2^-s/q). See C5 for its precision limit. Since
+       release 1.5 it acts in an update with every row at the cap (K1).
      - model test ``test_directional_forgetting_single_tone`` (q settles
-       at 1.03·2^-s at s = 8), and every bench run but ``bursts``
+       at 1.02·2^-s at s = 8, run r28-model), and bench run ``cap_rows``,
+       which has every row at the cap in 20 updates (run r28-bench)
      - closed
    * - S4
      - Rounding can make P indefinite at high s and narrowband input, after
@@ -309,11 +313,11 @@ Review of the changed plan
      - medium
      - No fix in this revision. The figure is measured by the model and
        listed as a known limitation.
-     - model test ``test_single_tone_limit_at_long_memory``. At s = 12
-       q stays 4.7 to 5.0 times above 2^-s over the last 50 of 3,000
-       updates (2.9 to 6.0 times over updates 1,000 to 6,000). The same
-       tone settles within 3% of 2^-s at s = 8, 10 and 11.
-     - open, a known limitation at s = 12
+     - model test ``test_single_tone_limit_at_long_memory``. In release
+       1.5 q stays 3.6 times above 2^-s at s = 12 and 2.1 times at s = 11
+       over the last 50 of 3,000 updates, and the same tone settles within
+       2% of 2^-s at s = 8 and 10 (run r28-model).
+     - open, a known limitation at s = 11 and 12
    * - C6
      - The gate enable was decided a cycle before the capture, from an
        earlier freeze value than the copy, so clearing freeze one cycle
@@ -387,8 +391,155 @@ after it had been signed off at 12 taps (row L1).
        16 taps, and ``check-taps-range``
      - closed
 
+Covariance cap of release 1.5
+-----------------------------
+
+Release 1.4 (commit a291608) was read against the statement of work's
+exponentially weighted least squares after it had been signed off (row K1).
+The changed plan of the RLS engine (the per-row cap, the scale g and the
+directional forgetting with every row at the cap, as "Update arithmetic" in
+the RLS engine description first gave them, with the cap at δ) was then
+reviewed against the requirements by working concrete cases through its
+text alone, with two scratch models built from that text (rows K2 to K12).
+Rows K2 and K3 changed the plan before the RTL was built: the cap moved to
+δ/2, and an update with every row at the cap scales nothing and keeps g.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 27 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - K1
+     - The cap was one flag for the whole matrix, decided by its largest
+       entry. A basis term at zero keeps its row at δ, so every update ran
+       at the cap, where nothing was divided by λ. With terms 0 to 7
+       complex Gaussian at 0.3 rms, terms 8 to 11 at zero, s = 8 and
+       δ = 2^12, every update was at the cap and the norm of w - w_true
+       1,000 updates after a change of the coefficients was 0.122 against
+       0.0099 for floating-point exponentially weighted RLS.
+     - high
+     - A cap for each row at δ/2, the division by λ held in the matrix
+       scale g, and directional forgetting only with every row at the cap.
+     - model tests ``test_tracking_gaussian`` and ``test_tracking_basis``,
+       which fail on release 1.4's model (run r28-model); bench run
+       ``cap_rows`` at 12, 16 and 32 taps (run r28-bench); study r28-study
+     - closed
+   * - K2
+     - Rows of unexcited terms hold the shared exponent at δ, so the
+       excited block has fewer bits. With terms 0 to 3 excited
+       (uᴴu = 0.4), s = 8 and δ = 2^12, q was 6.46·2^-s against 4.06 in
+       floating point, and at δ = 2^16 the engine reloaded 5 times in 3,000
+       updates, where release 1.4 reloaded once (run r28-limits).
+     - high
+     - None in this revision: the 24-bit shared exponent is kept, and a
+       per-row exponent would change the format of P and both banks. The
+       limit is measured and stated under "Limits" in the RLS engine
+       description.
+     - ``model/limits_study.py`` (run r28-limits)
+     - accepted
+   * - K3
+     - With the cap at δ, a single tone keeps the rows hovering at δ.
+       Every update takes some of them below it, so they grow by 1/λ, and a
+       negative eigenvalue left by rounding in a direction the tone does
+       not excite grows with them. q is formed along u only, so nothing
+       detects it. In the review's model, at s = 10 and δ = 2^12, the
+       smallest eigenvalue reached -184 against δ = 4,096.
+     - high
+     - The cap is decided at δ/2, so the rows of an unexcited direction
+       stay at the cap, and an update with every row at the cap scales
+       nothing and keeps g.
+     - ``model/cap_study.py`` (run r28-study: smallest eigenvalue +1.7 LSB
+       at s = 10 and +8.5 at s = 8, against -1,846 and -19,022 with the cap
+       at δ); model test ``test_single_tone_windup_bounded``
+     - closed
+   * - K4
+     - The plan reset e_P, g_m and lz on a restart but did not say so for a
+       reload. Read literally, a reload after lz had reached 6 gave a
+       diagonal of 2^27, which no operand holds.
+     - medium
+     - A reload initialises exactly as a restart.
+     - model test ``test_indefinite_p_reloads_and_keeps_w``; bench runs
+       ``delay_after_reset`` and ``saturation``, which reload
+     - closed
+   * - K5
+     - The rounding of c = r·α can carry out of 17 bits (r_m = 131,071,
+       α = 131,073).
+     - low
+     - The RTL and the model already renormalise c to 2^16 with the
+       exponent raised by one. The plan now says so.
+     - every bench run with directional forgetting, where the model and
+       the RTL are compared; whether one reaches the carry was not
+       measured
+     - closed
+   * - K6
+     - The three-term series for λ^(1/2) leaves a mixed entry too large by
+       2^-20.7 of itself at s = 4, always in the same direction.
+     - low
+     - None. The error is 2^-24.7 from s = 5, and at s = 4 a mixed entry
+       is replaced by new data within about 16 updates. A fourth term
+       would lengthen pass E by a cycle.
+     - model tests ``test_tracking_gaussian`` at s = 4
+     - accepted
+   * - K7
+     - A diagonal at the cap can pass δ slightly, against the plan's "at or
+       below δ": +8·10^-6 of δ after 10,000 updates at s = 4.
+     - low
+     - The plan gives the bound as 2^-16 of δ.
+     - model test ``test_weak_input_held_at_cap_then_convergence``
+     - closed
+   * - K8
+     - The plan says that a restart in cycles 183 to 255 after a capture
+       costs the next update. The review found 182, because the last
+       write of the initialisation lands in cycle 256.
+     - low
+     - None. The capture in cycle 256 needs the engine idle by cycle 255's
+       decision, which a restart pulsed in cycle 182 meets (the mode
+       returns to idle in cycle 256). The write in cycle 256 lands before
+       the first read of pass A in cycle 257.
+     - not by a run at cycles 182 and 183: ``rls_phases`` pulses a
+       restart once in each window of an update, 16 cycles apart
+     - accepted
+   * - K9
+     - The overview said that P is read once, in pass A, while pass E needs
+       P' for X and no unit stores it.
+     - medium
+     - The overview says that pass E reads each word again in its slot.
+     - text only
+     - closed
+   * - K10
+     - The range of ``RLS_DELTA`` and the widths of the exponents were not
+       in the RLS engine description.
+     - low
+     - It gives δ_exp from 0 to 63, e_cap from -21 to 42 and 12-bit
+       exponents.
+     - text only
+     - closed
+   * - K11
+     - The inputs behind the tables under "Limits" were not defined.
+     - low
+     - They are named there and made by ``model/limits_study.py`` and
+       ``model/tone_table.py``.
+     - runs r28-limits and r28-model
+     - closed
+   * - K12
+     - The division for α runs in every update though α is used only with
+       every row at the cap, and ``UPDATE_CYCLES`` now always reads 238.
+     - low
+     - None. The divider runs 20 cycles in 256, and running it always
+       keeps one schedule. ``UPDATE_CYCLES`` still shows that every
+       completed update kept to it.
+     - bench runs read ``UPDATE_CYCLES``
+     - accepted
+
 Open rows
 ---------
 
 One row is open. C5 is a known limitation of the 24-bit covariance at
-s = 12 with a single tone, for which this revision has no fix.
+s = 11 and 12 with a single tone, for which this revision has no fix. K2,
+the precision of the excited block when unexcited rows hold the shared
+exponent, is accepted for the same reason.

@@ -4,9 +4,9 @@ RLS engine
 The RLS engine (``sic_rls``) fits the twelve PA model coefficients w to the
 observation path by exponentially weighted recursive least squares. It runs
 one update for every 16 windows. Each update reads the inverse covariance P
-once (pass A), computes the gain, and writes P back once (pass E), so an
-update takes 224 or 238 ``clk`` cycles and always ends before the next
-capture, 256 cycles later.
+(pass A), computes the gain, and reads and writes P once more (pass E), so an
+update takes 238 ``clk`` cycles and always ends before the next capture,
+256 cycles later.
 
 The engine contains five units:
 
@@ -56,7 +56,10 @@ exactly and is bit-exact with the RTL.
      - U / 2^17
    * - P_ij
      - 24-bit signed mantissa M, I and Q, one exponent e_P for the matrix
-     - M · 2^e_P
+     - M · 2^e_P / g
+   * - matrix scale g
+     - 24-bit mantissa g_m in [2^23, 2^24)
+     - g_m / 2^24
    * - pending shift
      - ``lz``, signed, -1 to 22
      - applied to M when pass A and pass E read it
@@ -66,9 +69,15 @@ exactly and is bit-exact with the RTL.
    * - q, γ
      - 24-bit mantissa in [2^23, 2^24) and exponent
      - m · 2^e
-   * - r = 1/γ, t = 1/q, c
+   * - L = λ·g
+     - 24-bit mantissa in [2^23, 2^24), exponent -24 or -25
+     - m · 2^e
+   * - r = 1/γ, c
      - 17-bit mantissa in [2^16, 2^17) and exponent (c may be 0)
      - m · 2^e
+   * - t = g·2^-s / q
+     - 19-bit quotient in (2^16, 2^18]
+     - see below
    * - α
      - 19-bit unsigned, 18 fraction bits
      - a / 2^18
@@ -83,11 +92,18 @@ exactly and is bit-exact with the RTL.
      - W / 2^15
 
 The mantissa of P keeps one guard bit. After pass E the largest written part
-lies below 2^22 in normal operation. P is initialised to M_ii = 2^21 and
-e_P = e_cap = δ_exp - 21, where δ_exp is the value of ``RLS_DELTA`` latched
-when the initialisation pass starts. The exponent e_A = e_P - lz seen by an
-update never exceeds e_cap, and the update is said to be at the cap when
-e_A = e_cap.
+lies below 2^22 in normal operation. P is initialised to M_ii = 2^21,
+g_m = 2^23 and e_P = e_cap - 1, with e_cap = δ_exp - 21, where δ_exp is the
+value of ``RLS_DELTA`` latched when the initialisation pass starts, so P
+starts at δ·I. The exponent seen by an update is e_A = e_P - lz. δ_exp runs
+from 0 to 63, so e_cap lies between -21 and 42, and every exponent is held in
+12 bits.
+
+The scale g carries the division by λ. Exponentially weighted RLS divides
+all of P by λ at every update. Here g is multiplied by λ instead, and an
+entry whose rows are below the cap keeps its stored value apart from the
+gain step. Rows at the cap are multiplied by λ in stored units, which leaves
+their true value unchanged.
 
 Update arithmetic
 -----------------
@@ -101,29 +117,43 @@ Threshold
   uu = Σ |u_j|^2 exactly. The update is skipped when ⌊uu / 2^18⌋ is below
   ``RLS_THRESH``.
 
+Scale
+  l = g_m · (2^s - 1) exactly. If rne(l, s) ≥ 2^23, L = (rne(l, s), -24) and
+  the scale is not renormalised. Otherwise L = (rne(l, s - 1), -25) and the
+  scale is renormalised at the end of the update.
+
 Pass A
   P'_ij = M_ij · 2^lz for lz ≥ 0, else rne(M_ij, 1). A_i = Σ_j P'_ij u_j
   (exact, 48 bits). With p the bit length of the largest |Re A_i| or
   |Im A_i|, sp = p - 23 and π_i = sat24(rne(A_i, sp)), e_π = e_A - 17 + sp.
   The scalar unit forms y = wᴴu = Σ conj(w_j) u_j exactly at the same time.
 
+Rows at the cap
+  Row i is at the cap when its diagonal divided by λ would pass δ/2. With
+  D_i = Re P'_ii and n_c = e_A - e_cap - 20 - e_L, row i is at the cap when
+  n_c ≥ 1 and D_i > ⌊L_m / 2^n_c⌋. The decision is made once per update from
+  the values that pass A reads, and holds for the whole of pass E. The update
+  is said to have every row at the cap when all twelve are.
+
 q and γ
-  Q = Σ_i Re(conj(u_i) π_i) exactly, so q = Q · 2^(e_π - 17). If Q ≤ 0 the
-  update is abandoned and P is reloaded (see below). Q is rounded to a 24-bit
-  mantissa. λ is the float ((2^s - 1) · 2^(24-s), -24), and γ = λ + q is the
-  correctly rounded 24-bit sum of the two floats.
+  Q = Σ_i Re(conj(u_i) π_i) exactly, so q = Q · 2^(e_π - 17) in stored
+  units. If Q ≤ 0 the update is abandoned and P is reloaded (see below). Q
+  is rounded to a 24-bit mantissa, and γ = L + q is the correctly rounded
+  24-bit sum of the two floats.
 
 Reciprocals
-  For a float (m, e), the reciprocal mantissa is rne(2^40 / m), renormalised
-  to 2^16 with the exponent raised by one when it reaches 2^17, and its
-  exponent is -40 - e. r = 1/γ is always formed. At the cap t = 1/q is formed
-  first.
+  r = 1/γ has the mantissa rne(2^40 / m), renormalised to 2^16 with the
+  exponent raised by one when it reaches 2^17, and the exponent -40 - e.
+  t = rne(g_m · 2^17 / q_m) is not renormalised.
 
-Directional forgetting at the cap
-  n = s - 18 - e_t, clamped to -2..18, a = min(2^18, rne(t_m, n)) and
-  α = 2^18 - a, which is α = max(0, 1 - 2^-s/q) with 18 fraction bits. The
-  product r_m · α is rounded to a 17-bit mantissa c_m with
-  e_c = e_r - 18 + shift, and c = 0 when α = 0. Off the cap c = r.
+Directional forgetting
+  In an update in which every row is at the cap, n = s + 23 + e_q, clamped
+  to -2..19, a = min(2^18, rne(t, n)) and α = 2^18 - a, which is
+  α = max(0, 1 - 2^-s/q) with 18 fraction bits, q taken in true units. In
+  every other update α = 2^18. The product r_m · α is rounded to a 17-bit
+  mantissa c_m with e_c = e_r - 18 + shift, renormalised to 2^16 with the
+  exponent raised by one when the rounding reaches 2^17. So c = r when
+  α = 2^18, and c = 0 when α = 0.
 
 Gain
   k_i = sat18(rne(π_i · c_m, 23)).
@@ -131,11 +161,34 @@ Gain
 Pass E
   For each i ≤ j, T_ij = k_i · conj(π_j) exactly. With
   n_T = e_A - (e_k + e_π) clamped to 16..44, X_ij = P'_ij - rne(T_ij, n_T).
-  Off the cap Y_ij = rne(X_ij · (2^s + 1)(2^2s + 1), 3s), the division by λ to
-  four terms of its series. At the cap Y_ij = X_ij. Y_ij is saturated to 24
-  bits, the imaginary part of Y_ii is set to zero, Y_ij is written to (i,j)
-  and conj(Y_ij) to (j,i). At the end e_P = e_A and
-  lz = max(22 - bit length of the largest written part, e_A - e_cap).
+  Then Y_ij = X_ij - rne(X_ij · z, n_z), where z depends on how many of rows
+  i and j are at the cap. With every row at the cap, z = 0 for every entry.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Rows at the cap
+       - z / 2^n_z
+       - Y_ij
+     * - none
+       - 0
+       - X_ij
+     * - one
+       - (2^(2s+3) + 2^(s+1) + 1) / 2^(3s+4)
+       - X_ij · λ^(1/2), to three terms of its series
+     * - both
+       - 1 / 2^s
+       - X_ij · λ
+
+  The three terms of the series for λ^(1/2) leave Y_ij too large by 5·2^-4s/128
+  of itself, 2^-20.7 at s = 4 and under 2^-24 from s = 5. Y_ij is saturated
+  to 24 bits, the imaginary part of Y_ii is set to zero, Y_ij is written to
+  (i,j) and conj(Y_ij) to (j,i).
+
+End of the update
+  e_P = e_A + 1 if the scale is renormalised, else e_A, and g_m = L_m. With
+  every row at the cap, e_P = e_A and g_m is kept. lz = 22 - bit length of
+  the largest written part.
 
 Coefficients
   e = sat18(rne(d · 2^17 - y, 16)) with d the observation sample (Q1.15).
@@ -144,9 +197,143 @@ Coefficients
   clamped to -20..44, and w_j = sat18(w_j + Δ_j). This is w ← w + k e* with
   k = Pu/γ.
 
+In true units the update is P ← F (P - α' k πᴴ) F with F diagonal,
+F_ii = λ^(-1/2) for a row below the cap and 1 for a row at the cap, and
+α' = α / 2^18. F is a congruence, so P stays positive definite in exact
+arithmetic. A row grows only while its diagonal stays below δ/2 · λ, so no
+diagonal passes δ, the value at initialisation, by more than the rounding
+of its own scaling (a few tens of LSB, 2^-16 of δ). Where the excited terms
+have their rows below the cap, the update is exponentially weighted RLS
+with the factor λ, whatever the rows of the unexcited terms do. With every
+row at the cap, F = I and nothing is rounded beyond the gain step, and the
+directional forgetting of α keeps q from falling below 2^-s along a
+repeated direction, as a single tone needs. That update is the at-cap
+update of release 1.4.
+
 P stays exactly Hermitian, because every off-diagonal value is computed once
 and written twice, the rounding is symmetric in sign and the diagonal is
 real.
+
+Choice of the cap
+-----------------
+
+Release 1.4 decided one cap for the whole matrix from its largest entry. A
+basis term that stays at zero keeps its row at δ, so with the fifth-order
+terms rounded to zero at low transmit levels nearly every update ran at the
+cap. There nothing was divided by λ and only the directional forgetting
+acted, so the excited directions were no longer weighted by λ and tracking
+after a change of the leakage was several times slower than exponentially
+weighted RLS.
+
+The study ``model/cap_study.py`` (run r28-study) runs variants of the engine
+that differ from the model only in the cap, in where the division by λ is
+held and in when the directional forgetting acts. Every other step is the
+model's arithmetic, and the variant with the model's settings is checked to
+give the model's P and w exactly. For tracking, each variant and a
+floating-point exponentially weighted RLS get the same quantised data. Terms
+0 to 7 are complex Gaussian at 0.3 rms, terms 8 to 11 are zero, the true
+coefficients change after 1,500 updates and the noise is 10^-4. The first
+table gives the norm of w - w_true 1,000 updates after the change at s = 8,
+against 0.0099 for the floating-point RLS. The second gives, for a single
+tone at -20 dBFS over 3,000 updates, the mean q of the last 100 updates in
+units of 2^-s and the smallest eigenvalue of P over the run in LSB of the
+mantissa (δ · 2^-21).
+
+.. list-table:: Tracking, norm of w - w_true
+   :header-rows: 1
+
+   * - Variant
+     - δ = 2^8
+     - δ = 2^12
+   * - A: one cap for the matrix (release 1.4)
+     - 0.147
+     - 0.122
+   * - B: cap for each row at δ, division by λ in each entry
+     - 0.0048
+     - 0.078
+   * - C: as B, λ held in g
+     - 0.0094
+     - 0.0036
+   * - D: as C, directional forgetting with any row at the cap
+     - 0.0060
+     - 0.0040
+   * - E: as C, directional forgetting and no scaling with every row at the cap
+     - 0.0093
+     - 0.0097
+   * - F: as E, cap for each row at δ/2 (chosen)
+     - 0.0095
+     - 0.0037
+
+.. list-table:: Single tone at -20 dBFS
+   :header-rows: 1
+
+   * - Variant
+     - q, s = 8, δ = 2^4
+     - q, s = 8, δ = 2^8
+     - q, s = 8, δ = 2^12
+     - Smallest eigenvalue, s = 8, δ = 2^12
+     - Smallest eigenvalue, s = 10, δ = 2^12
+   * - A
+     - 1.19
+     - 1.03
+     - 0.94
+     - 8.6
+     - 1.3
+   * - B
+     - 0.044
+     - 1.86
+     - 9.46
+     - -1.7
+     - -247
+   * - C
+     - 0.026
+     - 1.90
+     - 8.58
+     - -512
+     - -4.2
+   * - D
+     - 1.02
+     - 6.04
+     - 7.70
+     - -135,753
+     - -3,802
+   * - E
+     - 1.02
+     - 5.95
+     - 11.99
+     - -19,022
+     - -1,846
+   * - F
+     - 1.10
+     - 1.02
+     - 0.93
+     - 8.5
+     - 1.7
+
+A cap for each row restores the weighting by λ (B), but with the division by
+λ in each entry it fails at δ = 2^12. The excited block then lies about 2^16
+below the rows at δ, so its growth by 1/λ in each update is under half an
+LSB and is rounded away, while the occasional larger decrement is not. P
+drifts low in some directions and tracking slows. Holding λ in the scale g
+(C) moves that growth into one register, and the only per-entry rounding
+left on the excited block is the gain step.
+
+A single tone breaks C in two ways. With every row at the cap nothing is
+forgotten, and q decays as in row S3 of the design review (0.026 at
+δ = 2^4). Where the rows hover at δ, every update moves some of them below
+it, those rows grow by 1/λ, and a negative eigenvalue that rounding has left
+in a direction the tone does not excite grows with them. Nothing detects it,
+because q is formed only along u. Directional forgetting (D, E) cures the
+first but not the second. Deciding the cap at δ/2 (F) keeps the rows of an
+unexcited direction that is spread over several terms firmly at the cap, so
+the tone's updates run with every row at the cap. Those updates scale
+nothing and keep g, which makes them release 1.4's at-cap update, and the
+tone settles as it did there. Rows that regain excitation fall below δ/2
+and are weighted by λ as in C.
+
+The chosen cap passes the rule of the model tests at s = 4, 8 and 12 and
+δ = 2^8 and 2^12, and holds P positive definite for the tone in every case
+of the study.
 
 Memory layout
 -------------
@@ -213,15 +400,18 @@ copies that the sequencer registers from the next count, one for each part of
 each multiplier operand that they steer (two in each P-unit, two in the scalar
 unit).
 
-The 1/λ steps of pass E take s as a one-hot pick that is cleared at the cap.
-Each P-unit decodes it once from s and the cap flag and copies it for every
-step, part and half word. Both change only at a capture, and pass E reads them
-more than 80 cycles later. Each P-unit also rounds the negated imaginary part
+Each P-unit keeps the diagonal values of its own rows as pass A reads them
+and compares them with the threshold ⌊L_m / 2^n_c⌋ once that is formed, well
+before pass E. The two units exchange their six flags. The λ steps of pass E
+take their shifts as one-hot picks, registered for each slot from the slot's
+two flags and s as the slot enters the pipeline, so that the adders see only
+flop outputs. Each P-unit also rounds the negated imaginary part
 of its result beside the result, so the conjugate written to (j,i), in its own
 bank or in the other, needs no negation. The normaliser shift reaches each part
 of each P-unit from a register of its own.
 
-γ = λ + q is added in floating point. Both roundings of q, with and without
+γ = L + q is added in floating point, with the exponent of L at -24 or
+-25. Both roundings of q, with and without
 the carry out of the mantissa, have their exponent formed beside the rounding,
 and from each the order of the two operands and the alignment shift, held at
 27, are prepared one cycle ahead; the rounding stage then only picks one pair,
@@ -260,16 +450,16 @@ modulo 16. u is taken from the basis output at the end of cycle 0.
    * - 85 to 95, decision in 97
      - q, indefinite check
      - P-units, scalar unit
-   * - 99 to 119 (at the cap)
-     - t = 1/q
+   * - 99 to 119
+     - t = g·2^-s / q
      - divider
-   * - 102 to 122, or 119 to 139 at the cap
+   * - 119 to 139
      - r = 1/γ
      - divider
-   * - 139 to 145 (at the cap)
+   * - 139 to 145
      - α, c = r·α
      - scalar unit
-   * - 123 to 132, or 145 to 154 at the cap
+   * - 145 to 154
      - k, six rows a unit
      - P-units
    * - 136, data in 139, decision in 140
@@ -278,17 +468,15 @@ modulo 16. u is taken from the basis output at the end of cycle 0.
    * - 141 to 166
      - e, ρ, coefficient steps
      - scalar unit
-   * - 141 to 224, or 155 to 238 at the cap
+   * - 155 to 238
      - pass E, 72 slots, writes from slot + 12
      - P-units
 
 Pass E starts after the decision on d, so an invalid d abandons the update
-before any write. The update takes 224 cycles (capture to the last pass E
-write) off the cap and 238 at the cap, against the bound of 256. The cap
-costs the second division (20 cycles) and the product r·α (6 cycles), less
-the 12 cycles by which pass E already waited for d. The next capture comes
-256 cycles after the last, so the margin is 18 cycles, and pass A of the next
-update never meets a write of pass E.
+before any write. The update takes 238 cycles from the capture to the last
+pass E write, against the bound of 256. The next capture comes 256 cycles
+after the last, so the margin is 18 cycles, and pass A of the next update
+never meets a write of pass E.
 
 Observation read
 ----------------
@@ -312,7 +500,7 @@ ends, so a write to them acts from the next capture.
 
 A ``restart`` pulse in cycle c is taken at the end of cycle c + 1. The take
 abandons a running update (no further P or w write), latches ``RLS_DELTA``,
-sets e_P = e_cap and lz = 0, clears w at the end of cycle c + 2 and starts the
+sets e_P = e_cap - 1, g_m = 2^23 and lz = 0, clears w at the end of cycle c + 2 and starts the
 initialisation pass, which writes δ·I to both banks in cycles c + 3 to
 c + 74 (one word a bank a cycle). A restart taken in the same cycle as a skip,
 reload or the last write of an update wins, and the update counts as
@@ -329,7 +517,8 @@ Reload
 ------
 
 If q ≤ 0 in cycle 97 the update is abandoned, ``reload`` pulses and the
-initialisation pass runs with the latched δ, keeping w. Its writes land in
+initialisation pass runs with the latched δ, keeping w. As for a restart,
+e_P = e_cap - 1, g_m = 2^23 and lz = 0. Its writes land in
 cycles 99 to 170.
 The next capture finds the engine idle.
 
@@ -344,7 +533,7 @@ Status
    * - ``busy``
      - an update, the initialisation pass or a pending restart
    * - ``update_done``
-     - one cycle, the cycle after the last write of pass E (225 or 239)
+     - one cycle, the cycle after the last write of pass E (239)
    * - ``update_skip``
      - one cycle, in cycle 1 (frozen, or engine busy), 19 (threshold), 98
        (reload), 141 (invalid d), or c + 2 for a restart that abandons an
@@ -378,18 +567,69 @@ Limits
 ------
 
 The shared exponent gives P about 22 bits of dynamic range between its
-largest entry and its smallest eigenvalue. When δ·uᴴu exceeds about 2^15 the
-first updates after an initialisation exhaust it and P is found indefinite.
-The reload recovers, but convergence is delayed. With a complex Gaussian
-input at -10 dBFS (g3 = g5 = 3, uᴴu ≈ 2) δ = 2^16 reloads repeatedly and
-δ = 2^14 does not. With δ = 2^8 at -30 dBFS the regularisation still
-dominates the weakest direction after 400 updates, so the error stays about
-10 dB above the noise. δ = 2^12 converges to within 0.5 dB of the noise at
--10, -20 and -30 dBFS at s = 8.
+largest entry and its smallest eigenvalue. The figures below are made by
+``model/limits_study.py`` (run r28-limits) with the complex Gaussian and
+single-tone inputs of the model tests: the basis generator's gains g3 = g5 =
+g, and the tone at 0.37 rad a sample.
 
-With a single tone the engine stays at the cap. The table gives the mean of q
-over the last 100 of 3,000 updates at -20 dBFS (uᴴu ≈ 0.2), in units of 2^-s,
-where 1 is the design value.
+When δ·uᴴu is large, the first updates after an initialisation exhaust the
+range and P is found indefinite. The reload recovers, but convergence is
+delayed. With a complex Gaussian input at -10 dBFS (g = 3, uᴴu ≈ 2.3) and
+s = 8, δ = 2^16 no longer reloads in the first 400 updates (release 1.4 did
+8 times), and δ = 2^18 reloads 20 times. With δ = 2^8 at -30 dBFS (g = 10)
+the regularisation still dominates the weakest direction after 400 updates,
+so the error stays 14 dB above the noise. δ = 2^12 converges to within
+0.6 dB of the noise at -10, -20 and -30 dBFS at s = 8.
+
+Rows of unexcited terms stay at the cap and hold the shared exponent, so the
+excited block has fewer bits the further it lies below δ. With terms 0 to 3
+complex Gaussian (uᴴu = 0.4) and terms 4 to 11 at zero, the mean q over the
+last 200 of 3,000 updates, in units of 2^-s, compares with floating-point
+exponentially weighted RLS as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - s
+     - δ
+     - Floating point
+     - Engine
+     - Reloads
+   * - 8
+     - 2^8
+     - 4.06
+     - 4.13
+     - none
+   * - 8
+     - 2^12
+     - 4.06
+     - 6.46
+     - none
+   * - 8
+     - 2^16
+     - 4.06
+     - reloading
+     - 5, the first at update 591
+   * - 12
+     - 2^8
+     - 7.98
+     - 20.1
+     - none
+   * - 12
+     - 2^12
+     - 7.98
+     - 66.1
+     - none
+
+A q above the floating-point figure means that the decrement along u has
+fallen below half an LSB, so the gain stays larger than designed, tracking
+is faster and the coefficient noise is higher. Release 1.4 gave 1.43 and 3.85 at
+s = 8 and 18.0 and 58.9 at s = 12, and reloaded once at δ = 2^16.
+
+With a single tone every row stays at the cap, so its updates are those of
+release 1.4. The table gives the mean of q over the last 100 of 3,000
+updates at -20 dBFS (g = 7, uᴴu ≈ 0.2), in units of 2^-s, where 1 is the
+design value (``model/tone_table.py``, run r28-model).
 
 .. list-table::
    :header-rows: 1
@@ -399,24 +639,26 @@ where 1 is the design value.
      - δ = 2^8
      - δ = 2^12
    * - 8
-     - 1.19
-     - 1.03
-     - 0.94
-   * - 10
-     - 2.14
+     - 1.10
      - 1.02
-     - 0.65
-   * - 11
-     - 3.41
+     - 0.93
+   * - 10
+     - 1.66
      - 1.01
-     - 0.34
+     - 0.80
+   * - 11
+     - 2.42
+     - 2.07
+     - 0.50
    * - 12
-     - 5.94
-     - 4.68
-     - 9.38, with two reloads
+     - 3.95
+     - 3.59
+     - 11.47, with two reloads
 
 Above 1 the decrement along u has fallen below half an LSB of the mantissa,
 so the gain stays larger than designed and coefficient noise rises with it.
 Below 1 the rounding has taken q under 2^-s, where α = 0 and nothing raises q
 again, so tracking is slower than designed. Both get worse with s and with
-δ·uᴴu far from about 2^6, and at s = 12 no δ holds q near 2^-s.
+δ·uᴴu far from about 2^6, and at s = 12 no δ holds q near 2^-s. Over 10,000
+updates of the same tone the engine reloads 5 times at s = 12 and δ = 2^12
+(release 1.4 did 8 times), and not at all at s = 8, 10 and 11 or at δ = 2^8.

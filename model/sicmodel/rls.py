@@ -6,6 +6,7 @@ TERMS = 12
 ROWS_PER_BANK = TERMS // 2
 WORDS_PER_BANK = ROWS_PER_BANK * TERMS
 P_ONE = 1 << 21
+G_ONE_HALF = 1 << 23
 P_BITS = 24
 W_BITS = 18
 
@@ -20,11 +21,9 @@ D_READ_FRAME_CYCLE = 8
 D_READ_CYCLE = 16 * D_READ_WINDOW_OFFSET + D_READ_FRAME_CYCLE
 OBS_READ_LATENCY = 3
 D_DECISION_CYCLE = D_READ_CYCLE + OBS_READ_LATENCY + 1
-E_START_OFF_CAP = 141
-E_START_AT_CAP = 155
+E_START = 155
 E_LAST_WRITE_OFFSET = 83
-UPDATE_CYCLES_OFF_CAP = E_START_OFF_CAP + E_LAST_WRITE_OFFSET
-UPDATE_CYCLES_AT_CAP = E_START_AT_CAP + E_LAST_WRITE_OFFSET
+UPDATE_CYCLES = E_START + E_LAST_WRITE_OFFSET
 W_LAST_UPDATE_CYCLE = 166
 
 # status pulses are seen one cycle after their decision
@@ -101,7 +100,7 @@ def cround(z, shift):
 class UpdateResult:
     status: str
     cycles: int = 0
-    at_cap: bool = False
+    cap_rows: int = 0
     q: int = 0
     q_exponent: int = 0
 
@@ -119,6 +118,7 @@ class RlsEngine:
     p_exp: int = 0
     lz: int = 0
     w: list = field(default_factory=list)
+    g_m: int = G_ONE_HALF
     reloads: int = 0
 
     def __post_init__(self):
@@ -131,8 +131,9 @@ class RlsEngine:
     def init(self, delta_exp, keep_w=False):
         self.delta_exp = delta_exp
         self.p = [[(P_ONE if i == j else 0, 0) for j in range(TERMS)] for i in range(TERMS)]
-        self.p_exp = self.cap_exp
+        self.p_exp = self.cap_exp - 1
         self.lz = 0
+        self.g_m = G_ONE_HALF
         if not keep_w:
             self.w = [(0, 0)] * TERMS
 
@@ -143,8 +144,9 @@ class RlsEngine:
         return [[cround(z, -self.lz) for z in row] for row in self.p]
 
     def p_value(self, i, j):
+        """Entry (i, j) of P = M * 2^e_P / g."""
         re, im = self.p[i][j]
-        scale = 2.0 ** self.p_exp
+        scale = 2.0 ** self.p_exp / (self.g_m * 2.0**-24)
         return complex(re * scale, im * scale)
 
     def is_hermitian(self):
@@ -177,11 +179,22 @@ class RlsEngine:
         if (uu >> 18) < thresh:
             return UpdateResult("skip")
 
-        # pass a
+        # forgetting scale: L = lambda * g, renormalised to [1/2, 1) when it falls below 1/2
         lz = self.lz
         a_exp = self.p_exp - lz
-        at_cap = a_exp >= self.cap_exp
+        l_raw = self.g_m * ((1 << s) - 1)
+        renorm = rne(l_raw, s) < G_ONE_HALF
+        l_float = (rne(l_raw, s - 1), -25) if renorm else (rne(l_raw, s), -24)
+
+        # pass a
         p_shifted = self.p_read()
+        # row i is at the cap when its diagonal divided by lambda would pass delta / 2:
+        # D_i * 2^(e_A - e_cap - 20 - e_L) > L_m
+        cap_shift = a_exp - self.cap_exp - 20 - l_float[1]
+        cap_rows = 0
+        for i in range(TERMS):
+            if cap_shift >= 1 and p_shifted[i][i][0] > (l_float[0] >> cap_shift):
+                cap_rows |= 1 << i
         acc = []
         for row in p_shifted:
             re = 0
@@ -203,57 +216,66 @@ class RlsEngine:
         if q_sum <= 0:
             self.init(self.delta_exp, keep_w=True)
             self.reloads += 1
-            return UpdateResult("reload", at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+            return UpdateResult("reload", cap_rows=cap_rows, q=q_sum, q_exponent=pi_exp - 17)
         q_m, q_shift = norm(q_sum, 24)
         q_float = (q_m, pi_exp - 17 + q_shift)
-        lam = (((1 << s) - 1) << (24 - s), -24)
-        gamma = fp_add(lam, q_float)
+        gamma = fp_add(l_float, q_float)
 
         # step c
         r_m, r_exp = recip(gamma)
-        if at_cap:
-            t_m, t_exp = recip(q_float)
-            a_shift = max(-2, min(18, s - 18 - t_exp))
-            a_fix = min(1 << 18, rne(t_m, a_shift))
-            alpha = (1 << 18) - a_fix
-            product = r_m * alpha
-            if product == 0:
-                c_m, c_exp = 0, r_exp
-            else:
-                c_m, c_shift = norm(product, 17)
-                c_exp = r_exp - 18 + c_shift
+        # directional forgetting while every row is at the cap: alpha = max(0, 1 - 2^-s / q)
+        # with q = q_s / g, so 2^-s / q = g_m 2^(-24 - s) / q_s; alpha = 1 otherwise
+        quotient, remainder = divmod(self.g_m << 17, q_float[0])
+        if 2 * remainder > q_float[0] or (2 * remainder == q_float[0] and quotient & 1):
+            quotient += 1
+        a_shift = max(-2, min(19, 23 + s + q_float[1]))
+        a_fix = min(1 << 18, rne(quotient, a_shift))
+        every_row = cap_rows == (1 << TERMS) - 1
+        if not every_row:
+            a_fix = 0
+        alpha = (1 << 18) - a_fix
+        product = r_m * alpha
+        if product == 0:
+            c_m, c_exp = 0, r_exp
         else:
-            c_m, c_exp = r_m, r_exp
+            c_m, c_shift = norm(product, 17)
+            c_exp = r_exp - 18 + c_shift
 
         # observation sample
         if not d_valid:
-            return UpdateResult("abandon", at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+            return UpdateResult("abandon", cap_rows=cap_rows, q=q_sum, q_exponent=pi_exp - 17)
 
         # step d
         k = [(satsym(rne(x * c_m, 23), 18), satsym(rne(y * c_m, 23), 18)) for x, y in pi]
         k_exp = pi_exp + c_exp + 23
 
-        # pass e
+        # pass e: Y = X - rne(X * z), z = 0 (no row at the cap, or every row), 1 - lambda
+        # (both rows) or 1 - lambda^(1/2) to three terms of its series (one row)
         t_shift = max(16, min(44, a_exp - (k_exp + pi_exp)))
-        s3 = 3 * s
+        z_both = (1, s)
+        z_one = ((1 << (2 * s + 3)) + (1 << (s + 1)) + 1, 3 * s + 4)
         largest = 0
         for i in range(TERMS):
             for j in range(i, TERMS):
                 t = cround(cmul_conj_y(k[i], pi[j]), t_shift)
                 x = (p_shifted[i][j][0] - t[0], p_shifted[i][j][1] - t[1])
-                if at_cap:
-                    y = x
-                else:
-                    series = ((1 << s) + 1) * ((1 << (2 * s)) + 1)
-                    y = (rne(x[0] * series, s3), rne(x[1] * series, s3))
-                y = (satsym(y[0], P_BITS), satsym(y[1], P_BITS))
+                rows = (cap_rows >> i & 1) + (cap_rows >> j & 1)
+                if rows and not every_row:
+                    num, den = z_both if rows == 2 else z_one
+                    x = (x[0] - rne(x[0] * num, den), x[1] - rne(x[1] * num, den))
+                y = (satsym(x[0], P_BITS), satsym(x[1], P_BITS))
                 if i == j:
                     y = (y[0], 0)
                 self.p[i][j] = y
                 self.p[j][i] = (y[0], -y[1])
                 largest |= abs(y[0]) | abs(y[1])
-        self.p_exp = a_exp
-        self.lz = max(22 - largest.bit_length(), a_exp - self.cap_exp)
+        # with every row at the cap nothing grows, so P keeps its scale and needs no rounding
+        if every_row:
+            self.p_exp = a_exp
+        else:
+            self.p_exp = a_exp + int(renorm)
+            self.g_m = l_float[0]
+        self.lz = 22 - largest.bit_length()
 
         # step f
         e_re = satsym(rne((d[0] << 17) - y_re, 16), 18)
@@ -267,8 +289,7 @@ class RlsEngine:
                           sat(self.w[j][1] + sat(step[1], 20), W_BITS)))
         self.w = w_new
 
-        cycles = UPDATE_CYCLES_AT_CAP if at_cap else UPDATE_CYCLES_OFF_CAP
-        return UpdateResult("done", cycles=cycles, at_cap=at_cap, q=q_sum, q_exponent=pi_exp - 17)
+        return UpdateResult("done", cycles=UPDATE_CYCLES, cap_rows=cap_rows, q=q_sum, q_exponent=pi_exp - 17)
 
 
 def obs_window(capture_index, obs_delay):

@@ -493,7 +493,6 @@ class Engine:
         self.skip = 0
         self.reload = 0
         self.update_cycles = 0
-        self.at_cap = 0
         self.below_thresh = 0
         self.status = None
         self.captured = None
@@ -508,8 +507,7 @@ class Engine:
         return int(self.mode != self.IDLE or self.restart_pending)
 
     def last_write(self):
-        first = rls.E_START_AT_CAP if self.at_cap else rls.E_START_OFF_CAP
-        return first + rls.E_LAST_WRITE_OFFSET
+        return rls.UPDATE_CYCLES
 
     def edge(self, unit, pa_unit, frame, settings, u, ring):
         run, start, cycle, index = frame
@@ -566,7 +564,6 @@ class Engine:
                 self.count = 0
                 if capture:
                     self.mode, self.count = self.UPDATE, 1
-                    self.at_cap = int(self.math.p_exp - self.math.lz >= self.math.cap_exp)
                     uu = sum(x * x + y * y for x, y in u)
                     self.below_thresh = int((uu >> 18) < thresh)
                     self.status = None

@@ -4,7 +4,7 @@ import numpy as np
 import pytest
 
 from sicmodel.fixed import rne, sat
-from sicmodel.rls import RlsEngine, TERMS, fp_add, norm, recip
+from sicmodel.rls import G_ONE_HALF, RlsEngine, TERMS, fp_add, norm, recip
 
 PA_TRUTH = np.array([0.9, 0.12 - 0.05j, -0.04 + 0.02j, 0.01,
                      -0.15 + 0.05j, 0.03j, 0.01, 0.0,
@@ -117,8 +117,9 @@ def test_zero_input_then_convergence():
     zero = [(0, 0)] * TERMS
     for _ in range(3000):
         assert engine.update(zero, True, (0, 0), 4, 1).status == "skip"
-    assert engine.p_exp == engine.cap_exp and engine.lz == 0
+    assert (engine.p_exp, engine.lz, engine.g_m) == (engine.cap_exp - 1, 0, G_ONE_HALF)
     assert engine.p == RlsEngine(delta_exp=12).p
+    assert all(engine.p_value(i, i) == 2**12 for i in range(TERMS))
     errors, noises, _ = run_link(engine, Link(-20, 7, 7), 300, 4)
     assert errors[:5].mean() > 1000 * noises.mean()
     # misadjustment at s = 4 is about 1 + 12 / 30
@@ -133,7 +134,10 @@ def test_weak_input_held_at_cap_then_convergence():
         u, d, _ = weak.draw()
         weak_statuses.add(engine.update(u, True, d, 4, 0).status)
     assert weak_statuses == {"done"}
-    assert engine.p_exp - engine.lz <= engine.cap_exp
+
+    # while other rows are below the cap, a row at it follows the rounding of its own
+    # scaling by lambda against that of g, and can pass delta by a few tens of LSB
+    assert max(engine.p_value(i, i).real for i in range(TERMS)) <= 2**12 * (1 + 2**-16)
     assert engine.is_hermitian()
     errors, noises, _ = run_link(engine, Link(-20, 7, 7), 400, 4)
     assert errors[-200:].mean() < 2.0 * noises[-200:].mean()
@@ -153,10 +157,17 @@ def test_convergence_with_gain_shifts(level, gain):
 def tone_q_ratio(s, updates, delta_exp=8, level=-20, gain=7):
     engine = RlsEngine(delta_exp=delta_exp)
     link = Link(level, gain, gain, tone=0.37)
-    _, _, results = run_link(engine, link, updates, s)
-    tail = results[-50:]
-    assert all(r.status == "done" and r.at_cap for r in tail)
-    return np.mean([q_value(r) for r in tail]) * 2.0**s
+    tail = []
+    for n in range(updates):
+        u, d, _ = link.draw()
+
+        # q of the result is formed from M, so it is divided by g as it was before the update
+        g = engine.g_m * 2.0**-24
+        result = engine.update(u, True, d, s, 1)
+        if n >= updates - 50:
+            assert result.status == "done" and result.cap_rows
+            tail.append(q_value(result) / g)
+    return np.mean(tail) * 2.0**s
 
 
 def test_directional_forgetting_single_tone():
@@ -184,7 +195,7 @@ def test_indefinite_p_reloads_and_keeps_w():
     assert result.status == "reload"
     assert result.q < 0
     assert engine.w == w_before
-    assert engine.p_exp == engine.cap_exp and engine.lz == 0
+    assert (engine.p_exp, engine.lz, engine.g_m) == (engine.cap_exp - 1, 0, G_ONE_HALF)
     assert all(engine.p[i][j] == ((1 << 21) if i == j else 0, 0)
                for i in range(TERMS) for j in range(TERMS))
     assert engine.reloads == 1
@@ -194,11 +205,11 @@ def test_skip_freeze_and_invalid_observation():
     engine = RlsEngine(delta_exp=8)
     link = Link(-20, 7, 7)
     u, d, _ = link.draw()
-    state = (engine.p_exp, engine.lz, [row[:] for row in engine.p], list(engine.w))
+    state = (engine.p_exp, engine.lz, engine.g_m, [row[:] for row in engine.p], list(engine.w))
     assert engine.update(u, True, d, 8, 1, adapt=False).status == "frozen"
     uu = sum(x * x + y * y for x, y in u)
     assert engine.update(u, True, d, 8, (uu >> 18) + 1).status == "skip"
     assert engine.update(u, False, d, 8, uu >> 18).status == "abandon"
-    assert (engine.p_exp, engine.lz, engine.p, engine.w) == state
+    assert (engine.p_exp, engine.lz, engine.g_m, engine.p, engine.w) == state
     assert engine.update(u, True, d, 8, uu >> 18).status == "done"
-    assert engine.w != state[3]
+    assert engine.w != state[4]
