@@ -96,7 +96,7 @@ address in [11:0], WSTRB in [15:12], the AWVALID or ARVALID delay in [17:16],
 the WVALID delay in [19:18], the BREADY or RREADY delay in [21:20], and in
 [22] a mark on the read whose data give the ``update_cycles`` figure. The
 files are regenerated from the project's root with ``python3
-tests/gen_cases.py``, which takes about 15 seconds and writes about 2 MB.
+tests/gen_cases.py``, which takes about 10 seconds and writes about 3 MB.
 
 The transmit stream is complex Gaussian noise shaped by a 9-tap Hann window
 and scaled to -20 dBFS. A memory polynomial of orders 1, 3 and 5 with one
@@ -189,6 +189,11 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
        δ = 2^12 and s = 4, in which an imaginary part of P that P-unit 1
        writes lies exactly halfway between two results of the division
        by λ and rounds down to the even one.
+       After a third reset, 640 windows with δ = 2^34 (taken by a
+       restart), a transmit input of one to three counts (-94 dBFS) and a
+       threshold of 0, so that the coefficient step drops only 8 to 11
+       bits of its product. The first four coefficients are read every 64
+       windows.
      - saturation
    * - ``rounding_ties``
      - 320 windows with adaptation on and one leakage tap of -131072
@@ -202,6 +207,52 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
        pulse against the coefficients read back after the freeze and keeps
        a draw whose estimates change if that unit rounds ties up.
      - rounding
+
+The main bench holds the twelve runs that the sign-off command allows, so
+the directed runs ``tap_holdoff`` and ``cap_rows`` run in a design of their
+own at 12 taps, and at 16 and 32 taps with the other runs of that length
+(see "Other leakage FIR lengths"). The coverage and mutant checks run the
+main bench only, so these two runs do not count there.
+
+``cap_rows`` holds covariance rows at the cap in sets that change during the
+run (see "Rows at the cap" in the RLS engine description). It sets s = 4 and
+δ = 2^14, which a restart after the settings takes, and runs four phases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 52 38
+
+   * - Windows
+     - Stimulus
+     - Rows at the cap
+   * - 0 to 479
+     - Transmit magnitude at most 1200, ``g3`` 12 and ``g5`` 0. From
+       window 240 the PA output is scaled by 0.8·e^(j0.6) in the observation
+       and the receive stream, and s is 9.
+     - every row in the first four updates, then rows 8 to 11 in every
+       update, alone from window 241. The fifth-order terms are exactly
+       zero, because p2 stays below 2^22, where a5 rounds to zero at
+       ``g5`` = 0.
+   * - 480 to 799
+     - -20 dBFS, ``g3`` 5, ``g5`` 10, s = 4 and a threshold of 4
+     - rows 8 to 11 for four more updates, none from window 593
+   * - 800 to 1119
+     - Transmit magnitude at most 40 and a threshold of 0, with a restart
+       after two updates
+     - none before the restart and every row after it, because uᴴPu stays
+       below 2^-s, so α is zero and no row falls
+   * - 1120 to 1439
+     - as from window 480
+     - every row for three more updates, then the fifth-order rows leave
+       first and the first-order rows last, none from window 1393
+
+The coefficients, ``STATUS`` and the counters are read at the end of each
+phase. The generator counts the completed updates of each kind from the row
+mask that the model returns, prints the counts, and fails when a kind has
+none. At every length 19 updates have no row at the cap, 44 have some rows
+at it and others below, so that pass E writes entries with one row at the
+cap, and 24 have every row at it (run r28-bench). The run takes 23,824
+cycles at 12 taps.
 
 Resets
 ------
@@ -418,7 +469,8 @@ case files from the folder given by ``+cases=`` (``tests/cases/`` by
 default). ``scripts/design_lengths.py`` writes
 ``build/lengths/tapsN/design.json`` for each length from the design's own
 file, with the define, the length's case folder and the runs of the table
-below.
+below. A design takes at most twelve runs, so the runs past the twelfth go
+into a second design, ``build/lengths/tapsN-2/design.json``.
 
 .. list-table::
    :header-rows: 1
@@ -429,12 +481,12 @@ below.
      - Runs
    * - 12
      - ``tests/cases``
-     - ``tap_holdoff`` alone, since the main bench already has the twelve
-       runs that the sign-off command allows
+     - the runs that the main bench does not hold, ``tap_holdoff`` and
+       ``cap_rows``
    * - 16, 32
      - ``tests/cases_taps16``, ``tests/cases_taps32``
      - every run of the main bench except ``reset_min,reset_cycles``, and
-       ``tap_holdoff``
+       ``tap_holdoff`` (``tapsN``), then ``cap_rows`` (``tapsN-2``)
 
 The length sizes the shadow and active tap registers with their decode and
 reset, the hold-off decode of the front end, and the FIR's lanes, history
@@ -461,20 +513,20 @@ event's commit, 40 windows of receive output that the model does not give.
 
    * - Target
      - Work
-     - Time (run r27-taps)
+     - Time (run r28-bench)
    * - ``cases-lengths-check``
      - regenerates the 16 and 32 tap case files and fails on a difference
        from git or on a file that git does not hold
-     - 25 s
+     - 18 s
    * - ``bench-taps12``, ``bench-taps16``, ``bench-taps32``
      - ``signoff run signoff/sic.toml -D
-       design=build/lengths/tapsN/design.json --only design,bench``, failing
-       unless its exit status is zero and its report shows design and bench
-       passed
-     - 30 s, 33 s, 35 s
+       design=build/lengths/D/design.json --only design,bench`` for each
+       design D of the length, failing unless its exit status is zero and
+       its report shows design and bench passed
+     - 21 s, 37 s, 41 s
    * - ``bench-lengths``
      - the three lengths one after another
-     - 93 s
+     - 99 s
 
 Most of each bench target is the Verilator build of the testbench.
 ``make ci`` runs ``bench-taps32``, the length at which a narrow tap index
@@ -501,10 +553,12 @@ the model shares with the RTL is not found here.
 Mutants
 -------
 
-The mutant check of the sign-off command passes. On the RTL of commit
-ac5e60c it catches 30 of 30 in the main draw (two more proved equivalent) and
-19 of 20 in the control draw, with 99.2% of lines and 98.9% of branches
-covered. The survivors met on this and other revisions are listed below.
+The mutant check of the sign-off command passes. On the RTL with the cap
+decided for each row (run r28-bench) it catches 30 of 30 in the main draw
+(one more proved equivalent) and 19 of 20 in the control draw, with 98.6% of
+lines and 97.6% of branches covered. Its one survivor is the ``shift_take``
+compare in the table below, which lists the survivors met on this and other
+revisions.
 For each the RTL shows that no input can change an output, so no test can
 catch them. This is an argument from reading the RTL, not a proof, since the
 check's own proof does not finish on this design.
@@ -556,6 +610,13 @@ the RTL without assertions and counts it as a survivor.
 An earlier survivor, the write address of a sticky bit in P-unit 1, changed
 the result only on an exact rounding tie. The second segment of ``saturation``
 was added to reach that tie, and catches it.
+
+Bit 6 of the carry-save sum of the imaginary product in the scalar unit's
+multiplier stuck at 0 survived on an earlier state of the same RTL. It takes
+64 from a product whose low 18 to 26 bits the coefficient step drops in the
+other runs. The third segment of
+``saturation`` makes the gain so large that the step drops only 8 to 11
+bits, and catches it at a coefficient read.
 
 Rounding ties
 ~~~~~~~~~~~~~

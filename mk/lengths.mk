@@ -2,7 +2,10 @@
 BENCH_LENGTHS := bench-taps12 bench-taps16 bench-taps32
 LENGTH_CASE_FOLDERS := tests/cases_taps16 tests/cases_taps32
 
-.PHONY: cases-lengths cases-lengths-check bench-lengths $(BENCH_LENGTHS)
+# a design takes at most twelve runs, so 16 and 32 taps run in two designs each
+LENGTH_DESIGNS := taps12 taps16 taps16-2 taps32 taps32-2
+
+.PHONY: cases-lengths cases-lengths-check bench-lengths $(LENGTH_DESIGNS:%=bench-%)
 
 cases-lengths:
 	$(PYTHON) tests/gen_cases.py --taps 16
@@ -16,12 +19,15 @@ cases-lengths-check: cases-lengths
 
 bench-lengths: $(BENCH_LENGTHS)
 
+bench-taps16: bench-taps16-2
+bench-taps32: bench-taps32-2
+
 # With --only the verdict is SIGNOFF PARTIAL, so the report must show design and bench passed.
-$(BENCH_LENGTHS): bench-taps%:
-	$(PYTHON) scripts/design_lengths.py $*
-	signoff run $(SIGNOFF_CONFIG) -D design=build/lengths/taps$*/design.json --only design,bench \
-	  --out build/lengths/taps$*/signoff
+$(LENGTH_DESIGNS:%=bench-%): bench-%:
+	$(PYTHON) scripts/design_lengths.py $(firstword $(subst -, ,$(subst taps,,$*)))
+	signoff run $(SIGNOFF_CONFIG) -D design=build/lengths/$*/design.json --only design,bench \
+	  --out build/lengths/$*/signoff
 	@$(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
 	  failed = [name for name in ("design", "bench") if checks.get(name, {}).get("status") != "pass"]; \
 	  sys.exit(sys.argv[1] + ": not passed: " + " ".join(failed) if failed else 0)' \
-	  build/lengths/taps$*/signoff/report.json
+	  build/lengths/$*/signoff/report.json

@@ -9,6 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from sicmodel.datapath import A_LIMIT, fracdelay_taps  # noqa: E402
+from sicmodel.rls import TERMS  # noqa: E402
 from sicmodel.top import Sic  # noqa: E402
 
 MAGIC = 0x51C0CA5E
@@ -94,6 +95,8 @@ class Case:
     def __init__(self, name):
         self.name = name
         self.records = []
+        self.update = None
+        self.updates = []
 
     def add(self, cycle, kind, argument=0, data=0):
         self.records.append((int(cycle), kind, argument & 0xFFFFFF, data & 0xFFFFFFFF))
@@ -238,6 +241,8 @@ def simulate(case):
     end_cycle = ends[0][0]
 
     top = Sic(LEAK_TAPS)
+    case.updates = []
+    record_updates(top, case)
     pins = {port: 0 for port in INPUT_PORTS}
     pins["s_axi_bready"] = 1
     pins["s_axi_rready"] = 1
@@ -287,10 +292,23 @@ def simulate(case):
         else:
             master.drive(pins)
         out = top.step(dict(pins, aclk_edge=cycle % 2 == 0))
+        if top.engine.done:
+            case.updates.append(case.update)
 
     if master.write_active or master.read_active or master.write_queue or master.read_queue:
         raise ValueError(f"{case.name}: axi transfers still open at the end")
     return records, received, responses
+
+
+def record_updates(top, case):
+    math = top.engine.math
+    update = math.update
+
+    def recorded(*arguments):
+        case.update = update(*arguments)
+        return case.update
+
+    math.update = recorded
 
 
 def idle_outputs():
@@ -334,6 +352,8 @@ def main():
         write_hex(out / f"{name}.axi.hex", responses)
         samples = sum(1 for record in received if record[1] == KIND_RXOUT)
         print(f"{name}: {records[-1][0]} cycles, {samples} rx_out samples, {len(responses)} axi responses")
+        if name in REACHES:
+            REACHES[name](case)
 
 
 # signals
@@ -849,6 +869,20 @@ def saturation(case):
     t0 = even(cycle + 20)
     streams(case, t0, tx, obs, rx)
     cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS)
+
+    # largest coefficient gain: with delta = 2^34 and a transmit input of one to three counts the
+    # coefficient step drops only 8 to 11 bits, so its low product bits reach w
+    rng = np.random.default_rng(55)
+    windows = 16 * 40
+    cycle = boot(case, cycle + 40)
+    tx, obs, rx, taps = link(rng, windows, dbfs=-94.0)
+    writes = settings(delay=TX_DELAY, phase=TX_PHASE, taps=taps, s=4, delta=34, thresh=0)
+    cycle = program(case, cycle + 2, writes + [(CTRL, CANCEL | ADAPT | RESTART)])
+    t0 = even(cycle + 20)
+    streams(case, t0, tx, obs, rx)
+    for window in range(64, windows, 64):
+        read_all(case, t0 + WINDOW * window, COEFS[:8])
+    cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS)
     case.end(cycle + 60)
 
 
@@ -1004,6 +1038,70 @@ def tap_holdoff(case):
     cycle = read_all(case, t0 + WINDOW * windows, [STATUS, CTRL, TAP_BASE, TAP_BASE + 8 * (LEAK_TAPS - 1) + 4])
     case.end(cycle + 60)
 
+
+def cap_rows(case):
+    rng = np.random.default_rng(24)
+    phases = {"fifth": 480, "nominal": 320, "low": 320, "again": 320}
+    windows = sum(phases.values())
+    first = dict(zip(phases, np.cumsum([0] + list(phases.values()))))
+    cycle = boot(case)
+
+    # below a magnitude of 2048, p2 stays under 2^22, where a5 rounds to zero at g5 = 0
+    x = uplink(rng, windows, -20.0)
+    fifth = slice(0, first["nominal"])
+    low = slice(first["low"], first["again"])
+    x[fifth] *= 1200 / 32768 / np.max(np.abs(x[fifth]))
+    x[low] *= 40 / 32768 / np.max(np.abs(x[low]))
+
+    # the pa changes gain and phase halfway through the first phase
+    z = power_amplifier(x)
+    change = phases["fifth"] // 2
+    z[change:] *= 0.8 * np.exp(0.6j)
+    taps = leakage_channel(rng)
+    leak = np.convolve(delayed(z, RX_LAG), taps)[:windows]
+    wanted = 10 ** (-60 / 20) * (rng.standard_normal(windows) + 1j * rng.standard_normal(windows))
+    tx, obs, rx = quantize(x), quantize(delayed(z, OBS_LAG)), quantize(leak + wanted)
+
+    # delta is latched by the initialisation pass, so a restart follows the settings
+    writes = settings(delay=TX_DELAY, phase=TX_PHASE, g3=12, g5=0, taps=taps, s=4, delta=14)
+    writes.append((CTRL, CANCEL | ADAPT | RESTART))
+    cycle = program(case, cycle + 2, writes)
+    t0 = even(cycle + 20)
+    streams(case, t0, tx, obs, rx)
+
+    def before(window):
+        return t0 + WINDOW * window - 100
+
+    case.write(before(change), RLS_LAMBDA, 9)
+    read_all(case, before(first["nominal"]) - 400, [STATUS, UPDATE_COUNT] + COEFS)
+
+    # nominal level and gains
+    nominal = [(GAIN, G3 | (G5 << 8)), (RLS_LAMBDA, 4), (RLS_THRESH, THRESH), (CTRL, CANCEL | ADAPT | COMMIT)]
+    program(case, before(first["nominal"]), nominal)
+    read_all(case, before(first["low"]) - 400, [STATUS, UPDATE_COUNT] + COEFS)
+
+    # low level, threshold off and a restart once the fractional delay holds only low samples
+    case.write(before(first["low"]), RLS_THRESH, 0)
+    case.write(before(first["low"] + 32), CTRL, CANCEL | ADAPT | RESTART)
+    read_all(case, before(first["again"]) - 400, [STATUS, UPDATE_COUNT, SKIP_COUNT] + COEFS[:4])
+
+    program(case, before(first["again"]), nominal)
+    cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS)
+    case.end(cycle + 60)
+
+
+def cap_kinds(case):
+    kinds = {"no row": 0, "some rows": 0, "every row": 0}
+    for result in case.updates:
+        rows = bin(result.cap_rows).count("1")
+        kinds["no row" if rows == 0 else "every row" if rows == TERMS else "some rows"] += 1
+    counts = ", ".join(f"{kind} at the cap {count}" for kind, count in kinds.items())
+    print(f"{case.name}: completed updates with {counts}")
+    missing = [kind for kind, count in kinds.items() if count == 0]
+    if missing:
+        sys.exit(f"{case.name}: no completed update with {' or '.join(missing)} at the cap")
+
+
 CASES = {
     "workload": workload,
     "frozen": frozen,
@@ -1018,7 +1116,11 @@ CASES = {
     "saturation": saturation,
     "rounding_ties": rounding_ties,
     "tap_holdoff": tap_holdoff,
+    "cap_rows": cap_rows,
 }
+
+# a case that must reach given states of the model fails the generation when it misses one
+REACHES = {"cap_rows": cap_kinds}
 
 # reset_min carries reset_cycles, which is judged by its own rules and not the model
 LENGTH_CASES = [name for name in CASES if name != "reset_min"]
