@@ -75,7 +75,6 @@ module sic_rls (
   logic        q_take;
   logic        div_start;
   logic        div_gamma;
-  logic        c_from_r;
   logic        c_issue;
   logic        c_take;
   logic        d_take;
@@ -94,7 +93,6 @@ module sic_rls (
   logic [3:0]  slot_col;
   logic [3:0][7:0] q_pick;
   logic [1:0][11:0] term_pick;
-  logic        at_cap;
   logic        below_thresh;
   logic        q_nonpositive;
   logic        d_valid;
@@ -110,7 +108,6 @@ module sic_rls (
     .adapt_en          (adapt_en),
     .restart           (restart),
     .obs_delay         (obs_delay),
-    .at_cap            (at_cap),
     .below_thresh      (below_thresh),
     .q_nonpositive     (q_nonpositive),
     .d_valid           (d_valid),
@@ -128,7 +125,6 @@ module sic_rls (
     .q_take            (q_take),
     .div_start         (div_start),
     .div_gamma         (div_gamma),
-    .c_from_r          (c_from_r),
     .c_issue           (c_issue),
     .c_take            (c_take),
     .d_take            (d_take),
@@ -164,11 +160,15 @@ module sic_rls (
   logic [3:0]         s_copy;
   logic [16:0]        c_mant;
   logic [23:0]        q_mant;
-  logic signed [11:0] q_expo;
   logic [23:0]        gamma_mant;
   logic signed [11:0] gamma_expo;
-  logic [16:0]        quot_mant;
+  logic [18:0]        quot_mant;
   logic signed [11:0] quot_expo;
+  logic [23:0]        g_mant;
+  logic [22:0]        cap_limit;
+  logic [5:0]         cap_rows0;
+  logic [5:0]         cap_rows1;
+  logic               all_at_cap;
   logic [47:0]        a_peak0;
   logic [47:0]        a_peak1;
   logic signed [47:0] q_part0;
@@ -183,6 +183,8 @@ module sic_rls (
   logic [47:0]        pi_new1;
   logic [215:0]       u_ring_i;
   logic [215:0]       u_ring_q;
+
+  assign all_at_cap = &{cap_rows1, cap_rows0};
 
   sic_rls_scalar u_scalar (
     .clk           (engine_clk),
@@ -209,7 +211,6 @@ module sic_rls (
     .shift_take    (shift_take),
     .q_take        (q_take),
     .c_issue       (c_issue),
-    .c_from_r      (c_from_r),
     .c_take        (c_take),
     .d_take        (d_take),
     .rho_issue     (rho_issue),
@@ -226,18 +227,16 @@ module sic_rls (
     .pi_new1       (pi_new1),
     .pi_i          (pi_i),
     .pi_q          (pi_q),
-    .t_mant        (quot_mant),
-    .t_expo        (quot_expo),
-    .r_mant        (quot_mant),
+    .forget_quot   (quot_mant),
+    .r_mant        (quot_mant[16:0]),
     .r_expo        (quot_expo),
     .q_mant        (q_mant),
-    .q_expo        (q_expo),
     .gamma_mant    (gamma_mant),
     .gamma_expo    (gamma_expo),
+    .g_mant        (g_mant),
     .obs_valid     (rd_valid),
     .obs_i         (rd_i),
     .obs_q         (rd_q),
-    .at_cap        (at_cap),
     .below_thresh  (below_thresh),
     .q_nonpositive (q_nonpositive),
     .d_valid       (d_valid),
@@ -246,6 +245,8 @@ module sic_rls (
     .pi_shift      (pi_shift),
     .norm_shift    (norm_shift),
     .t_shift       (t_shift),
+    .cap_limit     (cap_limit),
+    .all_at_cap    (all_at_cap),
     .c_mant        (c_mant),
     .w_i           (w_next_i),
     .w_q           (w_next_q)
@@ -256,8 +257,10 @@ module sic_rls (
     .rst_n     (rst_n),
     .kill      (kill),
     .start     (div_start),
+    .normalise (div_gamma),
+    .dividend  (div_gamma ? 24'd8388608 : g_mant),
     .mant      (div_gamma ? gamma_mant : q_mant),
-    .expo      (div_gamma ? gamma_expo : q_expo),
+    .expo      (gamma_expo),
     .quot_mant (quot_mant),
     .quot_expo (quot_expo)
   );
@@ -289,7 +292,9 @@ module sic_rls (
     .norm_shift     (norm_shift[1:0]),
     .t_shift        (t_shift),
     .s              (s_copy),
-    .at_cap         (at_cap),
+    .cap_limit      (cap_limit),
+    .other_cap_rows (cap_rows1),
+    .cap_rows       (cap_rows0),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),
@@ -331,7 +336,9 @@ module sic_rls (
     .norm_shift     (norm_shift[3:2]),
     .t_shift        (t_shift),
     .s              (s_copy),
-    .at_cap         (at_cap),
+    .cap_limit      (cap_limit),
+    .other_cap_rows (cap_rows0),
+    .cap_rows       (cap_rows1),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),

@@ -3,13 +3,16 @@ module sic_rls_div (
   input  logic               rst_n,
   input  logic               kill,
   input  logic               start,
+  input  logic               normalise,
+  input  logic [23:0]        dividend,
   input  logic [23:0]        mant,
   input  logic signed [11:0] expo,
-  output logic [16:0]        quot_mant,
+  output logic [18:0]        quot_mant,
   output logic signed [11:0] quot_expo
 );
 
   logic               busy;
+  logic               normalise_held;
   logic [23:0]        divisor;
   logic [25:0]        remainder;
   logic [17:0]        quotient;
@@ -37,8 +40,9 @@ module sic_rls_div (
   // one quotient bit a cycle, from 2^17 down to 2^0
   always_ff @(posedge clk) begin
     if (start) begin
+      normalise_held <= normalise;
       divisor <= mant;
-      remainder <= 26'd8388608;
+      remainder <= 26'(dividend);
       quotient <= '0;
       count <= '0;
     end else if (busy) begin
@@ -69,13 +73,16 @@ module sic_rls_div (
   assign round_up = remainder > 26'(divisor) || (remainder == 26'(divisor) && quotient[0]);
   assign rounded = 19'(quotient) + 19'(round_up);
 
+  // a quotient that is not normalised keeps its carry and leaves the exponent alone
   always_ff @(posedge clk) begin
     if (rounding) begin
-      if (rounded[17]) begin
-        quot_mant <= 17'd65536;
+      if (!normalise_held) begin
+        quot_mant <= rounded;
+      end else if (rounded[17]) begin
+        quot_mant <= 19'd65536;
         quot_expo <= base_expo_up;
       end else begin
-        quot_mant <= rounded[16:0];
+        quot_mant <= 19'(rounded[16:0]);
         quot_expo <= base_expo;
       end
     end

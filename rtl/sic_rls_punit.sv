@@ -26,7 +26,9 @@ module sic_rls_punit #(
   input  logic [1:0][5:0]     norm_shift,
   input  logic [5:0]          t_shift,
   input  logic [3:0]          s,
-  input  logic                at_cap,
+  input  logic [22:0]         cap_limit,
+  input  logic [5:0]          other_cap_rows,
+  output logic [5:0]          cap_rows,
   input  logic [16:0]         c_mant,
 
   input  logic [287:0]        pi_i,
@@ -120,6 +122,15 @@ module sic_rls_punit #(
     assign pi_im[j] = pi_q[24*j +: 24];
   end
 
+  // rows at the cap, this bank's and a copy of the other's, in row order
+  // with every row at the cap no slot is scaled
+  logic [5:0] other_rows;
+  logic       every_row;
+
+  function automatic logic row_flag(input logic [5:0] rows, input logic [3:0] row);
+    return row < 4'd6 && rows[3'(row)];
+  endfunction
+
   // pass e slot decode
   logic       slot_active;
   logic [2:0] slot_k_row;
@@ -127,6 +138,7 @@ module sic_rls_punit #(
   logic [6:0] slot_addr;
   logic [1:0] slot_write;
   logic       slot_diag;
+  logic       slot_pi_cap;
 
   always_comb begin
     slot_active = 1'b0;
@@ -135,6 +147,7 @@ module sic_rls_punit #(
     slot_addr = 7'(slot_row * 12 + 2 * slot_col + BANK);
     slot_write = WRITE_NONE;
     slot_diag = 1'b0;
+    slot_pi_cap = row_flag(cap_rows, slot_col);
     case (e_phase)
       PHASE_PAIRS: begin
         slot_active = !e_half;
@@ -147,17 +160,20 @@ module sic_rls_punit #(
         slot_active = 1'b1;
         slot_write = WRITE_OWN;
         slot_diag = 1'b1;
+        slot_pi_cap = row_flag(cap_rows, 4'(slot_row));
       end
       default: begin
         if (BANK == 0) begin
           slot_active = slot_row <= 3'(slot_col);
           slot_pi_col = 4'(2 * slot_col + 1);
           slot_addr = 7'(slot_row * 12 + 2 * slot_col + 1);
+          slot_pi_cap = row_flag(other_rows, slot_col);
         end else begin
           slot_active = slot_row > 3'(slot_col);
           slot_k_row = 3'(slot_col);
           slot_pi_col = 4'(2 * slot_row);
           slot_addr = 7'(slot_col * 12 + 2 * slot_row);
+          slot_pi_cap = row_flag(other_rows, 4'(slot_row));
         end
         slot_write = slot_active ? WRITE_OWN : WRITE_CONJ_OTHER;
       end
@@ -172,7 +188,11 @@ module sic_rls_punit #(
   logic [1:0]  issue_write;
   logic        issue_diag;
   logic [5:0]  issue_k;
+  logic [1:0]  issue_cap;
   logic [11:0] pi_pick;
+  logic        slot_k_cap;
+
+  assign slot_k_cap = row_flag(cap_rows, 4'(slot_k_row));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,6 +208,7 @@ module sic_rls_punit #(
     issue_write <= slot_write;
     issue_diag <= slot_diag;
     issue_k <= 6'd1 << (3'd5 - slot_k_row);
+    issue_cap <= every_row ? 2'd0 : {slot_k_cap & slot_pi_cap, slot_k_cap ^ slot_pi_cap};
   end
 
   // pi chain entry of each operand, row 0 of the gains first
@@ -202,11 +223,13 @@ module sic_rls_punit #(
   end
 
   // pass e tags
+  // e_cap holds the slot's rows at the cap, bit 0 for one row and bit 1 for both
   logic       e_valid [E_DEPTH];
   logic       e_active [E_DEPTH];
   logic [6:0] e_addr [E_DEPTH];
   logic [1:0] e_write [E_DEPTH];
   logic       e_diag [E_DEPTH];
+  logic [1:0] e_cap [9];
 
   always_ff @(posedge clk) begin
     if (!rst_n || kill) begin
@@ -234,9 +257,17 @@ module sic_rls_punit #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    e_cap[0] <= issue_cap;
+    for (int n = 1; n < 9; n++) begin
+      e_cap[n] <= e_cap[n-1];
+    end
+  end
+
   // bank read
   logic        a_valid [3];
   logic [3:0]  a_col [3];
+  logic        a_diag [3];
   logic [47:0] read_word;
 
   always_ff @(posedge clk) begin
@@ -269,8 +300,10 @@ module sic_rls_punit #(
 
   always_ff @(posedge clk) begin
     a_col[0] <= slot_col;
+    a_diag[0] <= slot_col == 4'(2 * slot_row + BANK);
     for (int n = 1; n < 3; n++) begin
       a_col[n] <= a_col[n-1];
+      a_diag[n] <= a_diag[n-1];
     end
   end
 
@@ -303,6 +336,57 @@ module sic_rls_punit #(
   always_ff @(posedge clk) begin
     p_re <= shifted_re;
     p_im <= shifted_im;
+  end
+
+  // diagonal of each row as pass a reads it, kept for the cap test that waits for L
+  // rows arrive in order, so row r ends at entry 5 - r
+  logic               diag_take;
+  logic               diag_clk;
+  logic signed [23:0] diag [6];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || kill) begin
+      diag_take <= 1'b0;
+    end else begin
+      diag_take <= a_valid[2] && a_diag[2];
+    end
+  end
+
+  sic_clkgate u_gate_diag (.clk(clk), .en(diag_take), .test_en(scan_en), .gclk(diag_clk));
+
+  always_ff @(posedge diag_clk) begin
+    diag[0] <= p_re;
+    for (int n = 1; n < 6; n++) begin
+      diag[n] <= diag[n-1];
+    end
+  end
+
+  // a row is at the cap when its diagonal exceeds the limit; the flags settle long before pass e
+  // the limit and the other unit's flags are copied here first, so that no comparator
+  // waits for a wire from another unit
+  logic [22:0] limit;
+
+  function automatic logic above_limit(input logic signed [23:0] value, input logic [22:0] bound);
+    return !value[23] && value[22:0] > bound;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    limit <= cap_limit;
+    for (int r = 0; r < 6; r++) begin
+      cap_rows[r] <= above_limit(diag[5-r], limit);
+    end
+    other_rows <= other_cap_rows;
+    every_row <= &{cap_rows, other_rows};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && e_issue) begin
+      for (int r = 0; r < 6; r++) begin
+        assert (cap_rows[r] == above_limit(diag[5-r], cap_limit));
+      end
+      assert (other_rows == other_cap_rows);
+      assert (every_row == &{cap_rows, other_rows});
+    end
   end
 
   // multiplier operands, registered in the multipliers
@@ -650,8 +734,11 @@ module sic_rls_punit #(
     x_diff_im <= 28'(p_im) + 28'(~tg_im[0]) + 28'(!tg_up_im[0]);
   end
 
-  // divide by lambda as x + (x + (x + x/2^s)/2^s)/2^s, keeping only the half and sticky bits
+  // forgetting by the rows at the cap: Y = X - rne(z X) with z = 0 for no row, 2^-s for both
+  // and 2^-(s+1) + 2^-(2s+3) + 2^-(3s+4) for one, formed as v0 = X + X/2^(s+1),
+  // v1 = X + v0/2^(s+2) and z X = v1/2^(s+1); each step keeps only the half and sticky bits
   // of the fraction, because the shifts move every dropped bit further down
+  // the last step forms X - 1 - floor(z X), so the rounding only adds 1 or nothing
   logic signed [27:0] x_keep_re [2];
   logic signed [27:0] x_keep_im [2];
   logic signed [28:0] w_re [3];
@@ -660,31 +747,43 @@ module sic_rls_punit #(
   logic               w_half_im [3];
   logic               w_sticky_re [3];
   logic               w_sticky_im [3];
+  logic               w_odd_re;
+  logic               w_odd_im;
 
-  // one-hot pick of s (4 to 12), all clear at the cap
-  // s and at_cap change only at a capture, which finds the engine idle, and pass E reads
-  // them more than 80 cycles later, so picks two cycles behind equal them whenever they are
-  // read. Each step, part and half word has picks of its own, because one s fanned out over
-  // both P-units missed the clock.
+  // one-hot s - 4, for s from 4 to 12
+  // s changes only at a capture, which finds the engine idle, and pass E reads it more than
+  // 80 cycles later
   logic [8:0] s_decode;
-  logic [8:0] s_pick [3][2][2];
 
   always_ff @(posedge clk) begin
-    s_decode <= at_cap ? 9'd0 : 9'd1 << (s - 4'd4);
+    s_decode <= 9'd1 << (s - 4'd4);
   end
+
+  // Pick v of a step shifts by v + 5, v + 6 and v + 4 in steps 0, 1 and 2, and a clear pick
+  // adds nothing. Each pick loads from the slot's tag in the cycle before its step, so that
+  // no class decode sits in front of the adders. Each step, part and half word has picks of
+  // its own, because one s fanned out over both P-units missed the clock.
+  function automatic logic [9:0] step_pick(input int step, input logic [1:0] cap, input logic [8:0] decode);
+    if (step < 2) begin
+      return cap[0] ? {1'b0, decode} : 10'd0;
+    end
+    return cap[0] ? {decode, 1'b0} : (cap[1] ? {1'b0, decode} : 10'd0);
+  endfunction
+
+  logic [9:0] s_pick [3][2][2];
 
   for (genvar step = 0; step < 3; step++) begin : g_replica
     for (genvar part = 0; part < 2; part++) begin : g_part
       for (genvar group = 0; group < 2; group++) begin : g_group
-        logic [8:0] pick;
+        logic [9:0] pick;
 
         always_ff @(posedge clk) begin
-          pick <= s_decode;
+          pick <= step_pick(step, e_cap[5+step], s_decode);
         end
 
         always_ff @(posedge clk) begin
-          if (rst_n && e_issue) begin
-            assert (pick == (at_cap ? 9'd0 : 9'd1 << (s - 4'd4)));
+          if (rst_n && e_valid[6+step]) begin
+            assert (pick == step_pick(step, e_cap[6+step], 9'd1 << (s - 4'd4)));
           end
         end
 
@@ -694,29 +793,39 @@ module sic_rls_punit #(
   end
 
   // bits 14:0 and the rounding bits take the low picks, bits 28:15 the high ones
-  function automatic logic signed [28:0] scaled(input logic signed [28:0] value, input logic [8:0] low,
-                                                input logic [8:0] high);
+  function automatic logic signed [28:0] scaled(input logic signed [28:0] value, input logic [9:0] low,
+                                                input logic [9:0] high, input int first);
     logic signed [28:0] result;
     logic signed [28:0] shifted;
     result = '0;
-    for (int v = 0; v < 9; v++) begin
-      shifted = value >>> (v + 4);
+    for (int v = 0; v < 10; v++) begin
+      shifted = value >>> (v + first);
       result = result | (shifted & {{14{high[v]}}, {15{low[v]}}});
     end
     return result;
   endfunction
 
-  function automatic logic half_bit(input logic [28:0] value, input logic [8:0] pick);
-    return |(value[11:3] & pick);
+  function automatic logic picked_bit(input logic [28:0] value, input logic [9:0] pick, input int first);
+    logic result;
+    result = 1'b0;
+    for (int v = 0; v < 10; v++) begin
+      result = result | (value[v + first] & pick[v]);
+    end
+    return result;
   endfunction
 
-  function automatic logic dropped(input logic [28:0] value, input logic [8:0] pick);
-    logic [10:0] below;
+  function automatic logic dropped(input logic [28:0] value, input logic [9:0] pick, input int first);
+    logic [15:0] below;
+    logic        result;
     below[0] = value[0];
-    for (int k = 1; k < 11; k++) begin
+    for (int k = 1; k < 16; k++) begin
       below[k] = below[k-1] | value[k];
     end
-    return |(below[10:2] & pick);
+    result = 1'b0;
+    for (int v = 0; v < 10; v++) begin
+      result = result | (below[v + first - 2] & pick[v]);
+    end
+    return result;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -724,24 +833,33 @@ module sic_rls_punit #(
     x_keep_im[0] <= x_diff_im;
     x_keep_re[1] <= x_keep_re[0];
     x_keep_im[1] <= x_keep_im[0];
-    w_re[0] <= 29'(x_diff_re) + scaled(29'(x_diff_re), s_pick[0][0][0], s_pick[0][0][1]);
-    w_im[0] <= 29'(x_diff_im) + scaled(29'(x_diff_im), s_pick[0][1][0], s_pick[0][1][1]);
-    w_half_re[0] <= half_bit(29'(x_diff_re), s_pick[0][0][0]);
-    w_half_im[0] <= half_bit(29'(x_diff_im), s_pick[0][1][0]);
-    w_sticky_re[0] <= dropped(29'(x_diff_re), s_pick[0][0][0]);
-    w_sticky_im[0] <= dropped(29'(x_diff_im), s_pick[0][1][0]);
-    for (int n = 1; n < 3; n++) begin
-      w_re[n] <= 29'(x_keep_re[n-1]) + scaled(w_re[n-1], s_pick[n][0][0], s_pick[n][0][1]);
-      w_im[n] <= 29'(x_keep_im[n-1]) + scaled(w_im[n-1], s_pick[n][1][0], s_pick[n][1][1]);
-      w_half_re[n] <= half_bit(w_re[n-1], s_pick[n][0][0]);
-      w_half_im[n] <= half_bit(w_im[n-1], s_pick[n][1][0]);
-      w_sticky_re[n] <= dropped(w_re[n-1], s_pick[n][0][0]) || w_half_re[n-1] || w_sticky_re[n-1];
-      w_sticky_im[n] <= dropped(w_im[n-1], s_pick[n][1][0]) || w_half_im[n-1] || w_sticky_im[n-1];
-    end
+
+    w_re[0] <= 29'(x_diff_re) + scaled(29'(x_diff_re), s_pick[0][0][0], s_pick[0][0][1], 5);
+    w_im[0] <= 29'(x_diff_im) + scaled(29'(x_diff_im), s_pick[0][1][0], s_pick[0][1][1], 5);
+    w_half_re[0] <= picked_bit(29'(x_diff_re), s_pick[0][0][0], 4);
+    w_half_im[0] <= picked_bit(29'(x_diff_im), s_pick[0][1][0], 4);
+    w_sticky_re[0] <= dropped(29'(x_diff_re), s_pick[0][0][0], 5);
+    w_sticky_im[0] <= dropped(29'(x_diff_im), s_pick[0][1][0], 5);
+
+    w_re[1] <= 29'(x_keep_re[0]) + scaled(w_re[0], s_pick[1][0][0], s_pick[1][0][1], 6);
+    w_im[1] <= 29'(x_keep_im[0]) + scaled(w_im[0], s_pick[1][1][0], s_pick[1][1][1], 6);
+    w_half_re[1] <= picked_bit(w_re[0], s_pick[1][0][0], 5);
+    w_half_im[1] <= picked_bit(w_im[0], s_pick[1][1][0], 5);
+    w_sticky_re[1] <= dropped(w_re[0], s_pick[1][0][0], 6) || w_half_re[0] || w_sticky_re[0];
+    w_sticky_im[1] <= dropped(w_im[0], s_pick[1][1][0], 6) || w_half_im[0] || w_sticky_im[0];
+
+    w_re[2] <= 29'(x_keep_re[1]) + ~scaled(w_re[1], s_pick[2][0][0], s_pick[2][0][1], 4);
+    w_im[2] <= 29'(x_keep_im[1]) + ~scaled(w_im[1], s_pick[2][1][0], s_pick[2][1][1], 4);
+    w_half_re[2] <= picked_bit(w_re[1], s_pick[2][0][0], 3);
+    w_half_im[2] <= picked_bit(w_im[1], s_pick[2][1][0], 3);
+    w_sticky_re[2] <= dropped(w_re[1], s_pick[2][0][0], 4) || w_half_re[1] || w_sticky_re[1];
+    w_sticky_im[2] <= dropped(w_im[1], s_pick[2][1][0], 4) || w_half_im[1] || w_sticky_im[1];
+    w_odd_re <= picked_bit(w_re[1], s_pick[2][0][0], 4);
+    w_odd_im <= picked_bit(w_im[1], s_pick[2][1][0], 4);
   end
 
-  logic               y_up_re;
-  logic               y_up_im;
+  logic               y_add_re;
+  logic               y_add_im;
   logic               y_high_re;
   logic               y_high_im;
   logic               y_low_re;
@@ -751,12 +869,13 @@ module sic_rls_punit #(
   logic signed [23:0] y_conj_word;
 
   // rounding, with the saturation limits tested on the unrounded sum
-  assign y_up_re = w_half_re[2] & (w_sticky_re[2] | w_re[2][0]);
-  assign y_up_im = w_half_im[2] & (w_sticky_im[2] | w_im[2][0]);
-  assign y_high_re = !w_re[2][28] && (|w_re[2][27:23] || (y_up_re && &w_re[2][22:0]));
-  assign y_high_im = !w_im[2][28] && (|w_im[2][27:23] || (y_up_im && &w_im[2][22:0]));
-  assign y_low_re = w_re[2][28] && (!(&w_re[2][27:23]) || (!y_up_re && w_re[2][22:0] == '0));
-  assign y_low_im = w_im[2][28] && (!(&w_im[2][27:23]) || (!y_up_im && w_im[2][22:0] == '0));
+  // Y = w + 1 - up, where up rounds z X half to even
+  assign y_add_re = !(w_half_re[2] & (w_sticky_re[2] | w_odd_re));
+  assign y_add_im = !(w_half_im[2] & (w_sticky_im[2] | w_odd_im));
+  assign y_high_re = !w_re[2][28] && (|w_re[2][27:23] || (y_add_re && &w_re[2][22:0]));
+  assign y_high_im = !w_im[2][28] && (|w_im[2][27:23] || (y_add_im && &w_im[2][22:0]));
+  assign y_low_re = w_re[2][28] && (!(&w_re[2][27:23]) || (!y_add_re && w_re[2][22:0] == '0));
+  assign y_low_im = w_im[2][28] && (!(&w_im[2][27:23]) || (!y_add_im && w_im[2][22:0] == '0));
 
   // held through the second slot of a pair, which writes the conjugate
   logic word_clk;
@@ -771,7 +890,7 @@ module sic_rls_punit #(
     end else if (y_low_re) begin
       y_re_word <= -24'sd8388607;
     end else begin
-      y_re_word <= 24'(w_re[2]) + 24'(y_up_re);
+      y_re_word <= 24'(w_re[2]) + 24'(y_add_re);
     end
     if (e_diag[9]) begin
       y_im_word <= '0;
@@ -783,8 +902,8 @@ module sic_rls_punit #(
       y_im_word <= -24'sd8388607;
       y_conj_word <= 24'sd8388607;
     end else begin
-      y_im_word <= 24'(w_im[2]) + 24'(y_up_im);
-      y_conj_word <= 24'(~w_im[2]) + 24'(!y_up_im);
+      y_im_word <= 24'(w_im[2]) + 24'(y_add_im);
+      y_conj_word <= 24'(~w_im[2]) + 24'(!y_add_im);
     end
   end
 

@@ -25,7 +25,6 @@ module sic_rls_scalar (
   input  logic                shift_take,
   input  logic                q_take,
   input  logic                c_issue,
-  input  logic                c_from_r,
   input  logic                c_take,
   input  logic                d_take,
   input  logic                rho_issue,
@@ -44,20 +43,18 @@ module sic_rls_scalar (
   output logic [287:0]        pi_i,
   output logic [287:0]        pi_q,
 
-  input  logic [16:0]         t_mant,
-  input  logic signed [11:0]  t_expo,
+  input  logic [18:0]         forget_quot,
   input  logic [16:0]         r_mant,
   input  logic signed [11:0]  r_expo,
   output logic [23:0]         q_mant,
-  output logic signed [11:0]  q_expo,
   output logic [23:0]         gamma_mant,
   output logic signed [11:0]  gamma_expo,
+  output logic [23:0]         g_mant,
 
   input  logic                obs_valid,
   input  logic [15:0]         obs_i,
   input  logic [15:0]         obs_q,
 
-  output logic                at_cap,
   output logic                below_thresh,
   output logic                q_nonpositive,
   output logic                d_valid,
@@ -66,6 +63,8 @@ module sic_rls_scalar (
   output logic signed [5:0]   pi_shift,
   output logic [3:0][5:0]     norm_shift,
   output logic [5:0]          t_shift,
+  output logic [22:0]         cap_limit,
+  input  logic                all_at_cap,
   output logic [16:0]         c_mant,
   output logic [215:0]        w_i,
   output logic [215:0]        w_q
@@ -134,6 +133,23 @@ module sic_rls_scalar (
     return value;
   endfunction
 
+  // for the assertion only: L_m straight from its definition
+  function automatic logic [35:0] rne36(input logic [35:0] value, input logic [3:0] shift);
+    logic [35:0] kept;
+    logic        rest;
+    kept = value >> shift;
+    rest = |(value & ~({36{1'b1}} << (shift - 4'd1)));
+    return kept + 36'(value[shift - 4'd1] & (rest | kept[0]));
+  endfunction
+
+  function automatic logic [23:0] scaled_lambda(input logic [23:0] g, input logic [3:0] shift);
+    logic [35:0] product;
+    logic [23:0] high;
+    product = (36'(g) << shift) - 36'(g);
+    high = 24'(rne36(product, shift));
+    return high[23] ? high : 24'(rne36(product, shift - 4'd1));
+  endfunction
+
   // a shift distance held at 27, the width of the aligned operand
   function automatic logic [4:0] clamp27(input logic [11:0] distance);
     return distance > 12'd27 ? 5'd27 : 5'(distance);
@@ -169,33 +185,98 @@ module sic_rls_scalar (
   end
 
   logic [6:0]         y_length;
-  logic signed [11:0] lz_natural;
-  logic signed [11:0] lz_floor;
+  logic signed [5:0]  lz_natural;
+  logic signed [11:0] a_over_cap;
   logic signed [11:0] a_expo_next;
+  logic               renorm;
+  logic [23:0]        l_mant;
+  logic signed [11:0] l_expo;
 
   assign y_length = bit_length(46'(y_peak0 | y_peak1));
-  assign lz_natural = 12'sd22 - $signed({5'd0, y_length});
+  assign lz_natural = 6'sd22 - $signed(6'(y_length));
 
-  // both differences are formed every cycle, well ahead of the commit and the capture that use them
+  // both differences are formed every cycle, well ahead of the capture and the cap test that use them
   always_ff @(posedge clk) begin
-    lz_floor <= a_expo - cap_expo;
+    a_over_cap <= a_expo - cap_expo;
     a_expo_next <= p_expo - 12'(lz);
+  end
+
+  // P = M 2^e_P / g, initialised with g = 1/2
+  // with every row at the cap nothing is divided by lambda, so g and the scale of P stay
+  logic every_row;
+
+  always_ff @(posedge clk) begin
+    every_row <= all_at_cap;
   end
 
   always_ff @(posedge clk) begin
     if (init_take) begin
-      p_expo <= init_keep_w ? cap_expo : 12'(delta_exp) - 12'sd21;
+      p_expo <= (init_keep_w ? cap_expo : 12'(delta_exp) - 12'sd21) - 12'sd1;
       lz <= '0;
+      g_mant <= 24'd8388608;
     end else if (commit) begin
-      p_expo <= a_expo;
-      lz <= 6'(lz_natural > lz_floor ? lz_natural : lz_floor);
+      p_expo <= a_expo + 12'(renorm && !every_row);
+      lz <= lz_natural;
+      if (!every_row) begin
+        g_mant <= l_mant;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (cap_check) begin
       a_expo <= a_expo_next;
-      at_cap <= a_expo_next >= cap_expo;
+    end
+  end
+
+  // L = lambda g, renormalised to [1/2, 1) when it falls below 1/2
+  // rne(g (2^s - 1), s) is formed as g - rne(g, s) and rne(g (2^s - 1), s - 1) as
+  // 2g - rne(g, s - 1). Both hold for half to even, because a tie needs g even.
+  logic [21:0] scale_top;
+  logic        scale_sticky;
+  logic        scale_up;
+  logic        scale_up_low;
+  logic [23:0] l_high;
+  logic [23:0] l_low;
+
+  always_ff @(posedge clk) begin
+    scale_top <= 22'(g_mant >> (s - 4'd2));
+    scale_sticky <= |(g_mant & ~({24{1'b1}} << (s - 4'd2)));
+  end
+
+  assign scale_up = scale_top[1] & (scale_top[0] | scale_sticky | scale_top[2]);
+  assign scale_up_low = scale_top[0] & (scale_sticky | scale_top[1]);
+  assign l_high = g_mant + ~24'(scale_top >> 2) + 24'(!scale_up);
+  assign l_low = {g_mant[22:0], 1'b0} + ~24'(scale_top >> 1) + 24'(!scale_up_low);
+
+  always_ff @(posedge clk) begin
+    renorm <= !l_high[23];
+    l_mant <= l_high[23] ? l_high : l_low;
+    l_expo <= l_high[23] ? -12'sd24 : -12'sd25;
+  end
+
+  // row limit of the cap: D_i > L_m / 2^(e_A - e_cap + 4 + renorm), none below a distance of 1
+  // the limit is all ones when no row can be at the cap, which no diagonal exceeds
+  logic               cap_none;
+  logic [4:0]         cap_distance;
+  logic signed [11:0] cap_shift;
+
+  assign cap_shift = a_over_cap + 12'sd4 + 12'(renorm);
+
+  always_ff @(posedge clk) begin
+    cap_none <= cap_shift < 12'sd1;
+    cap_distance <= cap_shift > 12'sd24 ? 5'd24 : 5'(cap_shift);
+  end
+
+  always_ff @(posedge clk) begin
+    cap_limit <= cap_none ? '1 : 23'(l_mant >> cap_distance);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (c_issue || commit)) begin
+      assert (g_mant[23]);
+      assert (l_mant == scaled_lambda(g_mant, s));
+      assert (cap_limit == (cap_none ? '1 : 23'(l_mant >> cap_distance)));
     end
   end
 
@@ -512,9 +593,12 @@ module sic_rls_scalar (
   logic [6:0]         q_length;
   logic [45:0]        q_aligned;
   logic signed [11:0] q_base;
+  logic signed [11:0] offset_base;
 
+  // offset_base is q_base less the exponent of L, so the offset of q against L is formed like its exponent
   always_ff @(posedge clk) begin
     q_base <= pi_expo - 12'sd41;
+    offset_base <= pi_expo - 12'sd17 + 12'(renorm);
   end
 
   always_ff @(posedge clk) begin
@@ -538,11 +622,11 @@ module sic_rls_scalar (
     q_sticky <= q_length > 7'd25 && |(46'(q_sum) & ~({46{1'b1}} << (q_length - 7'd25)));
     q_expo_low <= q_base + 12'(q_length);
     q_expo_up <= q_base + 12'(q_length) + 12'sd1;
-    q_offset_low <= q_base + 12'(q_length) + 12'sd24;
-    q_offset_up <= q_base + 12'(q_length) + 12'sd25;
+    q_offset_low <= offset_base + 12'(q_length);
+    q_offset_up <= offset_base + 12'(q_length) + 12'sd1;
   end
 
-  // the alignment of gamma = lambda + q is decided here for both roundings of q, so that
+  // the alignment of gamma = L + q is decided here for both roundings of q, so that
   // the rounding stage only picks a swap flag and a shift amount: taken from q_offset
   // after the rounding, its sign and magnitude missed the clock through the shifter
   logic               swap_low;
@@ -554,10 +638,10 @@ module sic_rls_scalar (
   logic signed [11:0] down_low;
   logic signed [11:0] down_up;
 
-  assign up_low = q_base + 12'(q_length) + 12'sd24;
-  assign up_up = q_base + 12'(q_length) + 12'sd25;
-  assign down_low = -12'sd24 - q_base - 12'(q_length);
-  assign down_up = -12'sd25 - q_base - 12'(q_length);
+  assign up_low = offset_base + 12'(q_length);
+  assign up_up = offset_base + 12'(q_length) + 12'sd1;
+  assign down_low = -offset_base - 12'(q_length);
+  assign down_up = -12'sd1 - offset_base - 12'(q_length);
 
   always_ff @(posedge clk) begin
     swap_low <= up_low[11];
@@ -569,6 +653,7 @@ module sic_rls_scalar (
   // the rounding carries out only from a mantissa of all ones
   logic               q_up;
   logic               q_carry;
+  logic signed [11:0] q_expo;
   logic signed [11:0] q_offset;
 
   assign q_up = q_aligned[21] & (q_sticky | q_aligned[22]);
@@ -619,8 +704,7 @@ module sic_rls_scalar (
     assign align[copy] = align_copy;
   end
 
-  // gamma = lambda + q, rounded to 24 bits
-  logic [23:0]        lambda_mant;
+  // gamma = L + q, rounded to 24 bits
   logic [23:0]        greater;
   logic [26:0]        lesser_aligned;
   logic               lesser_sticky;
@@ -628,13 +712,12 @@ module sic_rls_scalar (
   logic [23:0]        lesser;
   logic [26:0]        lesser_wide;
 
-  assign lambda_mant = 24'((24'd1 << s) - 24'd1) << (5'd24 - 5'(s));
-  assign lesser = swap[1] ? q_mant : lambda_mant;
+  assign lesser = swap[1] ? q_mant : l_mant;
   assign lesser_wide = {lesser, 3'd0};
 
   always_ff @(posedge clk) begin
-    greater <= swap[0] ? lambda_mant : q_mant;
-    greater_expo <= swap[0] ? -12'sd24 : q_expo;
+    greater <= swap[0] ? l_mant : q_mant;
+    greater_expo <= swap[0] ? l_expo : q_expo;
     lesser_aligned <= lesser_wide >> align[0];
     lesser_sticky <= |(lesser_wide & ~({27{1'b1}} << align[1]));
   end
@@ -689,31 +772,37 @@ module sic_rls_scalar (
     gamma_expo <= g_expo_held + 12'(g_wide) + 12'(g_carry);
   end
 
-  // alpha = 1 - 2^-s / q at the cap, 18 fraction bits
+  // alpha = max(0, 1 - 2^-s / q) while every row is at the cap, else 1, 18 fraction bits,
+  // from the quotient g_m 2^17 / q_m
+  // the quotient holds from cycle 119 to 138, so the shift and the rounding take a cycle each
   logic signed [11:0] a_shift;
-  logic [17:0]        a_wide;
-  logic [17:0]        a_keep;
+  logic [19:0]        a_wide;
+  logic [21:0]        a_keep;
   logic               a_sticky;
-  logic [19:0]        a_value;
+  logic [20:0]        a_value;
 
   always_ff @(posedge clk) begin
-    a_shift <= clamp12(12'(s) - 12'sd18 - t_expo, -12'sd2, 12'sd18);
+    a_shift <= clamp12(q_expo + 12'sd23 + 12'(s), -12'sd2, 12'sd19);
   end
 
-  assign a_wide = {t_mant, 1'b0};
-  assign a_keep = a_wide >> 5'(a_shift);
-  assign a_sticky = |(a_wide & ~({18{1'b1}} << 5'(a_shift)));
+  assign a_wide = {forget_quot, 1'b0};
 
   always_ff @(posedge clk) begin
     if (a_shift[11]) begin
-      a_value <= 20'(t_mant) << 5'(-a_shift);
+      a_keep <= 22'(a_wide) << 5'(-a_shift);
+      a_sticky <= 1'b0;
     end else begin
-      a_value <= 20'(a_keep >> 1) + 20'(a_keep[0] & (a_sticky | a_keep[1]));
+      a_keep <= 22'(a_wide >> 5'(a_shift));
+      a_sticky <= |(a_wide & ~({20{1'b1}} << 5'(a_shift)));
     end
   end
 
   always_ff @(posedge clk) begin
-    alpha <= a_value >= 20'd262144 ? 19'd0 : 19'(20'd262144 - a_value);
+    a_value <= every_row ? 21'(a_keep >> 1) + 21'(a_keep[0] & (a_sticky | a_keep[1])) : 21'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    alpha <= a_value >= 21'd262144 ? 19'd0 : 19'(21'd262144 - a_value);
   end
 
   // c = r alpha, normalised to 17 bits
@@ -781,10 +870,7 @@ module sic_rls_scalar (
   assign c_rounded = c_length > 7'd17 ? 18'(c_keep >> 1) + 18'(c_up) : 18'(c_keep);
 
   always_ff @(posedge clk) begin
-    if (c_from_r) begin
-      c_mant <= r_mant;
-      c_expo <= r_expo;
-    end else if (c_take) begin
+    if (c_take) begin
       if (c_length == 7'd0) begin
         c_mant <= '0;
         c_expo <= r_expo;

@@ -11,7 +11,6 @@ module sic_rls_seq (
   input  logic        restart,
   input  logic [7:0]  obs_delay,
 
-  input  logic        at_cap,
   input  logic        below_thresh,
   input  logic        q_nonpositive,
   input  logic        d_valid,
@@ -31,7 +30,6 @@ module sic_rls_seq (
   output logic        q_take,
   output logic        div_start,
   output logic        div_gamma,
-  output logic        c_from_r,
   output logic        c_issue,
   output logic        c_take,
   output logic        d_take,
@@ -80,23 +78,20 @@ module sic_rls_seq (
   localparam int Q_FIRST = 85;
   localparam int Q_TAKE_CYCLE = 95;
   localparam int Q_CYCLE = 97;
-  localparam int DIV_Q_CYCLE = 99;
-  localparam int DIV_GAMMA_OFF_CAP = 102;
-  localparam int DIV_GAMMA_AT_CAP = 119;
-  localparam int C_FROM_R_CYCLE = 122;
+  localparam int DIV_FORGET_CYCLE = 99;
+  localparam int DIV_GAMMA_CYCLE = 119;
   localparam int C_ISSUE_CYCLE = 139;
   localparam int C_TAKE_CYCLE = 144;
-  localparam int K_FIRST_OFF_CAP = 123;
-  localparam int K_FIRST_AT_CAP = 145;
+  localparam int K_FIRST = 145;
   localparam int D_REQ_CYCLE = 136;
   localparam int D_TAKE_CYCLE = 139;
   localparam int D_CYCLE = 140;
   localparam int RHO_CYCLE = 142;
   localparam int W_FIRST = 147;
-  localparam int E_FIRST_OFF_CAP = 141;
-  localparam int E_FIRST_AT_CAP = 155;
+  localparam int E_FIRST = 155;
   localparam int E_SLOTS = 72;
   localparam int E_TO_LAST_WRITE = 83;
+  localparam int LAST_WRITE = E_FIRST + E_TO_LAST_WRITE;
   localparam int INIT_WRITES = 72;
 
   // ungated control
@@ -199,15 +194,12 @@ module sic_rls_seq (
     if (!rst_n) begin
       div_en <= 1'b1;
     end else begin
-      div_en <= mode_next == MODE_UPDATE && cnt_next >= 9'(DIV_Q_CYCLE - 1) && cnt_next <= 9'(C_ISSUE_CYCLE);
+      div_en <= mode_next == MODE_UPDATE && cnt_next >= 9'(DIV_FORGET_CYCLE - 1) && cnt_next <= 9'(C_ISSUE_CYCLE);
     end
   end
 
   // status pulses
-  logic [8:0] last_write;
-
-  assign last_write = at_cap ? 9'(E_FIRST_AT_CAP + E_TO_LAST_WRITE) : 9'(E_FIRST_OFF_CAP + E_TO_LAST_WRITE);
-  assign finish = mode == MODE_UPDATE && cnt == last_write;
+  assign finish = mode == MODE_UPDATE && cnt == 9'(LAST_WRITE);
   assign skip_threshold = mode == MODE_UPDATE && cnt == 9'(THRESH_CYCLE) && below_thresh;
   assign skip_reload = mode == MODE_UPDATE && cnt == 9'(Q_CYCLE) && q_nonpositive;
   assign skip_observation = mode == MODE_UPDATE && cnt == 9'(D_CYCLE) && !d_valid;
@@ -266,13 +258,18 @@ module sic_rls_seq (
     end
   end
 
+  // every completed update takes the same number of cycles
+  logic completed;
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
-      update_cycles_max <= '0;
-    end else if (finish && !take_restart && last_write > update_cycles_max) begin
-      update_cycles_max <= last_write;
+      completed <= 1'b0;
+    end else if (finish && !take_restart) begin
+      completed <= 1'b1;
     end
   end
+
+  assign update_cycles_max = completed ? 9'(LAST_WRITE) : 9'd0;
 
   assign init_take = take_restart || skip_reload;
   assign init_keep_w = !take_restart;
@@ -290,14 +287,8 @@ module sic_rls_seq (
 
   // strobes, registered from the next state so that each is seen in its own cycle
   logic upd;
-  logic cap_now;
-  logic [8:0] e_first;
-  logic [8:0] k_first;
 
   assign upd = mode_next == MODE_UPDATE;
-  assign cap_now = at_cap;
-  assign e_first = cap_now ? 9'(E_FIRST_AT_CAP) : 9'(E_FIRST_OFF_CAP);
-  assign k_first = cap_now ? 9'(K_FIRST_AT_CAP) : 9'(K_FIRST_OFF_CAP);
 
   function automatic logic in_window(input logic [8:0] value, input int first, input int count);
     return value >= 9'(first) && value < 9'(first + count);
@@ -312,7 +303,6 @@ module sic_rls_seq (
       q_take <= 1'b0;
       div_start <= 1'b0;
       div_gamma <= 1'b0;
-      c_from_r <= 1'b0;
       c_issue <= 1'b0;
       c_take <= 1'b0;
       d_take <= 1'b0;
@@ -332,22 +322,19 @@ module sic_rls_seq (
       y_issue <= upd && in_window(cnt_next, Y_FIRST, 12);
       shift_take <= upd && cnt_next == 9'(SHIFT_CYCLE);
       q_take <= upd && cnt_next == 9'(Q_TAKE_CYCLE);
-      div_start <= upd && ((cap_now && cnt_next == 9'(DIV_Q_CYCLE))
-                           || (cap_now && cnt_next == 9'(DIV_GAMMA_AT_CAP))
-                           || (!cap_now && cnt_next == 9'(DIV_GAMMA_OFF_CAP)));
-      div_gamma <= !(cap_now && (cnt_next == 9'(DIV_Q_CYCLE) || cnt_next == 9'(DIV_Q_CYCLE + 1)));
-      c_from_r <= upd && !cap_now && cnt_next == 9'(C_FROM_R_CYCLE);
-      c_issue <= upd && cap_now && cnt_next == 9'(C_ISSUE_CYCLE);
-      c_take <= upd && cap_now && cnt_next == 9'(C_TAKE_CYCLE);
+      div_start <= upd && (cnt_next == 9'(DIV_FORGET_CYCLE) || cnt_next == 9'(DIV_GAMMA_CYCLE));
+      div_gamma <= cnt_next != 9'(DIV_FORGET_CYCLE);
+      c_issue <= upd && cnt_next == 9'(C_ISSUE_CYCLE);
+      c_take <= upd && cnt_next == 9'(C_TAKE_CYCLE);
       d_take <= upd && cnt_next == 9'(D_TAKE_CYCLE);
       rho_issue <= upd && cnt_next == 9'(RHO_CYCLE);
       w_issue <= upd && in_window(cnt_next, W_FIRST, 12);
-      commit <= upd && cnt_next == e_first + 9'(E_TO_LAST_WRITE);
+      commit <= upd && cnt_next == 9'(LAST_WRITE);
       a_issue <= upd && in_window(cnt_next, A_FIRST, 72);
       norm_issue <= upd && in_window(cnt_next, NORM_FIRST, 6);
       q_issue <= upd && in_window(cnt_next, Q_FIRST, 6);
-      k_issue <= upd && cnt_next >= k_first && cnt_next < k_first + 9'd6;
-      e_next <= upd && cnt_next >= e_first - 9'd1 && cnt_next < e_first - 9'd1 + 9'(E_SLOTS);
+      k_issue <= upd && in_window(cnt_next, K_FIRST, 6);
+      e_next <= upd && in_window(cnt_next, E_FIRST - 1, E_SLOTS);
       init_write <= mode_next == MODE_INIT && cnt_next <= 9'(INIT_WRITES);
       rd_req <= upd && cnt_next == 9'(D_REQ_CYCLE);
     end
@@ -426,15 +413,15 @@ module sic_rls_seq (
   assign running = mode == MODE_UPDATE;
   assign slot_start = capture || init_take;
   assign norm_slot = running && in_window(cnt, NORM_FIRST - 1, 6);
-  assign gain_slot = running && cnt + 9'd1 >= k_first && cnt + 9'd1 < k_first + 9'd6;
-  assign e_start = running && cnt == e_first - 9'd2;
+  assign gain_slot = running && in_window(cnt, K_FIRST - 1, 6);
+  assign e_start = running && cnt == 9'(E_FIRST - 2);
 
   always_ff @(posedge clk) begin
     if (rst_n && checking) begin
       assert (slot_start == ((upd && cnt_next == 9'(A_FIRST)) || (mode_next == MODE_INIT && cnt_next == 9'd1)));
       assert (slot_start || norm_slot == (upd && in_window(cnt_next, NORM_FIRST, 6)));
-      assert (slot_start || gain_slot == (upd && cnt_next >= k_first && cnt_next < k_first + 9'd6));
-      assert (slot_start || e_start == (upd && cnt_next == e_first - 9'd1));
+      assert (slot_start || gain_slot == (upd && in_window(cnt_next, K_FIRST, 6)));
+      assert (slot_start || e_start == (upd && cnt_next == 9'(E_FIRST - 1)));
     end
   end
 
@@ -454,7 +441,7 @@ module sic_rls_seq (
     end else if (norm_slot) begin
       slot_row <= 3'(cnt - 9'(NORM_FIRST - 1));
     end else if (gain_slot) begin
-      slot_row <= 3'(cnt + 9'd1 - k_first);
+      slot_row <= 3'(cnt - 9'(K_FIRST - 1));
     end else if (e_start) begin
       slot_row <= 3'd0;
       slot_col <= 4'd1;
