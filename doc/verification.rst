@@ -185,10 +185,11 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
    * - ``saturation``
      - Full-scale transmit, observation and receive values, a receive
        sample in every cycle, taps and gain shifts at their limits, and
-       s = 4. After a second reset, 640 windows at -10 dBFS with
-       δ = 2^12 and s = 4, in which an imaginary part of P that P-unit 1
-       writes lies exactly halfway between two results of the division
-       by λ and rounds down to the even one.
+       s = 4. After a second reset, 640 windows at -10 dBFS and s = 4.
+       This segment writes δ = 2^12 but no restart takes it, so the engine
+       keeps δ = 2^8. It was made for a rounding tie in the division by λ
+       of release 1.4, which the corrected arithmetic no longer has, and
+       whether it still reaches a tie was not checked.
        After a third reset, 640 windows with δ = 2^34 (taken by a
        restart), a transmit input of one to three counts (-94 dBFS) and a
        threshold of 0, so that the coefficient step drops only 8 to 11
@@ -492,9 +493,10 @@ The length sizes the shadow and active tap registers with their decode and
 reset, the hold-off decode of the front end, and the FIR's lanes, history
 and quiet count (LEAK_TAPS + 1 windows). Every run that loads taps, commits
 or lets the FIR go quiet therefore depends on it, so the other lengths keep
-the whole set. ``reset_min,reset_cycles`` is left out to stay within twelve
+the whole set. ``reset_min,reset_cycles`` was left out to stay within twelve
 runs, because ``reset_cycles`` is judged by length-free rules and
-``reset_min`` loads only four taps. The twelve runs simulate in 3.3 s at
+``reset_min`` loads only four taps. The second design of each length now has
+room for it, and it has not been added yet. The twelve runs simulate in 3.3 s at
 16 taps and 3.5 s at 32 (run r27-taps).
 
 ``tap_holdoff`` adapts for 280 windows, freezes the engine, and then writes
@@ -544,11 +546,16 @@ simulation covers, and WSTRB is 0xF except in the strobe part of
 ``collisions``. The convergence of the RLS engine over thousands of updates,
 the zero-input case of R8 and the single-tone limit of C5 need far more
 cycles than the testbench can spend and are left to the model's own tests.
-The rounding carries of the γ mantissa and of the divider quotient are not
-reached. The saturation of a coefficient step, which the scalar unit now
-detects from registered masks in place of a bit-length search, is rarely
-reached by the runs and has no targeted test of its own. The expected values are only as right as the model, so a fault that
-the model shares with the RTL is not found here.
+In the RLS engine the runs do not reach the lz = -1 shift on read, the
+saturation of a pass E result, the renormalising carry of the divider, the
+rounding carries of q, γ and c, or c = 0. A diagonal exactly equal to the
+row limit of the cap is not reached either (the closest is 515 LSB away, in
+``workload``), so a comparison that took ≥ for > would go unseen. The
+saturation of a coefficient step, which the scalar unit detects from
+registered masks in place of a bit-length search, is rarely reached by the
+runs and has no targeted test of its own. The expected values are only as
+right as the model, so a fault that the model shares with the RTL is not
+found here.
 
 Mutants
 -------

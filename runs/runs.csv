@@ -79,3 +79,7 @@ r27,make signoff of a291608 from a clean checkout: synthesis equal to r26 byte f
 r27,global route and its repair,global route repair,9.4,0.0,8.9,0,,,r27-release.rst
 r27,detailed route (12 threads; 74 min; 40.4 GB); extracted; ECO,ECO,21.6,0.0,7.9,,0,,r27-release.rst
 r27,sign-off run in make signoff (--release; 30 min beside two view sessions and the power check): SIGNOFF PASS; 29 checks pass with lock and record compared; benches of 12 16 and 32 taps; range check; views-readback; views-faults and every own check pass (release 1.4),sign-off,21.6,0.0,7.9,,0,18433,r27-release.rst
+r28-study,"model of 73d1bb2 and five variants of its cap (model/cap_study.py)","model study: tracking after a change, norm of w - w_true at +1,000 updates, s = 8: release 1.4's cap 0.147 / 0.122 at delta 2^8 / 2^12, the chosen cap 0.0095 / 0.0037, floating point 0.0099; single tone s = 10 delta 2^12: smallest eigenvalue +1.7 LSB with the chosen cap, -1,846 with the cap at delta",,,,,,,r28-study.rst
+r28-limits,"model of 73d1bb2 and release 1.4's model (model/limits_study.py)","model study: reloads by delta at -10 dBFS; error against noise by level; q against floating point with terms 4 to 11 at zero; single-tone reloads in 10,000 updates",,,,,,,r28-study.rst
+r28-model,"model of 73d1bb2; release 1.4's model for the new tests","model tests: 60 pass on the new model; test_tracking fails 9 of 13 on release 1.4's model",,,,,,,r28-model.rst
+r28-bench,"RTL of c9ffd6d (working tree before commit) with cases from 2eb3bc3","bench: cap_rows passes at 12, 16 and 32 taps and fails on release 1.4's RTL; function check: coverage 98.6 / 97.6%, mutants 30 of 30 and 19 of 20",,,,,,,r28-bench.rst
