@@ -394,7 +394,15 @@ Register effects
      - shadow copy changed at edge I + 2
 
 The RLS engine's use of its settings, the capture cycles and the cycle of
-each counter event are given in :doc:`rls`. ``UPDATE_COUNT`` and
+each counter event are given in :doc:`rls`. ``RLS_DELTA`` sets both the
+covariance δ·I that a restart or a reload loads and its cap. A row of the
+covariance whose diagonal divided by λ would pass δ/2 stops growing, so a
+term that loses its excitation winds up to about δ/2 and no further. While
+the excited terms' rows lie below that level, the update is exponentially
+weighted with λ from ``RLS_LAMBDA`` whatever the other rows do, and with
+every row at the cap, as under a single tone, directional forgetting holds
+uᴴPu at about 2^-s. Every completed update takes 238 cycles, so
+``UPDATE_CYCLES`` reads 238 after the first. ``UPDATE_COUNT`` and
 ``SKIP_COUNT`` change two cycles after the engine signals the event, and
 ``UPDATE_CYCLES`` follows the engine's register directly.
 

@@ -158,6 +158,18 @@ the first cycle of window f + 20, which is the next capture. The timing of
 the update, the observation sample that it pairs with u(f) and the effect of
 restart, freeze and the settings are given in :doc:`rls`.
 
+The engine is exponentially weighted RLS with λ = 1 - 2^-s. P starts at
+δ·I, and each covariance row has a cap of its own: a row whose diagonal
+divided by λ would pass δ/2 is not divided by λ, so an unexcited term's row
+stays bounded while the excited terms keep their weighting by λ. An update
+with every row at the cap divides nothing by λ and limits the gain step by
+directional forgetting, which keeps uᴴPu near 2^-s under a single tone. The
+model's tests hold the engine to floating-point exponentially weighted RLS
+within 1.25 times its coefficient error plus 0.002, at s = 4, 8 and 12 and
+δ = 2^8 and 2^12 (run r28-model). The reasons for this cap, its limits at
+long memory and large δ, and the figures of release 1.4's single cap are in
+:doc:`rls`, "Choice of the cap" and "Limits".
+
 Memories
 --------
 
@@ -190,24 +202,28 @@ Size
 ----
 
 The block is planned at 115,000 standard cells. The figure is the count of
-the frozen netlist with ``LEAK_TAPS`` at its floor of 12, which is 114,421
-standard cells and the four memories after synthesis (114,425 instances in
-run r20, commit ce19169). The 52,000 cells of the statement of work is an
-estimate made before the first synthesis and is not a target. No setting of
-``LEAK_TAPS`` from 12 to 32 comes near it, because the RLS engine alone
-takes 70,178 cells. The sign-off size check counts the cells other than
-buffers and ties against the specification's limit of 104,000 and accepts
-up to half again (156,000). Run r20 has 106,026 such cells.
+the netlist frozen for release 1.0 with ``LEAK_TAPS`` at its floor of 12,
+which is 114,421 standard cells and the four memories after synthesis
+(114,425 instances in run r20, commit ce19169). The per-row cap of the RLS
+engine in release 1.5 adds 2,829 cells, so the netlist of commit c9ffd6d has
+117,250, 2.0% above the plan (run r28-sizes). The 52,000 cells of the
+statement of work is an estimate made before the first synthesis and is not
+a target. No setting of ``LEAK_TAPS`` from 12 to 32 comes near it, because
+the RLS engine alone takes 73,040 cells. The sign-off size check counts the
+cells other than buffers and ties against the specification's limit of
+104,000 and accepts up to half again (156,000). Run r28-sizes has 108,563
+such cells (run r20: 106,026).
 
 The cells of each unit come from a synthesis with the hierarchy kept
-(``make synth-units``) of commit ce19169, with the synthesis script and
-settings of run r20, so each module is mapped exactly as in the flat
-netlist. Flattening then removes 463 cells across module ports. The plan
-column gives the estimate made before the first synthesis. Run r27-sizes repeated
-both syntheses on the RTL of commit b3371e7 and gave the same
-figures, and a flat netlist equal byte for byte to that of release 1.3.
+(``make synth-units``) of commit c9ffd6d, with the flow's synthesis script
+and settings, so each module is mapped exactly as in the flat netlist.
+Flattening then removes 455 cells across module ports. The plan column gives
+the estimate made before the first synthesis. Release 1.4's figures (run
+r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
+70,178 cells and 10,520 flops, of which 22,088 and 22,075 in the P-units,
+24,168 in the scalar unit and 1,761 in the divider and sequencer.
 
-.. list-table:: Standard cells per unit, ``LEAK_TAPS`` = 12, commit ce19169
+.. list-table:: Standard cells per unit, ``LEAK_TAPS`` = 12, commit c9ffd6d, run r28-sizes
    :header-rows: 1
 
    * - Unit
@@ -217,29 +233,29 @@ figures, and a flat netlist equal byte for byte to that of release 1.3.
      - Cell area (um²)
    * - RLS engine (``sic_rls``)
      - 32,000
-     - 70,178
-     - 10,520
-     - 9,611
+     - 73,040
+     - 11,075
+     - 9,987
    * - of which P-unit 0 (``sic_rls_punit``)
      -
-     - 22,088
-     - 3,256
-     - 3,050
+     - 23,052
+     - 3,464
+     - 3,180
    * - of which P-unit 1
      -
-     - 22,075
-     - 3,256
-     - 3,047
+     - 23,140
+     - 3,464
+     - 3,186
    * - of which scalar unit (``sic_rls_scalar``)
      -
-     - 24,168
-     - 3,739
-     - 3,285
+     - 25,058
+     - 3,877
+     - 3,397
    * - of which divider and sequencer
      -
-     - 1,761
-     - 269
-     - 220
+     - 1,700
+     - 270
+     - 215
    * - PA model (``sic_pamodel``)
      - 7,000
      - 12,398
@@ -257,9 +273,9 @@ figures, and a flat netlist equal byte for byte to that of release 1.3.
      - 919
    * - fractional delay (``sic_fracdelay``)
      - 3,000
-     - 5,691
+     - 5,659
      - 705
-     - 742
+     - 737
    * - register file and AXI front end
      - 2,500
      - 6,843
@@ -267,9 +283,9 @@ figures, and a flat netlist equal byte for byte to that of release 1.3.
      - 852
    * - receive path, port unit, ring controls, frame counter, reset
      - 900
-     - 2,578
+     - 2,569
      - 637
-     - 360
+     - 358
    * - top level and memory wrappers
      -
      - 19
@@ -277,14 +293,14 @@ figures, and a flat netlist equal byte for byte to that of release 1.3.
      - 1
    * - total
      - 56,000
-     - 114,884
-     - 16,406
-     - 15,301
-   * - flat netlist, run r27-sizes
+     - 117,705
+     - 16,961
+     - 15,670
+   * - flat netlist
      -
-     - 114,421
-     - 16,361
-     - 15,258
+     - 117,250
+     - 16,916
+     - 15,627
 
 Every multiplier is a radix-4 Booth array whose nine partial-product rows
 are reduced in carry-save form to a sum and carry pair, with the operands
@@ -299,19 +315,22 @@ generator and the fractional delay), about 14,000 cells. About 8,600 cells
 of the unit count are buffers from synthesis, which the floorplan removes
 before it sizes the core.
 
-Each P-unit holds one complex multiplier and 13,874 cells around it, 2,460
-of them flops. They hold the six rows of π = P·u that the unit accumulates
-(46 bits, I and Q), k for its six rows, the three-step shift-and-add series
-of the division by λ with its rounding, and the pass E address and write
-pipeline. Each step, part and half word of the series has its own one-hot
-copy of s (108 flops), because one register of s fanned out over both
+Each P-unit holds one complex multiplier and about 14,840 cells around it,
+2,668 of them flops. They hold the six rows of π = P·u that the unit
+accumulates (46 bits, I and Q), k for its six rows, the three-step
+shift-and-add chain that scales a pass E result by λ or λ^(1/2) with its
+rounding, the six diagonals of its rows with their comparison against the
+row limit, and the pass E address and write pipeline with the class of each
+slot. Each step, part and half word of the chain has its own one-hot shift
+pick, reloaded for each slot, because one register of s fanned out over both
 P-units missed the clock at SS (run r15).
 
-The scalar unit holds the third complex multiplier and 15,954 cells around
-it, 2,943 of them flops. It keeps π for all twelve terms at 24 bits
+The scalar unit holds the third complex multiplier and about 16,840 cells
+around it, 3,081 of them flops. It keeps π for all twelve terms at 24 bits
 (576 flops), which it broadcasts to both P-units, the captured u
 (432 flops), the next coefficient set w (432 flops), and the carry-save
-sums of uᴴu, q and wᴴu. It also forms γ = λ + q with its alignment, the α of
+sums of uᴴu, q and wᴴu. It also holds the matrix scale g, forms L = λ·g and
+the row limit of the cap, γ = L + q with its alignment, the α of
 directional forgetting, the error e and the saturation masks of the
 coefficient step.
 
@@ -323,18 +342,19 @@ history of twelve complex PA outputs (432 flops). The register file holds
 the tap shadows and the active taps (864 flops at 12 taps) and the read
 multiplexer over the tap, coefficient and control words.
 
-``LEAK_TAPS`` moves the size most. Run r27-sizes (``make sizes``) synthesised the
-RTL of commit b3371e7 at 12, 16 and 32 taps, flat and with the
+``LEAK_TAPS`` moves the size most. Run r28-sizes (``make sizes``) synthesised the
+RTL of commit c9ffd6d at 12, 16 and 32 taps, flat and with the
 hierarchy kept, with the flow's script and settings. Each step of four taps
 adds a FIR lane with its four taps of history and, in the register file,
 the shadows, active taps and read multiplexer of the four taps. From 12 to
 16 taps the lane takes 3,130 cells (348 flops) and the register file 1,460
 (296 flops). From 16 to 32 taps a step adds 4,287 cells with the hierarchy
-kept, of which 3,041 are the lane's and 1,246 the register file's. The other
-units differ by up to 786 cells between the syntheses with no change to
-their RTL, which is the spread of the mapping.
+kept, of which 3,041 are the lane's and 1,246 the register file's, as in
+release 1.4 (run r27-sizes). The other units differ by up to 1,066 cells
+between the syntheses with no change to their RTL, which is the spread of
+the mapping.
 
-.. list-table:: Standard cells per unit by ``LEAK_TAPS``, hierarchy kept, run r27-sizes
+.. list-table:: Standard cells per unit by ``LEAK_TAPS``, hierarchy kept, run r28-sizes
    :header-rows: 1
 
    * - Unit
@@ -342,28 +362,28 @@ their RTL, which is the spread of the mapping.
      - 16 taps
      - 32 taps
    * - RLS engine
-     - 70,178
-     - 70,964
-     - 70,898
+     - 73,040
+     - 74,106
+     - 73,449
    * - of which P-unit 0
-     - 22,088
-     - 22,263
-     - 22,263
+     - 23,052
+     - 23,234
+     - 23,157
    * - of which P-unit 1
-     - 22,075
-     - 22,409
-     - 22,400
+     - 23,140
+     - 23,066
+     - 23,127
    * - of which scalar unit
-     - 24,168
-     - 24,445
-     - 24,385
+     - 25,058
+     - 25,901
+     - 25,277
    * - of which divider and sequencer
-     - 1,761
-     - 1,761
-     - 1,764
+     - 1,700
+     - 1,815
+     - 1,798
    * - PA model
      - 12,398
-     - 12,274
+     - 12,375
      - 12,378
    * - leakage FIR
      - 9,920
@@ -372,17 +392,17 @@ their RTL, which is the spread of the mapping.
    * - basis generator
      - 7,257
      - 7,264
-     - 7,266
+     - 7,304
    * - fractional delay
-     - 5,691
-     - 5,646
+     - 5,659
+     - 5,751
      - 5,606
    * - register file and AXI front end
      - 6,843
      - 8,303
      - 13,288
    * - receive path, port unit, ring controls, frame counter, reset
-     - 2,578
+     - 2,569
      - 2,569
      - 2,569
    * - top level and memory wrappers
@@ -390,19 +410,19 @@ their RTL, which is the spread of the mapping.
      - 19
      - 19
    * - total
-     - 114,884
-     - 120,089
-     - 137,237
+     - 117,705
+     - 123,437
+     - 139,826
    * - flops
-     - 16,406
-     - 17,050
-     - 19,630
+     - 16,961
+     - 17,605
+     - 20,185
 
-Every length passes the size check. At 32 taps the flat netlist is 18.9%
-above the planned 115,000 cells and its count for the check is 81% of the
+Every length passes the size check. At 32 taps the flat netlist is 21.2%
+above the planned 115,000 cells and its count for the check is 82% of the
 bar.
 
-.. list-table:: Flat netlist by ``LEAK_TAPS``, run r27-sizes
+.. list-table:: Flat netlist by ``LEAK_TAPS``, run r28-sizes
    :header-rows: 1
 
    * - Figure
@@ -410,33 +430,36 @@ bar.
      - 16 taps
      - 32 taps
    * - standard cells
-     - 114,421
-     - 119,637
-     - 136,788
+     - 117,250
+     - 122,984
+     - 139,374
    * - against the planned 115,000
-     - -579 (-0.5%)
-     - +4,637 (+4.0%)
-     - +21,788 (+18.9%)
+     - +2,250 (+2.0%)
+     - +7,984 (+6.9%)
+     - +24,374 (+21.2%)
    * - size check, cells other than buffers and ties (at most 156,000)
-     - 106,026, pass
-     - 110,804, pass
-     - 125,779, pass
+     - 108,563, pass
+     - 113,765, pass
+     - 128,123, pass
    * - flops
-     - 16,361
-     - 17,005
-     - 19,585
+     - 16,916
+     - 17,560
+     - 20,140
    * - cell area, memories aside (um²)
-     - 15,258
-     - 15,946
-     - 18,272
+     - 15,627
+     - 16,352
+     - 18,632
    * - worst setup slack at SS, ``clk`` (ps)
-     - +340.7
-     - +319.7
-     - +319.7
+     - +335.7
+     - +326.5
+     - +325.8
    * - worst setup slack at SS, ``aclk`` (ps)
      - +714.3
      - +701.6
      - +686.1
+
+Release 1.4's flat netlists (run r27-sizes) had 114,421, 119,637 and 136,788
+standard cells and +340.7, +319.7 and +319.7 ps at SS on ``clk``.
 
 The slack is that of each flat netlist as synthesised, timed by OpenSTA
 (in OpenROAD) with the SS Liberty files of the three flavours and the
@@ -447,16 +470,17 @@ capacitance of its pins, because nothing is placed and the kit's Liberty
 files have no wire-load model. The synthesis buffers are still in the
 netlist. No endpoint fails at any length, so the TNS is zero. The figures
 compare the lengths with one another and are no estimate of the placed
-block, whose 12-tap netlist had +39.8 ps after the tree and its repair
-(run r26). Paths at the memories rest on their typical views and are
+block, whose 12-tap netlist had +40.6 ps after the tree and its repair
+(run r28). Paths at the memories rest on their typical views and are
 estimates.
 
 At every length the longest ``clk`` paths are in the RLS engine, whose RTL
-does not depend on ``LEAK_TAPS``. At 12 taps the worst runs from the
-divider's quotient (``u_rls.u_div.quot_mant``) to ``u_rls.u_scalar.a_value``,
-and at 16 and 32 taps from ``q_sum_part`` to ``q_part`` in P-unit 0. The
-worst FIR path, into a lane's partial sum or the estimate sum, has +465.5 to
-+509.9 ps, and the worst in the register file +631.2 to +645.9 ps. On
+does not depend on ``LEAK_TAPS``. At each length the worst runs from a shift
+pick of the pass E chain in a P-unit to the chain's next step (for example
+``u_rls.u_punit0`` pick to ``w_im[0]`` at 12 taps), and the row limit's
+comparison follows at +337.3 ps. The worst FIR path, into a lane's partial
+sum or the estimate sum, has +465.5 to +507.9 ps, and the worst in the
+register file +631.2 to +645.9 ps. On
 ``aclk`` the worst path runs from the register file's acknowledge
 (``u_regs.ack``, on ``clk``) to the AXI read data register.
 
