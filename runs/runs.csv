@@ -83,3 +83,4 @@ r28-study,"model of 73d1bb2 and five variants of its cap (model/cap_study.py)","
 r28-limits,"model of 73d1bb2 and release 1.4's model (model/limits_study.py)","model study: reloads by delta at -10 dBFS; error against noise by level; q against floating point with terms 4 to 11 at zero; single-tone reloads in 10,000 updates",,,,,,,r28-study.rst
 r28-model,"model of 73d1bb2; release 1.4's model for the new tests","model tests: 60 pass on the new model; test_tracking fails 9 of 13 on release 1.4's model",,,,,,,r28-model.rst
 r28-bench,"RTL of c9ffd6d (working tree before commit) with cases from 2eb3bc3","bench: cap_rows passes at 12, 16 and 32 taps and fails on release 1.4's RTL; function check: coverage 98.6 / 97.6%, mutants 30 of 30 and 19 of 20",,,,,,,r28-bench.rst
+r28-sizes,"RTL of c9ffd6d with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 117250 / 122984 / 139374 standard cells; SS setup on the synthesized netlists +335.7 / +326.5 / +325.8 ps (ideal clocks),,,,,,15627,r28-sizes.rst
