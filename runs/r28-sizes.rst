@@ -38,7 +38,7 @@ Against release 1.4 the RLS engine grows by 2,862 cells (70,178 to 73,040)
 and 555 flops at 12 taps: 964 and 1,065 cells in the two P-units (the
 diagonal registers, the limit comparison and the slot classes of pass E)
 and 890 in the scalar unit (g, L and the row limit), while the divider and
-sequencer lose 61 with the second schedule. The other units are within the
+sequencer lose 61 with one schedule in place of two. The other units are within the
 spread of the mapping. The flat 12-tap netlist has 2,829 more cells. The
 worst SS path moved from the divider's quotient into the pass E chain of a
 P-unit, 5.0 ps shorter at 12 taps (+340.7 to +335.7 ps).
