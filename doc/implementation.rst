@@ -43,8 +43,14 @@ width to whole sites of 0.054 um. The die aspect stays within 1.59 to 1.61.
    * - starting utilisation
      - 52.0%
 
-Note that this netlist is 2.3 times the planned 52,000 cells. The outline follows the netlist, so it shrinks with the
-size work on the RTL and needs no script change.
+Note that this netlist is 2.3 times the planned 52,000 cells. The netlist
+frozen for release 1.0 (114,421 cells, 15,781.5 um² after the scan swap)
+gave the same outline. The locked goal on the die area (33,800 to
+34,520 um²) holds the die there since. The RLS cap of release 1.5 adds
+389 um² of cells, which at 52% would have grown the die to 237.600 x
+148.500 um (35,284 um², run r28), so ``flow/floorplan.tcl`` now draws the
+outline above as fixed sizes, and the netlist of commit c9ffd6d starts at
+53.0%. The floorplan check accepts 51 to 54%.
 
 Memories
 --------
@@ -300,17 +306,21 @@ cells of each threshold flavour.
 The routed wires are then extracted with the kit's rules, in a session of its
 own because the extractor drops the router's patches from the database in
 memory. The ECO stage (``flow/eco.tcl``) reads that parasitic file for every
-corner and repairs setup with ``scan_en`` held low by changing the flavour of
-cells only, since rebuffering needs global routes that a routed database does
-not hold (RSZ-0074). The kit draws each cell alike in its three flavours, but
-the database takes the wires off a changed cell's nets (83 nets for 30 cells
-in r20), so every net without wires goes back to the detailed router. Hold is
-repaired in the two steps of the tree's repair (``ECO_HOLD = 1``), the new
-cells are legalised while every other cell is locked, and each net whose pins
-changed or moved loses its wires too. A pin that loses its access point
-beside a moved cell (DRT-1231) sends its net back as well. The router's pass
-over the whole block makes this slow: 97 nets in r20 ran for 80 minutes
-before that stop. ``flow/final.tcl`` writes the hand-off database, DEF and
+corner and repairs with ``scan_en`` held low by changing the flavour of cells
+only, since rebuffering needs global routes that a routed database does not
+hold (RSZ-0074). It takes setup to a margin of 10 ps, gives a driver over the
+slew limit a faster flavour, and gives the driver of an endpoint still short
+of hold at any corner a slower one, unless that takes the setup slack at SS
+below both its value before and 10 ps. Hold is repaired with a margin on the
+global routes, so this last step meets only the difference between those and
+the extracted wires (r28: one scan input port, -2.2 ps at SS, +13.7 ps after
+its input buffer went from LVT to RVT). The session writes only the list of
+changes, and ``flow/eco_apply.tcl`` applies it to the routed database with the
+database's own change of master, which keeps every wire, and fails if a net
+loses its wires. An earlier ECO that let the resizer change cells took the
+wires off their nets (83 nets for 30 cells in r20), and routing 97 such nets
+again ran for 80 minutes before a pin without access point (DRT-1231)
+stopped it. ``flow/final.tcl`` writes the hand-off database, DEF and
 netlist, and KLayout streams the GDS with the kit's cell layouts. The
 memories have no layout in the kit, so their cells stay empty in the GDS.
 

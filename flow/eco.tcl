@@ -80,7 +80,64 @@ set left [slew_violators $slew_report]
 puts "ECO: [llength $left] pins over the slew limit after the flavour changes"
 report_corner_slack
 
-# Hold is repaired before detailed routing, with a margin, and only reported here.
+# hold by flavour
+# Hold is repaired before detailed routing with a margin. Where the extracted wires
+# still leave an endpoint short (r28: a scan input port to its chain's first flop,
+# -2.2 ps at SS), its driver takes a slower flavour of its own cell, which needs no
+# new wire, as long as setup keeps the ECO's margin.
+proc slower_master {master} {
+  set name [$master getName]
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return NULL
+}
+proc hold_violators {file} {
+  set pins {}
+  foreach corner {SS TT FF} {
+    report_checks -corner $corner -path_delay min -slack_max 0 -group_path_count 1000 \
+      -endpoint_path_count 1 -format end > $file
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $report
+  }
+  return [lsort -unique $pins]
+}
+set hold_report $::env(BUILD)/reports/8_eco_hold_violators.rpt
+for {set round 0} {$round < 3} {incr round} {
+  set pins [hold_violators $hold_report]
+  if {[llength $pins] == 0} break
+  foreach pin_name $pins {
+    set load [$block findInst [string map {[ \\[ ] \\]} [file dirname $pin_name]]]
+    if {$load eq "NULL"} continue
+    set net [[$load findITerm [file tail $pin_name]] getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set slower [slower_master [$inst getMaster]]
+      if {$slower eq "NULL"} continue
+      set faster [$inst getMaster]
+      set setup_before [sta::worst_slack -corner SS -max]
+      $inst swapMaster $slower
+      set setup_after [sta::worst_slack -corner SS -max]
+      if {$setup_after < $setup_before && $setup_after < 10} {
+        $inst swapMaster $faster
+        continue
+      }
+      puts "ECO: $pin_name short of hold; [$inst getName] [$faster getName] -> [$slower getName]"
+    }
+  }
+}
+puts "ECO: [llength [hold_violators $hold_report]] endpoints short of hold after the flavour changes"
+report_corner_slack
+
+# reports
 report_checks -corner SS -path_delay max -group_path_count 10 > $::env(BUILD)/reports/8_eco_setup.rpt
 foreach corner {SS TT FF} {
   report_checks -corner $corner -path_delay min -group_path_count 10 > $::env(BUILD)/reports/8_eco_hold_$corner.rpt

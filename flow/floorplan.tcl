@@ -11,7 +11,7 @@ set micron [$block getDbUnitsPerMicron]
 remove_buffers
 
 # scan flops
-# The flops are swapped before the core is sized, so the starting utilisation
+# The flops are swapped before the outline is drawn, so the starting utilisation
 # counts the scan flops.
 puts "scan flops swapped: [swap_scan_flops]"
 
@@ -27,22 +27,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilisation 0.52
-set aspect 1.6
 set margin 2.16
 set row 0.27
 set site 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
 
-# The die, not the core, is 1.6 times as wide as tall, so the core height solves
-# (aspect * H - 2m) (H - 2m) = core area for the die height H.
-set b [expr {2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {ceil(($die_height - 2.0 * $margin) / $row) * $row}]
-set die_height [expr {$core_height + 2.0 * $margin}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site) * $site}]
+# The outline was sized for the netlist frozen for release 1.0, at 52% starting
+# utilisation and a die 1.6 times as wide as tall, and the locked goal on the die
+# area holds it there. The RLS cap of release 1.5 added 389 um2 of cells, which at
+# 52% would have grown the die to 237.600 x 148.500 um, past the goal (r28), so the
+# core keeps its size and starts at 53.0%.
+set core_width 230.688
+set core_height 142.560
 set die_width [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, aspect %.4f" \
   $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]
 
