@@ -47,8 +47,9 @@ and the goal holds it there. Commit 674b7b7 draws the core at release 1.4's
 230.688 x 142.560 um, which starts at 53.0% (the floorplan check accepts 51
 to 54%).
 
-The hold repair on the global routes left the scan input ``scan_in[12]`` at
-+17.0 ps at SS with its 10 ps margin, but on the extracted wires the path
+The hold repair on the global routes left every endpoint at +17.0 ps or more
+at SS, above its 10 ps margin, but on the extracted wires the path from the
+scan input ``scan_in[12]``
 to the first flop of chain 12 came out at -2.2 ps. The flop is clocked
 65 ps after the clock mean, against which the port's input delay counts. The
 ECO chose no change, since it repaired setup only. Commit 674b7b7 adds a
