@@ -64,14 +64,41 @@ each. The view sessions run two at a time.
 
 ### After release 1.4
 
+Commits 73d1bb2, 2eb3bc3 and c9ffd6d correct the RLS engine's covariance cap
+(design review row K1). Release 1.4 decided one cap for the whole matrix
+from its largest entry, so a basis term held at zero put nearly every update
+at the cap, where nothing was divided by λ, and the excited directions lost
+their exponential weighting. Each row now has a cap of its own at δ/2, the
+division by λ is held in a matrix scale g, and directional forgetting acts
+only with every row at the cap, where the update is release 1.4's at-cap
+update (doc/rls.rst, "Update arithmetic" and "Choice of the cap"). Every
+update takes 238 cycles. The model's new tests hold the engine to
+floating-point exponentially weighted RLS within 1.25 times its coefficient
+error plus 0.002 at s = 4, 8 and 12 and δ = 2^8 and 2^12, and fail on
+release 1.4's model (runs/r28-model.rst). The bench has a directed case,
+`cap_rows`, with rows at and below the cap and mixed entries at 12, 16 and
+32 taps, bit-exact, which fails on release 1.4's RTL (runs/r28-bench.rst).
+The change was reviewed before the RTL was built (rows K2 to K12). It adds
+2,829 cells (117,250 after synthesis at 12 taps, 2.0% over the plan; run
+r28-sizes).
+
+`make signoff SIGNOFF_ARGS=--release` of c9ffd6d (run r28) failed, so c9ffd6d
+is not a release (runs/r28-release.rst). The floorplan had sized the die
+from the grown cell area past the locked die-area goal, one scan input was
+2.3 ps short of hold on the extracted wires, and the record still held
+release 1.4's figures. Commit 674b7b7 holds the outline at release 1.4's
+(starting utilisation 53.0%) and lets the ECO give the driver of an
+endpoint short of hold a slower flavour, which keeps every wire. Everything
+else passed in r28, with setup +23.7 ps at SS. Release 1.5 has not been
+signed off yet.
+
 Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
 32 taps and gives the cells per unit, the size check and the SS setup slack
-of each synthesized netlist (run r27-sizes, the specification's "Size"
-section). Commit c138b5d adds `make power-breakdown` and doc/power.rst, a
-breakdown of release 1.3's full-load power by unit and kind with the levers
-that it points to (run r27-power). Neither changes a design, flow or
-constraint file, and neither target is part of `make ci` or `make signoff`.
-The other commits after a291608 change only records and documents.
+of each synthesized netlist (the specification's "Size" section, now from
+run r28-sizes). Commit c138b5d adds `make power-breakdown` and
+doc/power.rst, a breakdown of release 1.3's full-load power by unit and kind
+with the levers that it points to (run r27-power). Neither target is part
+of `make ci` or `make signoff`.
 
 ### Earlier releases
 
@@ -117,12 +144,15 @@ port stages gave r24's, and the repair after the tree gave a database of
 its own each time; the routed setup at SS was +21.8, +21.4 and +21.6 ps,
 against +10.2 in r24 (runs/r27-release.rst).
 
-The RTL is frozen at commit ce19169, with one change since: commit b3371e7
-holds tap writes off during a commit at 32 taps and stops elaboration
-outside 12 to 32 taps (design review row L1). The synthesis netlist at 12
-taps is byte for byte that of release 1.3. The die is 235.008 x 146.880 um
-(aspect 1.600), the core 230.688 x 142.560 um, with standard cells on 52.2%
-of the core's free area at the floorplan.
+The RTL was frozen at commit ce19169. Two changes followed, each for a
+finding: commit b3371e7 holds tap writes off during a commit at 32 taps and
+stops elaboration outside 12 to 32 taps (design review row L1, release 1.4),
+and commit c9ffd6d gives the RLS engine a covariance cap for each row (row
+K1, after release 1.4). The die is 235.008 x 146.880 um (aspect 1.600), the
+core 230.688 x 142.560 um, with standard cells on 52.2% of the core's free
+area at the floorplan in release 1.4 and 53.0% with the RTL of c9ffd6d.
+
+The table gives release 1.4's figures (run r27, commit a291608).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
@@ -167,7 +197,11 @@ synthesis of each length in the specification's "Size" section) and a
 breakdown of the full-load power with its levers
 ([doc/power.rst](doc/power.rst)).
 
-Open: nothing in [signoff/pending](signoff/pending). Setup on the global
+Open: release 1.5. The head's RTL (the covariance cap of c9ffd6d) has not
+yet passed a clean-checkout `make signoff SIGNOFF_ARGS=--release`; r28
+failed as described under "After release 1.4", and the fixes of 674b7b7 and
+a renewed record are not yet through a release run. Nothing stands in
+[signoff/pending](signoff/pending). Setup on the global
 routes after their repair was +9.4 ps in r25 to r27 (+9.6 ps in r23 and
 r24), 0.6 ps short of the +10 ps that the flow aims for before detailed
 routing; the routed block reached +21.6 ps in r27 (r24: +10.2 ps).
@@ -177,14 +211,24 @@ read just past the last tap word lands on the first coefficient word, so no
 unmapped word of the tap page is read at that length.
 Two runs of one commit do not give the same layout (see
 "Repeatability"). [doc/design_review.rst](doc/design_review.rst) gives the
-state of every review finding; C5 (a single tone at s = 12 leaves the
-covariance's q at about five times its floor) has no fix in this revision.
+state of every review finding. C5 (a single tone at s = 11 and 12 leaves the
+covariance's q at 2.1 and 3.6 times its floor) has no fix, and K2 (the
+excited rows lose bits while unexcited rows hold the shared exponent at the
+cap; at δ = 2^12, s = 8 and four excited terms q is 6.5 times its floor
+against 4.1 in floating point) is accepted, since the 24-bit shared format
+of the covariance is kept. Under a single tone at s = 12 and δ = 2^12 the
+engine reloads P about once in 2,000 updates (release 1.4: once in 1,250).
+No bench run reaches a diagonal exactly at the row limit of the cap, and
+some RLS branches (the lz = -1 read shift, the rounding carries of q, γ and
+c, pass E saturation) are not reached (doc/verification.rst, "Not
+covered").
 
 Weaknesses found and listed: from a random or all-ones start the RTL
 simulation stops on an assertion before the first reset, since the flops
 that enable the assertions are not reset (the netlists pass from such
 starts); 7 of 49,965 equivalence points rest on 20,000 random cycles;
-mutants 29, 90 and 103 survive (argued in doc/verification.rst). The timing
+mutant 90 survives (argued in doc/verification.rst; 29 and 103 are killed
+since 2eb3bc3). The timing
 views are judged at five points of their tables, and between grid points the
 output transitions are up to 1.73 ps (r27) from the netlist's at the inner point;
 OpenSTA's handling of clock gates in shift and of output loads on nets with
@@ -197,7 +241,9 @@ readback each keep, so that the check does not run the generator's code.
 The power breakdown's leakage step reads the corner libraries as the clock
 check does, and the range check and the power check open with the same
 tool tests; these were left apart so that no sign-off check changes after
-release 1.4.
+release 1.4. The cap study (model/cap_study.py) repeats the model's update
+with switches for the variants it compares, and checks that its variant with
+the model's settings gives the model's P and w exactly.
 
 ## Building and testing
 
