@@ -116,7 +116,7 @@ pin's transition.
    * - transition at a data input (ps)
      - 10, 20, 30, 40, 60, 80, 120, 140, 160
    * - load on an output (fF)
-     - 2, 5, 8, 11, 15, 20, 22.5, 30, 40
+     - 2, 5, 8, 11, 15, 20, 22.5, 25, 30, 40
 
 The pin limits close the tables, so a parent that meets them never reads a
 view beyond its range: ``max_transition`` is 80 ps on ``clk`` and ``aclk`` and
