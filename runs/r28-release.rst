@@ -116,6 +116,19 @@ slew at SS 301.5 ps at worst, clock skew 138.6 ps and port skew 18.2 ps.
 Time
 ----
 
-The run started at 16:03 UTC. The flow reached the final database at 17:47
-and the sign-off run ended at 18:05 with its verdict. ``views-readback``
-ran on after it and is not recorded here.
+The run started at 16:03 UTC and ended at 18:26, 2 h 23 min on the wall
+clock, with exit status 2. The flow reached the final database at 17:47
+and the sign-off run ended at 18:05 with its verdict.
+
+``views-readback`` failed as well, and ``views-faults`` passed. Every
+figure was within its bounds but one output transition at the inner point,
+in both modes::
+
+   views-readback: func SS 30/100/27.5 early_transition scan_out[0] rise (clk): view 174.597, netlist 172.138, optimistic by 2.459 ps
+   views-readback: FAIL, 2 faults
+
+The view's table has load points at 22.5 and 30 fF (141.63 and 191.08 ps),
+whose straight line gives 174.60 ps at 27.5 fF, while the driver's curve
+bends between them (6.07 ps/fF below 22.5 fF, 6.59 above). Release 1.4's
+worst such difference was 1.73 ps. Commit 3a7bd1c adds a load point
+at 25 fF to every output table.
