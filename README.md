@@ -85,12 +85,14 @@ r28-sizes).
 `make signoff SIGNOFF_ARGS=--release` of c9ffd6d (run r28) failed, so c9ffd6d
 is not a release (runs/r28-release.rst). The floorplan had sized the die
 from the grown cell area past the locked die-area goal, one scan input was
-2.3 ps short of hold on the extracted wires, and the record still held
-release 1.4's figures. Commit 674b7b7 holds the outline at release 1.4's
-(starting utilisation 53.0%) and lets the ECO give the driver of an
-endpoint short of hold a slower flavour, which keeps every wire. Everything
-else passed in r28, with setup +23.7 ps at SS. Release 1.5 has not been
-signed off yet.
+2.3 ps short of hold on the extracted wires, the record still held
+release 1.4's figures, and the views' readback found one output transition
+2.46 ps optimistic at the inner point of its table. Commit 674b7b7 holds the
+outline at release 1.4's (starting utilisation 53.0%) and lets the ECO give
+the driver of an endpoint short of hold a slower flavour, which keeps every
+wire, and commit 3a7bd1c adds a load point at 25 fF to the views' output
+tables. Everything else passed in r28, with setup +23.7 ps at SS. Release
+1.5 has not been signed off yet.
 
 Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
 32 taps and gives the cells per unit, the size check and the SS setup slack
@@ -230,7 +232,8 @@ starts); 7 of 49,965 equivalence points rest on 20,000 random cycles;
 mutant 90 survives (argued in doc/verification.rst; 29 and 103 are killed
 since 2eb3bc3). The timing
 views are judged at five points of their tables, and between grid points the
-output transitions are up to 1.73 ps (r27) from the netlist's at the inner point;
+output transitions are up to 1.73 ps (r27) from the netlist's at the inner point
+(2.46 ps in r28, before the point at 25 fF);
 OpenSTA's handling of clock gates in shift and of output loads on nets with
 parasitics is worked round in the views and the readback
 (doc/integration.rst, "Readback"). `duplicates` finds the RTL's repeated
