@@ -85,3 +85,4 @@ r28-model,"model of 73d1bb2; release 1.4's model for the new tests","model tests
 r28-bench,"RTL of c9ffd6d (working tree before commit) with cases from 2eb3bc3","bench: cap_rows passes at 12, 16 and 32 taps and fails on release 1.4's RTL; function check: coverage 98.6 / 97.6%, mutants 30 of 30 and 19 of 20",,,,,,,r28-bench.rst
 r28-sizes,"RTL of c9ffd6d with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 117250 / 122984 / 139374 standard cells; SS setup on the synthesized netlists +335.7 / +326.5 / +325.8 ps (ideal clocks),,,,,,15627,r28-sizes.rst
 r28,make signoff --release of c9ffd6d from a clean checkout (RLS per-row cap): SIGNOFF FAIL on hold (scan_in[12] to its chain head; -2.3 ps) the die area goal (35284 um2) and the record; everything else passed,sign-off,23.7,0.0,-2.3,0,0,18949,r28-release.rst
+r29,make signoff-run --record of 674b7b7 from a clean checkout (outline held; ECO hold step): SIGNOFF PASS with 28 checks; record written to runs/signoff.csv,sign-off,21.9,0.0,3.9,0,0,18892,r29-record.rst
