@@ -114,7 +114,7 @@ pin's transition.
    * - transition at ``clk`` and ``aclk`` (ps)
      - 10, 20, 40, 60, 80
    * - transition at a data input (ps)
-     - 10, 20, 30, 40, 60, 80, 120, 140, 160
+     - 10, 20, 30, 40, 50, 60, 80, 120, 140, 160
    * - load on an output (fF)
      - 2, 5, 8, 11, 15, 20, 22.5, 25, 30, 40
 
