@@ -90,9 +90,17 @@ release 1.4's figures, and the views' readback found one output transition
 2.46 ps optimistic at the inner point of its table. Commit 674b7b7 holds the
 outline at release 1.4's (starting utilisation 53.0%) and lets the ECO give
 the driver of an endpoint short of hold a slower flavour, which keeps every
-wire, and commit 3a7bd1c adds a load point at 25 fF to the views' output
-tables. Everything else passed in r28, with setup +23.7 ps at SS. Release
-1.5 has not been signed off yet.
+wire, and commits 3a7bd1c and ece7a4f add a load point at 25 fF to the
+views' output tables (with a data transition point at 50 ps, since the
+views' sweep steps the two indexes together). Everything else passed in r28,
+with setup +23.7 ps at SS. A sign-off run of 674b7b7 from a clean checkout
+with the record written (run r29, runs/r29-record.rst) then gave SIGNOFF PASS
+with 28 checks: setup +21.9 ps and hold +3.9/+5.9/+6.3 ps at SS/TT/FF, the
+die at 34,518 um², 132,892 cells in the final netlist. Its record is in
+runs/signoff.csv since commit 3bc01a3. The release run of ece7a4f (r30,
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout) had started
+when this was written, and its result is not recorded here. Release 1.5 has
+not been signed off yet.
 
 Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
 32 taps and gives the cells per unit, the size check and the SS setup slack
