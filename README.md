@@ -254,7 +254,11 @@ check does, and the range check and the power check open with the same
 tool tests; these were left apart so that no sign-off check changes after
 release 1.4. The cap study (model/cap_study.py) repeats the model's update
 with switches for the variants it compares, and checks that its variant with
-the model's settings gives the model's P and w exactly.
+the model's settings gives the model's P and w exactly. The ECO's procedures
+for a faster and a slower flavour, and for slew and hold violators, have the
+same shape; they were left apart so that the flow of the release candidate
+ece7a4f does not change during its run (144 pairs in all, 137 at release
+1.4).
 
 ## Building and testing
 
