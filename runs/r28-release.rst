@@ -130,5 +130,9 @@ in both modes::
 The view's table has load points at 22.5 and 30 fF (141.63 and 191.08 ps),
 whose straight line gives 174.60 ps at 27.5 fF, while the driver's curve
 bends between them (6.07 ps/fF below 22.5 fF, 6.59 above). Release 1.4's
-worst such difference was 1.73 ps. Commit 3a7bd1c adds a load point
-at 25 fF to every output table.
+worst such difference was 1.73 ps. Commits 3a7bd1c and ece7a4f add a load
+point at 25 fF to every output table, with a data transition point at 50 ps,
+since the views' sweep steps the two indexes together. With them, ``make
+views-readback`` on r28's own layout passed (20:47): the same transition is
+1.83 ps optimistic, and the largest difference of any output transition at
+SS is 1.83 ps.

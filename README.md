@@ -92,7 +92,8 @@ outline at release 1.4's (starting utilisation 53.0%) and lets the ECO give
 the driver of an endpoint short of hold a slower flavour, which keeps every
 wire, and commits 3a7bd1c and ece7a4f add a load point at 25 fF to the
 views' output tables (with a data transition point at 50 ps, since the
-views' sweep steps the two indexes together). Everything else passed in r28,
+views' sweep steps the two indexes together; with them the readback of
+r28's layout passes, at 1.83 ps). Everything else passed in r28,
 with setup +23.7 ps at SS. A sign-off run of 674b7b7 from a clean checkout
 with the record written (run r29, runs/r29-record.rst) then gave SIGNOFF PASS
 with 28 checks: setup +21.9 ps and hold +3.9/+5.9/+6.3 ps at SS/TT/FF, the
@@ -241,7 +242,7 @@ mutant 90 survives (argued in doc/verification.rst; 29 and 103 are killed
 since 2eb3bc3). The timing
 views are judged at five points of their tables, and between grid points the
 output transitions are up to 1.73 ps (r27) from the netlist's at the inner point
-(2.46 ps in r28, before the point at 25 fF);
+(2.46 ps in r28 before the point at 25 fF, 1.83 ps after);
 OpenSTA's handling of clock gates in shift and of output loads on nets with
 parasitics is worked round in the views and the readback
 (doc/integration.rst, "Readback"). `duplicates` finds the RTL's repeated
@@ -284,7 +285,9 @@ priority beside the first part of run r27, and from a clean checkout of
 c138b5d in 22.9 minutes beside r27's detailed routing and checks. On the
 idle machine a clean checkout of 31694a4 passed in 22.1 minutes, against
 21 minutes for df48108 before the range check and the 32-tap bench were
-added, so CI is about two minutes over its aim of 20.
+added. Clean checkouts of c9ffd6d and fa6aea4 passed in 15.8 and 15.1
+minutes and of 3463f26 in 16.4, each at low priority beside a layout run,
+within the aim of 20.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
