@@ -23,13 +23,17 @@ class Variant(RlsEngine):
 
     cap: "matrix" or "row"; level: a row is at the cap above delta (1) or delta / 2 (2);
     scale: lambda held in g; floor: directional forgetting with any row at the cap (True)
-    or only with every row there ("every"), when also nothing is scaled.
+    or only with every row there ("every"), when also nothing is scaled; raised: the cap
+    of each row at no less than 2^(raised - s); spread: unless every row is at the cap, a
+    row is at the cap when its diagonal lies 2^spread above the smallest, and only then.
     """
 
     cap = "matrix"
     level = 1
     scale = False
     floor = True
+    raised = 0
+    spread = 0
 
     def init(self, delta_exp, keep_w=False):
         super().init(delta_exp, keep_w)
@@ -55,10 +59,14 @@ class Variant(RlsEngine):
         if self.cap == "matrix":
             cap_rows = (1 << TERMS) - 1 if a_exp >= self.cap_exp else 0
         else:
-            shift = a_exp - self.cap_exp - 22 + self.level - lam[1]
+            cap_exp = max(self.cap_exp, self.raised - s - 20) if self.raised else self.cap_exp
+            shift = a_exp - cap_exp - 22 + self.level - lam[1]
             cap_rows = sum(1 << i for i in range(TERMS)
                            if (p_read[i][i][0] << max(shift, 0)) > (lam[0] << max(-shift, 0)))
         every = self.floor == "every" and cap_rows == (1 << TERMS) - 1
+        if self.spread and not every:
+            smallest = min(p_read[i][i][0] for i in range(TERMS))
+            cap_rows = sum(1 << i for i in range(TERMS) if p_read[i][i][0] >> self.spread > smallest)
 
         # pass a, q and gamma
         acc = [(sum(p[0] * v[0] - p[1] * v[1] for p, v in zip(row, u)),
@@ -146,10 +154,14 @@ VARIANTS = {
     "row cap, lambda held in g": dict(cap="row", scale=True, floor=False),
     "as above, forgetting with any row at the cap": dict(cap="row", scale=True, floor=True),
     "as above, forgetting with every row at the cap": dict(cap="row", scale=True, floor="every"),
-    "as above, rows at the cap from delta / 2 (model)": dict(cap="row", level=2, scale=True,
-                                                            floor="every"),
+    "as above, rows at the cap from delta / 2 (release 1.5)": dict(cap="row", level=2, scale=True,
+                                                                  floor="every"),
+    "as above, cap raised to 2^(22 - s)": dict(cap="row", level=2, scale=True, floor="every",
+                                                raised=22),
+    "every row from delta / 2, a row 2^14 above the smallest (model)": dict(
+        cap="row", level=2, scale=True, floor="every", spread=14),
 }
-MODEL = "as above, rows at the cap from delta / 2 (model)"
+MODEL = "every row from delta / 2, a row 2^14 above the smallest (model)"
 
 
 def make(name, delta_exp):
@@ -192,18 +204,49 @@ def tracking(name, s, delta_exp, updates=3000, change=1500, seed=1):
         w_model = np.array([complex(*x) for x in engine.w]) / 2**15
         model_error.append(np.linalg.norm(w_model - truth))
         float_error.append(np.linalg.norm(w_float - truth))
-    return np.array(model_error), np.array(float_error)
+    return np.array(model_error), np.array(float_error), engine.reloads
 
 
-def tone(name, s, delta_exp, updates=3000):
-    """Single tone at -20 dBFS through the basis generator.
+def weak_terms(name, s, delta_exp, updates=1200, change=600, seed=5):
+    """Case 1 at -20 dBFS, g3 = g5 = 3: mean norm of w - w_true over updates 500 to 600 and
+    1,000 to 1,200 for the variant and float RLS."""
+    sys.path.insert(0, "tests")
+    from test_tracking import FloatRls, basis_case, observation
+    from test_rls import to_complex
+    draw_u, draw_w, rng = basis_case(-20, seed)
+    engine = make(name, delta_exp)
+    reference = FloatRls(2.0**delta_exp, s)
+    truth = draw_w()
+    model_error, float_error = [], []
+    for n in range(updates):
+        if n == change:
+            truth = draw_w()
+        u = draw_u()
+        d = observation(rng, truth, u)
+        reference.update(to_complex(u, 17), complex(*d) / 2**15)
+        engine.update(u, True, d, s, 0)
+        model_error.append(np.linalg.norm(to_complex(engine.w, 15) - truth))
+        float_error.append(np.linalg.norm(reference.w - truth))
+    windows = ((500, 600), (1000, 1200))
+    return [(np.mean(model_error[a:b]), np.mean(float_error[a:b])) for a, b in windows]
+
+
+def tone(name, s, delta_exp, updates=3000, before=0):
+    """Single tone at -20 dBFS through the basis generator, after 'before' updates of case 1
+    at -10 dBFS.
 
     Returns the mean q over the last 100 updates in units of 2^-s, the largest diagonal in
     units of delta, the smallest eigenvalue in LSB of delta 2^-21 and the reloads.
     """
     sys.path.insert(0, "tests")
     from test_rls import Link
+    from test_tracking import basis_case, observation
     engine = make(name, delta_exp)
+    draw_u, draw_w, rng = basis_case(-10, 3)
+    truth = draw_w()
+    for _ in range(before):
+        u = draw_u()
+        engine.update(u, True, observation(rng, truth, u), s, 0)
     link = Link(-20, 7, 7, tone=0.37)
     ratios = []
     largest = 0.0
@@ -252,18 +295,33 @@ def main():
     for s in (8,) if args.quick else (4, 8, 12):
         for delta_exp in (8, 12):
             for name in VARIANTS:
-                model, reference = tracking(name, s, delta_exp)
+                model, reference, reloads = tracking(name, s, delta_exp)
                 figures = [(model[1500 + n], reference[1500 + n]) for n in points]
                 figures.append((model[1400:1500].mean(), reference[1400:1500].mean()))
                 verdict = all(a <= 1.25 * b + 0.002 for a, b in figures)
                 print(f"s={s:2d} delta=2^{delta_exp:<2d} {name:{width}s} "
                       + " ".join(f"{a:.4f}/{b:.4f}" for a, b in figures)
-                      + ("  pass" if verdict else "  fail"))
+                      + ("  pass" if verdict else "  fail") + f"  reloads {reloads}")
+    print("case 1 at -20 dBFS, mean norm of w - w_true over updates 500 to 600 and 1,000 to 1,200,")
+    print("variant/floating point")
+    for s, delta_exp in ((4, 8), (4, 12), (8, 8)):
+        for name in VARIANTS:
+            figures = weak_terms(name, s, delta_exp)
+            verdict = all(a <= 1.25 * b + 0.002 for a, b in figures)
+            print(f"s={s:2d} delta=2^{delta_exp:<2d} {name:{width}s} "
+                  + " ".join(f"{a:.4f}/{b:.4f}" for a, b in figures)
+                  + ("  pass" if verdict else "  fail"))
     print("single tone at -20 dBFS over 3,000 updates: mean q over the last 100 in units of")
     print("2^-s, largest diagonal in units of delta, smallest eigenvalue in LSB, reloads")
     for s, delta_exp in ((8, 4), (8, 8), (8, 12), (10, 12)):
         for name in VARIANTS:
             ratio, largest, smallest, reloads = tone(name, s, delta_exp)
+            print(f"s={s:2d} delta=2^{delta_exp:<2d} {name:{width}s} q {ratio:8.3f}  "
+                  f"diagonal {largest:.6f}  eigenvalue {smallest:12.1f}  reloads {reloads}")
+    print("the same tone after 1,500 updates of case 1 at -10 dBFS")
+    for s, delta_exp in ((8, 8), (8, 12), (12, 8)):
+        for name in VARIANTS:
+            ratio, largest, smallest, reloads = tone(name, s, delta_exp, before=1500)
             print(f"s={s:2d} delta=2^{delta_exp:<2d} {name:{width}s} q {ratio:8.3f}  "
                   f"diagonal {largest:.6f}  eigenvalue {smallest:12.1f}  reloads {reloads}")
 

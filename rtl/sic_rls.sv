@@ -168,6 +168,10 @@ module sic_rls (
   logic [22:0]        cap_limit;
   logic [5:0]         cap_rows0;
   logic [5:0]         cap_rows1;
+  logic               above_all0;
+  logic               above_all1;
+  logic signed [23:0] diag_min0;
+  logic signed [23:0] diag_min1;
   logic               all_at_cap;
   logic [47:0]        a_peak0;
   logic [47:0]        a_peak1;
@@ -184,7 +188,7 @@ module sic_rls (
   logic [215:0]       u_ring_i;
   logic [215:0]       u_ring_q;
 
-  assign all_at_cap = &{cap_rows1, cap_rows0};
+  assign all_at_cap = above_all0 && above_all1;
 
   sic_rls_scalar u_scalar (
     .clk           (engine_clk),
@@ -292,9 +296,13 @@ module sic_rls (
     .norm_shift     (norm_shift[1:0]),
     .t_shift        (t_shift),
     .s              (s_copy),
-    .cap_limit      (cap_limit),
-    .other_cap_rows (cap_rows1),
-    .cap_rows       (cap_rows0),
+    .cap_limit       (cap_limit),
+    .above_all       (above_all0),
+    .diag_min        (diag_min0),
+    .other_diag_min  (diag_min1),
+    .other_above_all (above_all1),
+    .other_cap_rows  (cap_rows1),
+    .cap_rows        (cap_rows0),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),
@@ -336,9 +344,13 @@ module sic_rls (
     .norm_shift     (norm_shift[3:2]),
     .t_shift        (t_shift),
     .s              (s_copy),
-    .cap_limit      (cap_limit),
-    .other_cap_rows (cap_rows0),
-    .cap_rows       (cap_rows1),
+    .cap_limit       (cap_limit),
+    .above_all       (above_all1),
+    .diag_min        (diag_min1),
+    .other_diag_min  (diag_min0),
+    .other_above_all (above_all0),
+    .other_cap_rows  (cap_rows0),
+    .cap_rows        (cap_rows1),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),

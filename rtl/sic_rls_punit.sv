@@ -27,6 +27,10 @@ module sic_rls_punit #(
   input  logic [5:0]          t_shift,
   input  logic [3:0]          s,
   input  logic [22:0]         cap_limit,
+  output logic                above_all,
+  output logic signed [23:0]  diag_min,
+  input  logic signed [23:0]  other_diag_min,
+  input  logic                other_above_all,
   input  logic [5:0]          other_cap_rows,
   output logic [5:0]          cap_rows,
   input  logic [16:0]         c_mant,
@@ -125,6 +129,7 @@ module sic_rls_punit #(
   // rows at the cap, this bank's and a copy of the other's, in row order
   // with every row at the cap no slot is scaled
   logic [5:0] other_rows;
+  logic       other_above;
   logic       every_row;
 
   function automatic logic row_flag(input logic [5:0] rows, input logic [3:0] row);
@@ -361,31 +366,70 @@ module sic_rls_punit #(
     end
   end
 
-  // a row is at the cap when its diagonal exceeds the limit; the flags settle long before pass e
-  // the limit and the other unit's flags are copied here first, so that no comparator
-  // waits for a wire from another unit
-  logic [22:0] limit;
+  // every row is at the cap when each diagonal exceeds the limit; otherwise a row is at the cap
+  // when its diagonal lies 2^14 or more above the smallest of the twelve. The limit, the other
+  // unit's smallest diagonal and its flags are copied here first, so that no comparator waits
+  // for a wire from another unit. The flags settle long before pass e.
+  localparam int SPREAD = 14;
+
+  logic [22:0]        limit;
+  logic [5:0]         above;
+  logic signed [23:0] pair_min [3];
+  logic signed [23:0] quad_min;
+  logic signed [23:0] last_min;
+  logic signed [23:0] other_min;
+  logic signed [23:0] row_min;
 
   function automatic logic above_limit(input logic signed [23:0] value, input logic [22:0] bound);
     return !value[23] && value[22:0] > bound;
   endfunction
 
+  function automatic logic signed [23:0] smaller(input logic signed [23:0] a, input logic signed [23:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic logic spread_above(input logic signed [23:0] value, input logic signed [23:0] bound);
+    return (value >>> SPREAD) > bound;
+  endfunction
+
   always_ff @(posedge clk) begin
     limit <= cap_limit;
     for (int r = 0; r < 6; r++) begin
-      cap_rows[r] <= above_limit(diag[5-r], limit);
+      above[r] <= above_limit(diag[5-r], limit);
     end
     other_rows <= other_cap_rows;
-    every_row <= &{cap_rows, other_rows};
+    other_above <= other_above_all;
+    every_row <= above_all && other_above;
   end
+
+  // smallest diagonal, three stages here, then with the other unit's
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 3; n++) begin
+      pair_min[n] <= smaller(diag[2*n], diag[2*n+1]);
+    end
+    quad_min <= smaller(pair_min[0], pair_min[1]);
+    last_min <= pair_min[2];
+    diag_min <= smaller(quad_min, last_min);
+    other_min <= other_diag_min;
+    row_min <= smaller(diag_min, other_min);
+    for (int r = 0; r < 6; r++) begin
+      cap_rows[r] <= spread_above(diag[5-r], row_min);
+    end
+  end
+
+  assign above_all = &above;
 
   always_ff @(posedge clk) begin
     if (rst_n && e_issue) begin
       for (int r = 0; r < 6; r++) begin
-        assert (cap_rows[r] == above_limit(diag[5-r], cap_limit));
+        assert (above[r] == above_limit(diag[5-r], cap_limit));
+        assert (cap_rows[r] == spread_above(diag[5-r], smaller(diag_min, other_diag_min)));
       end
+      assert (diag_min == smaller(smaller(smaller(diag[0], diag[1]), smaller(diag[2], diag[3])),
+                                  smaller(diag[4], diag[5])));
       assert (other_rows == other_cap_rows);
-      assert (every_row == &{cap_rows, other_rows});
+      assert (other_above == other_above_all);
+      assert (every_row == (above_all && other_above));
     end
   end
 

@@ -1063,7 +1063,7 @@ def cap_rows(case):
     tx, obs, rx = quantize(x), quantize(delayed(z, OBS_LAG)), quantize(leak + wanted)
 
     # delta is latched by the initialisation pass, so a restart follows the settings
-    writes = settings(delay=TX_DELAY, phase=TX_PHASE, g3=12, g5=0, taps=taps, s=4, delta=14)
+    writes = settings(delay=TX_DELAY, phase=TX_PHASE, g3=12, g5=0, taps=taps, s=4, delta=22)
     writes.append((CTRL, CANCEL | ADAPT | RESTART))
     cycle = program(case, cycle + 2, writes)
     t0 = even(cycle + 20)

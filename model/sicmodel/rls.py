@@ -8,6 +8,7 @@ WORDS_PER_BANK = ROWS_PER_BANK * TERMS
 P_ONE = 1 << 21
 G_ONE_HALF = 1 << 23
 P_BITS = 24
+SPREAD = 14
 W_BITS = 18
 
 # schedule in clk cycles, counted from the capture cycle (cycle 0, the frame_start of a
@@ -188,12 +189,16 @@ class RlsEngine:
 
         # pass a
         p_shifted = self.p_read()
-        # row i is at the cap when its diagonal divided by lambda would pass delta / 2:
-        # D_i * 2^(e_A - e_cap - 20 - e_L) > L_m
+        # every row is at the cap when each diagonal divided by lambda would pass delta / 2:
+        # D_i * 2^(e_A - e_cap - 20 - e_L) > L_m; otherwise row i is at the cap when its
+        # diagonal lies 2^SPREAD or more above the smallest
+        diagonal = [p_shifted[i][i][0] for i in range(TERMS)]
         cap_shift = a_exp - self.cap_exp - 20 - l_float[1]
+        every_row = all(cap_shift >= 1 and d > (l_float[0] >> cap_shift) for d in diagonal)
+        smallest = min(diagonal)
         cap_rows = 0
         for i in range(TERMS):
-            if cap_shift >= 1 and p_shifted[i][i][0] > (l_float[0] >> cap_shift):
+            if every_row or diagonal[i] >> SPREAD > smallest:
                 cap_rows |= 1 << i
         acc = []
         for row in p_shifted:
@@ -230,7 +235,6 @@ class RlsEngine:
             quotient += 1
         a_shift = max(-2, min(19, 23 + s + q_float[1]))
         a_fix = min(1 << 18, rne(quotient, a_shift))
-        every_row = cap_rows == (1 << TERMS) - 1
         if not every_row:
             a_fix = 0
         alpha = (1 << 18) - a_fix

@@ -90,8 +90,8 @@ def residual_figures(error, inputs):
     return after + [size[CHANGE - 100:CHANGE].mean()]
 
 
-def check_rule(model, reference):
-    names = [f"+{offset}" for offset in AFTER_CHANGE] + ["before"]
+def check_rule(model, reference, names=None):
+    names = names or [f"+{offset}" for offset in AFTER_CHANGE] + ["before"]
     misses = [f"{name}: {m:.4f} against {f:.4f}"
               for name, m, f in zip(names, model, reference) if m > 1.25 * f + 0.002]
     assert not misses, "; ".join(misses)
@@ -137,18 +137,80 @@ def test_tracking_gaussian(s, delta_exp):
     check_rule(figures(model), figures(reference))
 
 
-# At -20 and -30 dBFS the fifth-order terms are too small to be observed, so their
-# coefficient error is set by delta and dominates the norm in both implementations
-# (about 8 at -30 dBFS in floating point). There the rule is applied to the rms
-# residual that the error leaves in the cancelled output.
-@pytest.mark.parametrize("level,measure", [(-10, "norm"), (-20, "residual"), (-30, "residual")])
-def test_tracking_basis(level, measure):
-    model, reference, inputs, results = track(8, 12, *basis_case(level, 5))
+@pytest.mark.parametrize("level", [-10, -20])
+@pytest.mark.parametrize("delta_exp", [8, 12])
+@pytest.mark.parametrize("s", [4, 8, 12])
+def test_tracking_basis(s, delta_exp, level):
+    model, reference, _, results = track(s, delta_exp, *basis_case(level, 5))
     assert all(r.status == "done" for r in results)
-    if measure == "norm":
-        check_rule(figures(model), figures(reference))
-    else:
-        check_rule(residual_figures(model, inputs), residual_figures(reference, inputs))
+    check_rule(figures(model), figures(reference))
+
+
+# At -30 dBFS the fifth-order terms are too small to be observed, so their coefficient
+# error is set by delta in both implementations (about 8 in floating point). There the
+# rule is applied to the rms residual that the error leaves in the cancelled output.
+def test_tracking_basis_unobserved():
+    model, reference, inputs, results = track(8, 12, *basis_case(-30, 5))
+    assert all(r.status == "done" for r in results)
+    check_rule(residual_figures(model, inputs), residual_figures(reference, inputs))
+
+
+# weakly excited terms whose rows exponentially weighted RLS takes far above delta / 2
+@pytest.mark.parametrize("s,delta_exp", [(4, 8), (4, 12), (8, 8)])
+def test_tracking_weak_terms(s, delta_exp):
+    draw_u, draw_w, rng = basis_case(-20, 5)
+    engine = RlsEngine(delta_exp=delta_exp)
+    reference = FloatRls(2.0**delta_exp, s)
+    w_true = draw_w()
+    model_size = []
+    float_size = []
+    for n in range(1200):
+        if n == 600:
+            w_true = draw_w()
+        u = draw_u()
+        d = observation(rng, w_true, u)
+        reference.update(to_complex(u, 17), complex(*d) / 2**15)
+        assert engine.update(u, True, d, s, 0).status == "done"
+        model_size.append(np.linalg.norm(to_complex(engine.w, 15) - w_true))
+        float_size.append(np.linalg.norm(reference.w - w_true))
+    windows = [(500, 600), (1000, 1200)]
+    check_rule([np.mean(model_size[a:b]) for a, b in windows],
+               [np.mean(float_size[a:b]) for a, b in windows], [f"{a} to {b}" for a, b in windows])
+
+
+PORT_SPECIALS = (-32768, 32767, -32767, 0, 1, -1, 16384, -16384)
+
+
+def port_sample(rng):
+    if rng.random() < 0.02:
+        return PORT_SPECIALS[rng.integers(0, len(PORT_SPECIALS))]
+    return int(rng.integers(-4326, 4327))
+
+
+# transmit about -19 dBFS with 2% extreme values, g3 = g5 = 4, noise within 19 LSB
+@pytest.mark.parametrize("seed", range(4))
+def test_tracking_port_levels(seed):
+    s, delta_exp = 4, 8
+    rng = np.random.default_rng(seed)
+    engine = RlsEngine(delta_exp=delta_exp)
+    reference = FloatRls(2.0**delta_exp, s)
+    w_true = (rng.integers(-11173, 11174, TERMS) + 1j * rng.integers(-11173, 11174, TERMS)) / 2**15
+    xi = [0, 0, 0]
+    xq = [0, 0, 0]
+    model_size = []
+    float_size = []
+    for _ in range(300):
+        xi.append(port_sample(rng))
+        xq.append(port_sample(rng))
+        u = basis_vector(xi, xq, len(xi) - 1, 4, 4)
+        y = np.vdot(w_true, to_complex(u, 17))
+        d = tuple(max(-32768, min(32767, int(np.clip(round(part * 2**15), -32768, 32767))
+                                  + int(rng.integers(-19, 20)))) for part in (y.real, y.imag))
+        reference.update(to_complex(u, 17), complex(*d) / 2**15)
+        assert engine.update(u, True, d, s, 0).status == "done"
+        model_size.append(np.linalg.norm(to_complex(engine.w, 15) - w_true))
+        float_size.append(np.linalg.norm(reference.w - w_true))
+    check_rule([np.mean(model_size[150:])], [np.mean(float_size[150:])], ["150 to 300"])
 
 
 # At s = 12 and delta = 2^12 the tone's direction lies within a few LSB of zero in P, and
