@@ -232,7 +232,10 @@ work and cycle 0 of the next. Inputs are taken at the end of cycle 1.
 A ``w_load`` pulse in cycle 0 of window n loads ``w_next`` into the active
 coefficient set at the end of cycle 1, so the set serves u(n - 4) onward and
 the COEF registers show it from cycle 2. ``w_next`` must hold its value in
-cycles 0 and 1 of that window.
+cycles 0 and 1 of that window. The one exception is a restart pulse at the
+RLS engine two cycles before the ``w_load`` pulse, in cycle 14 of window
+n - 1. It clears ``w_next`` at the end of cycle 0, and the active set then
+loads the cleared w.
 
 Receive path
 ------------

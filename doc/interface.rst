@@ -388,8 +388,9 @@ Register effects
    * - ``OBS_DELAY``, ``RLS_LAMBDA``, ``RLS_THRESH``
      - new value in cycle I + 2, copied by the RLS engine at each capture
    * - ``RLS_DELTA``
-     - new value in cycle I + 2, latched by the RLS engine when an
-       initialisation pass starts
+     - new value in cycle I + 2, latched by the RLS engine when a restart is
+       taken or the core reset ends. A reload's initialisation pass reuses
+       it.
    * - ``DELAY``, ``GAIN``, ``TAP_I``, ``TAP_Q``
      - shadow copy changed at edge I + 2
 
@@ -404,7 +405,16 @@ every row at the cap, as under a single tone, directional forgetting holds
 uᴴPu at about 2^-s. Every completed update takes 238 cycles, so
 ``UPDATE_CYCLES`` reads 238 after the first. ``UPDATE_COUNT`` and
 ``SKIP_COUNT`` change two cycles after the engine signals the event, and
-``UPDATE_CYCLES`` follows the engine's register directly.
+``UPDATE_CYCLES`` follows the engine's register directly, so a read that
+samples cycle 239 of the first completed update or later returns 238.
+
+STATUS.``rls_busy`` is the engine's busy signal in the cycle that the read
+samples. Counting from the capture as in :doc:`rls`, it is high from cycle 1
+to the update's last event, which is cycle 18 for a threshold skip, 140 for
+an invalid d, 169 for a reload and its initialisation pass and 238 for a
+completed update. A restart pulse in cycle c holds it high from cycle c + 1
+to c + 73. STATUS.``rls_reload`` is set at the end of cycle 98, so a read
+that samples cycle 99 or later sees it.
 
 Resets
 ------
@@ -503,7 +513,8 @@ Requests that meet
      - Outcome
    * - AXI read and write to one address accepted at the same aclk edge
      - the write is performed first, the read returns the written value
-   * - read accepted before a write to the same address completes
+   * - read accepted at an earlier aclk edge than a write to the same
+       address
      - the read is performed first and returns the old value
    * - read of a shadowed register while a write to it waits for a commit
      - the read passes the write and returns the old shadow

@@ -504,7 +504,11 @@ sets e_P = e_cap - 1, g_m = 2^23 and lz = 0, clears w at the end of cycle c + 2 
 initialisation pass, which writes δ·I to both banks in cycles c + 3 to
 c + 74 (one word a bank a cycle). A restart taken in the same cycle as a skip,
 reload or the last write of an update wins, and the update counts as
-abandoned. A capture is skipped while the pass runs or a restart is pending,
+abandoned. A restart taken at the end of cycle 97 suppresses the reload and
+does not set STATUS.``rls_reload``. One taken at the end of cycle 98, the
+cycle of the ``reload`` pulse, leaves ``rls_reload`` set, and its own
+initialisation pass replaces the reload's.
+A capture is skipped while the pass runs or a restart is pending,
 so a restart in cycles 183 to 255 after a capture costs the next update. The
 restart opens the clock gates while adaptation is frozen. The core reset acts
 as a restart pulse in its last cycle, so it needs at least two cycles.
