@@ -21,8 +21,8 @@ SIGNOFF_CHECKS := views-readback signoff-run check-power views-noderate check-cl
   check-reset-x check-floorplan views-faults
 SIGNOFF_JOBS ?= 3
 SIGNOFF_LOGS := $(BUILD)/signoff-parts
-SIGNOFF_DESIGNS := SCAN_DESIGN=$(BUILD)/final.odb CLOCKS_DESIGN=$(BUILD)/final.odb CHECK_DESIGN=$(BUILD)/final.v \
-  POWER_SPEF=$(BUILD)/final.spef
+SIGNOFF_DESIGNS := SCAN_DESIGN=$(BUILD)/final.odb CLOCKS_DESIGN=$(BUILD)/final.odb CLOCKS_SPEF=$(BUILD)/final.spef \
+  CHECK_DESIGN=$(BUILD)/final.v POWER_SPEF=$(BUILD)/final.spef
 
 signoff:
 	@failed= ; for part in $(SIGNOFF_FIRST) ; do \

@@ -56,7 +56,8 @@ a FAIL line and a non-zero status.
    * - ``check-clocks``
      - ``scripts/check_clocks.sh``, ``scripts/check_clocks.tcl`` (OpenROAD)
      - ``CLOCKS_DESIGN`` (database with clock trees, default
-       ``build/sic/5_cts.odb``), optional ``CLOCKS_SPEF``,
+       ``build/sic/5_cts.odb``), ``CLOCKS_SPEF`` (its extracted
+       parasitics, for a routed database only),
        ``constraints/sic_func.sdc``, Liberty of SS, TT and FF
      - both clocks are propagated, every register has one clock arrival, and
        the mean arrival of ``aclk`` is within 30 ps of that of ``clk`` at
@@ -374,11 +375,16 @@ Clock arrival
 
 The check reads the database with the Liberty of one corner at a time, since
 OpenSTA gives a pin's arrival over all corners at once, and runs SS, TT and
-FF in parallel. Parasitics are estimated from placement as in the flow
-(``setRC.tcl`` of the platform, clock wires on M5), or read from
-``CLOCKS_SPEF`` for a routed database. The functional constraints are read
-with ``clock_tree_built`` set, as after the tree is built in the flow, and
-each clock must then be propagated.
+FF in parallel. A database is taken as routed when any of its signal nets
+has a routed wire. A routed database is timed on the parasitics read from
+``CLOCKS_SPEF``, and ``make signoff`` passes ``$(BUILD)/final.odb`` with
+``$(BUILD)/final.spef``. A database without routed wires, such as the default
+``5_cts.odb``, is timed on parasitics estimated from placement as in the flow
+(``setRC.tcl`` of the platform, clock wires on M5). The check fails when
+``CLOCKS_SPEF`` is missing for a routed database or given for one without
+routed wires, and each corner's log states which parasitics it used. The
+functional constraints are read with ``clock_tree_built`` set, as after the
+tree is built in the flow, and each clock must then be propagated.
 
 The arrival of a register is taken at the rising edge of its clock pin,
 midway between the early and the late arrival, which the 5% derates set
@@ -493,6 +499,22 @@ registers through the unbuffered net from the port:
    check_clocks: FAIL: SS: aclk mean is -7136.7 ps from clk mean (limit 30 ps)
    check_clocks: FAIL: SS exited with status 1, TT exited with status 1, FF exited with status 1, see build/checks/placed/clocks
 
+The refusal of a routed database without parasitics was seen on a small
+database made by hand for the purpose, three cells with one net routed on M2
+(``make check-clocks CLOCKS_DESIGN=/tmp/clockscheck/routed.odb
+CHECKS_BUILD=/tmp/clockscheck/checks``). Every corner stops after reading
+the database:
+
+.. code-block:: text
+
+   check_clocks: FAIL: /tmp/clockscheck/routed.odb has routed wires and CLOCKS_SPEF is not set
+   check_clocks: FAIL: SS exited with status 1, TT exited with status 1, FF exited with status 1, see /tmp/clockscheck/checks/clocks
+
+With a SPEF the same database went on to read it. The database saved before
+the wire was added went on to the placement estimates without a SPEF and was
+refused with one. None of these runs could go further, since the small
+design lacks the block's ports.
+
 Limits
 ------
 
@@ -521,4 +543,4 @@ Limits
   through a ``D`` pin, whose value is unknown in the simulation, or through a
   net with two drivers, which the check reports.
 * The memory clock pins are reported and not judged. The clock check has not
-  yet been run with a SPEF, because there is no routed database.
+  yet been run on a routed database with its SPEF.

@@ -46,15 +46,33 @@ foreach macro {fakeram7_256x32 fakeregfile_128x64} {
 # design and parasitics
 require_file $design
 read_db $design
-if {$spef ne ""} {
+
+# A routed database is timed only on its extracted parasitics, because placement
+# estimates would ignore the routed balance of the two trees.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed && $spef eq ""} {
+  fail "$design has routed wires and CLOCKS_SPEF is not set"
+}
+if {!$routed && $spef ne ""} {
+  fail "$design has no routed wires, so $spef cannot be its parasitics"
+}
+if {$routed} {
   require_file $spef
   read_spef $spef
+  puts "check_clocks: $corner parasitics read from $spef"
 } else {
   require_file $platform/setRC.tcl
   source $platform/setRC.tcl
   # clock wires estimated on M5, as in the flow
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
+  puts "check_clocks: $corner parasitics estimated from placement"
 }
 
 # constraints as read after the tree
