@@ -396,12 +396,13 @@ Register effects
 
 The RLS engine's use of its settings, the capture cycles and the cycle of
 each counter event are given in :doc:`rls`. ``RLS_DELTA`` sets both the
-covariance δ·I that a restart or a reload loads and its cap. A row of the
-covariance whose diagonal divided by λ would pass δ/2 stops growing, so a
-term that loses its excitation winds up to about δ/2 and no further. While
-the excited terms' rows lie below that level, the update is exponentially
-weighted with λ from ``RLS_LAMBDA`` whatever the other rows do, and with
-every row at the cap, as under a single tone, directional forgetting holds
+covariance δ·I that a restart or a reload loads and the level at which P
+stops growing. A covariance row whose diagonal lies 2^14 or more above the
+smallest diagonal stops growing, so a term that loses its excitation winds
+up to 2^14 times the best-excited term's diagonal, and once every diagonal
+has passed δ/2 nothing grows. Below that, the update is exponentially
+weighted with λ from ``RLS_LAMBDA`` whatever the held rows do, and with
+every diagonal above δ/2, as under a single tone, directional forgetting holds
 uᴴPu at about 2^-s. Every completed update takes 238 cycles, so
 ``UPDATE_CYCLES`` reads 238 after the first. ``UPDATE_COUNT`` and
 ``SKIP_COUNT`` change two cycles after the engine signals the event, and

@@ -129,11 +129,12 @@ Pass A
   The scalar unit forms y = wᴴu = Σ conj(w_j) u_j exactly at the same time.
 
 Rows at the cap
-  Row i is at the cap when its diagonal divided by λ would pass δ/2. With
-  D_i = Re P'_ii and n_c = e_A - e_cap - 20 - e_L, row i is at the cap when
-  n_c ≥ 1 and D_i > ⌊L_m / 2^n_c⌋. The decision is made once per update from
-  the values that pass A reads, and holds for the whole of pass E. The update
-  is said to have every row at the cap when all twelve are.
+  With D_i = Re P'_ii and n_c = e_A - e_cap - 20 - e_L, every row is at the
+  cap when n_c ≥ 1 and D_i > ⌊L_m / 2^n_c⌋ for all twelve rows, that is
+  when every diagonal divided by λ would pass δ/2. Otherwise row i is at the
+  cap when ⌊D_i / 2^14⌋ > D_min, where D_min is the smallest of the twelve
+  D_i, both taken as signed integers. The decision is made once per update
+  from the values that pass A reads, and holds for the whole of pass E.
 
 q and γ
   Q = Σ_i Re(conj(u_i) π_i) exactly, so q = Q · 2^(e_π - 17) in stored
@@ -200,15 +201,17 @@ Coefficients
 In true units the update is P ← F (P - α' k πᴴ) F with F diagonal,
 F_ii = λ^(-1/2) for a row below the cap and 1 for a row at the cap, and
 α' = α / 2^18. F is a congruence, so P stays positive definite in exact
-arithmetic. A row grows only while its diagonal stays below δ/2 · λ, so no
-diagonal passes δ, the value at initialisation, by more than the rounding
-of its own scaling (a few tens of LSB, 2^-16 of δ). Where the excited terms
-have their rows below the cap, the update is exponentially weighted RLS
-with the factor λ, whatever the rows of the unexcited terms do. With every
-row at the cap, F = I and nothing is rounded beyond the gain step, and the
-directional forgetting of α keeps q from falling below 2^-s along a
-repeated direction, as a single tone needs. That update is the at-cap
-update of release 1.4.
+arithmetic. Rows below the cap are those within a factor of 2^14 of the
+smallest diagonal. Among them the update is exponentially weighted RLS with
+the factor λ, whatever the rows at the cap do, so a weakly excited term
+keeps the diagonal of about 1/(2^s·|u_j|²) that exponential weighting gives
+it as long as that lies within 2^14 of the best-excited term's. A term that
+loses its excitation stops 2^14 above the smallest diagonal. Nothing grows
+once every diagonal has passed δ/2·λ, so a diagonal stays below about
+2^13·δ/λ², apart from the rounding of its own scaling. With every row at the
+cap, F = I and nothing is rounded beyond the gain step, and the directional
+forgetting of α keeps q from falling below 2^-s along a repeated direction,
+as a single tone needs. That update is the at-cap update of release 1.4.
 
 P stays exactly Hermitian, because every off-diagonal value is computed once
 and written twice, the rounding is symmetric in sign and the diagonal is
@@ -217,123 +220,174 @@ real.
 Choice of the cap
 -----------------
 
-Release 1.4 decided one cap for the whole matrix from its largest entry. A
-basis term that stays at zero keeps its row at δ, so with the fifth-order
-terms rounded to zero at low transmit levels nearly every update ran at the
-cap. There nothing was divided by λ and only the directional forgetting
-acted, so the excited directions were no longer weighted by λ and tracking
-after a change of the leakage was several times slower than exponentially
-weighted RLS.
+Exponentially weighted RLS lets the diagonal of a term with no excitation
+grow by 1/λ at every update, so P needs a bound. The bound must not act on a
+term that is only weakly excited. There exponential weighting holds the
+diagonal near 1/(2^s·|u_j|²), which at -20 dBFS and s = 4 lies about 2^16
+above the linear terms' diagonals for the fifth-order terms.
 
-The study ``model/cap_study.py`` (run r28-study) runs variants of the engine
+Release 1.4 decided one cap for the whole matrix from its largest entry, so
+a term held at zero put nearly every update at the cap, where nothing was
+divided by λ and the excited directions lost their weighting. A cap for each
+row at δ/2, not divided by λ (commit c9ffd6d), restored the weighting of the
+excited block but held every weakly excited row at δ/2, a regulariser of
+2/δ that exponential weighting never removes. Raising that cap to a fixed
+level far above δ, such as 2^(22 - s), lets a term held at zero climb so far
+above the excited block that the shared exponent leaves the block a few bits
+and P is found indefinite. The same raised cap has the rows of a single tone
+climb from δ to the cap at slightly different rates and hover there, and the
+unequal scaling grows a negative eigenvalue in a direction the tone does not
+excite, where nothing detects it.
+
+The chosen rule ties the cap of a row to the smallest diagonal instead of to
+δ. A row is held when its diagonal lies 2^14 or more above the smallest, so a
+term held at zero costs the shared exponent at most 14 bits, while weakly
+excited terms below that spread keep exact exponential weighting. δ/2 is kept
+only for the case in which every diagonal passes it. Those updates scale
+nothing, as release 1.4's at-cap update did, which bounds P when every
+direction loses its excitation and keeps a single tone started from δ·I at
+release 1.4's behaviour.
+
+The study ``model/cap_study.py`` (run r32-study) runs variants of the engine
 that differ from the model only in the cap, in where the division by λ is
 held and in when the directional forgetting acts. Every other step is the
 model's arithmetic, and the variant with the model's settings is checked to
-give the model's P and w exactly. For tracking, each variant and a
-floating-point exponentially weighted RLS get the same quantised data. Terms
-0 to 7 are complex Gaussian at 0.3 rms, terms 8 to 11 are zero, the true
-coefficients change after 1,500 updates and the noise is 10^-4. The first
-table gives the norm of w - w_true 1,000 updates after the change at s = 8,
-against 0.0099 for the floating-point RLS. The second gives, for a single
-tone at -20 dBFS over 3,000 updates, the mean q of the last 100 updates in
-units of 2^-s and the smallest eigenvalue of P over the run in LSB of the
-mantissa (δ · 2^-21).
+give the model's P and w exactly. Each variant and a floating-point
+exponentially weighted RLS get the same quantised data. In case 2, terms 0 to
+7 are complex Gaussian at 0.3 rms, terms 8 to 11 are zero, the true
+coefficients change after 1,500 updates and the noise is 10^-4. Case 1 is a
+complex Gaussian transmit input at -20 dBFS through the basis generator
+(g3 = g5 = 3), with the true coefficients changed after 600 updates. The
+variants are:
 
-.. list-table:: Tracking, norm of w - w_true
+.. list-table::
    :header-rows: 1
 
    * - Variant
-     - δ = 2^8
-     - δ = 2^12
-   * - A: one cap for the matrix (release 1.4)
+     - Cap
+   * - A
+     - one cap for the matrix (release 1.4)
+   * - B
+     - a cap for each row at δ, the division by λ in each entry
+   * - C
+     - as B, λ held in g
+   * - D
+     - as C, directional forgetting with any row at the cap
+   * - E
+     - as C, directional forgetting and no scaling with every row at the cap
+   * - F
+     - as E, the cap of each row at δ/2 (commit c9ffd6d)
+   * - G
+     - as F, the cap of each row raised to at least 2^(22 - s)
+   * - H
+     - every row from δ/2, otherwise a row 2^14 above the smallest diagonal
+       (chosen)
+
+.. list-table:: Tracking, norm of w - w_true at s = 8 (the floating-point figure in the first row)
+   :header-rows: 1
+
+   * - Variant
+     - Case 2, δ = 2^8, +1,000
+     - Case 2, δ = 2^12, +1,000
+     - Case 1, δ = 2^8, updates 1,000 to 1,200
+   * - floating point
+     - 0.0099
+     - 0.0099
+     - 0.82
+   * - A
      - 0.147
      - 0.122
-   * - B: cap for each row at δ, division by λ in each entry
+     - 1.06
+   * - B
      - 0.0048
      - 0.078
-   * - C: as B, λ held in g
+     - 2.76
+   * - C
      - 0.0094
      - 0.0036
-   * - D: as C, directional forgetting with any row at the cap
+     - 2.76
+   * - D
      - 0.0060
      - 0.0040
-   * - E: as C, directional forgetting and no scaling with every row at the cap
+     - 2.65
+   * - E
      - 0.0093
      - 0.0097
-   * - F: as E, cap for each row at δ/2 (chosen)
+     - 2.77
+   * - F
      - 0.0095
      - 0.0037
+     - 2.25
+   * - G
+     - 0.0003, 1 reload
+     - 0.0003, 3 reloads
+     - 0.82
+   * - H
+     - 0.0070
+     - 0.0045
+     - 0.82
 
-.. list-table:: Single tone at -20 dBFS
+At s = 4 case 1 separates the variants further. Over updates 1,000 to 1,200
+the floating-point RLS has 0.036 at δ = 2^8 and 2^12, F has 0.437 and 0.276,
+and H has 0.037 and 0.036. G reloads P 16 and 20 times in case 2 at s = 4,
+where the excited block lies furthest below the raised cap.
+
+.. list-table:: Single tone at -20 dBFS, s = 8: mean q of the last 100 of 3,000 updates in units of 2^-s, and the smallest eigenvalue of P over the run in LSB of δ·2^-21
    :header-rows: 1
 
    * - Variant
-     - q, s = 8, δ = 2^4
-     - q, s = 8, δ = 2^8
-     - q, s = 8, δ = 2^12
-     - Smallest eigenvalue, s = 8, δ = 2^12
-     - Smallest eigenvalue, s = 10, δ = 2^12
+     - q, δ = 2^4
+     - q, δ = 2^8
+     - q, δ = 2^12
+     - Smallest eigenvalue, δ = 2^12
    * - A
      - 1.19
      - 1.03
      - 0.94
      - 8.6
-     - 1.3
    * - B
      - 0.044
      - 1.86
      - 9.46
      - -1.7
-     - -247
    * - C
      - 0.026
      - 1.90
      - 8.58
      - -512
-     - -4.2
    * - D
      - 1.02
      - 6.04
      - 7.70
      - -135,753
-     - -3,802
    * - E
      - 1.02
      - 5.95
      - 11.99
      - -19,022
-     - -1,846
    * - F
      - 1.10
      - 1.02
      - 0.93
      - 8.5
-     - 1.7
+   * - G
+     - 13.2
+     - 10.4
+     - 9.94
+     - -491,610
+   * - H
+     - 1.10
+     - 1.02
+     - 0.93
+     - 8.5
 
-A cap for each row restores the weighting by λ (B), but with the division by
-λ in each entry it fails at δ = 2^12. The excited block then lies about 2^16
-below the rows at δ, so its growth by 1/λ in each update is under half an
-LSB and is rounded away, while the occasional larger decrement is not. P
-drifts low in some directions and tracking slows. Holding λ in the scale g
-(C) moves that growth into one register, and the only per-entry rounding
-left on the excited block is the gain step.
-
-A single tone breaks C in two ways. With every row at the cap nothing is
-forgotten, and q decays as in row S3 of the design review (0.026 at
-δ = 2^4). Where the rows hover at δ, every update moves some of them below
-it, those rows grow by 1/λ, and a negative eigenvalue that rounding has left
-in a direction the tone does not excite grows with them. Nothing detects it,
-because q is formed only along u. Directional forgetting (D, E) cures the
-first but not the second. Deciding the cap at δ/2 (F) keeps the rows of an
-unexcited direction that is spread over several terms firmly at the cap, so
-the tone's updates run with every row at the cap. Those updates scale
-nothing and keep g, which makes them release 1.4's at-cap update, and the
-tone settles as it did there. Rows that regain excitation fall below δ/2
-and are weighted by λ as in C.
-
-The chosen cap passes the rule of the model tests at s = 4, 8 and 12 and
-δ = 2^8 and 2^12, and holds P positive definite for the tone in every case
-of the study.
+From δ·I every diagonal of a tone's P lies above δ/2, so H runs the tone as F
+and release 1.4 do. After 1,500 updates of case 1 at -10 dBFS the rows start
+far below δ/2. The same tone then raises them together, the spread rule holds
+none, and they are scaled equally until every diagonal passes δ/2, so no
+negative eigenvalue grows. At s = 8 the largest diagonal stays below 2.22·δ and q
+settles at 1.08 (δ = 2^8) and 2.43 (δ = 2^12) in units of 2^-s, against 5.82
+and 12.0 for F.
 
 Memory layout
 -------------
@@ -572,21 +626,22 @@ Limits
 
 The shared exponent gives P about 22 bits of dynamic range between its
 largest entry and its smallest eigenvalue. The figures below are made by
-``model/limits_study.py`` (run r28-limits) with the complex Gaussian and
+``model/limits_study.py`` (run r32-limits) with the complex Gaussian and
 single-tone inputs of the model tests: the basis generator's gains g3 = g5 =
 g, and the tone at 0.37 rad a sample.
 
 When δ·uᴴu is large, the first updates after an initialisation exhaust the
 range and P is found indefinite. The reload recovers, but convergence is
 delayed. With a complex Gaussian input at -10 dBFS (g = 3, uᴴu ≈ 2.3) and
-s = 8, δ = 2^16 no longer reloads in the first 400 updates (release 1.4 did
-8 times), and δ = 2^18 reloads 20 times. With δ = 2^8 at -30 dBFS (g = 10)
+s = 8, δ = 2^16 reloads twice in the first 400 updates, the first time at
+update 58 (release 1.4: 8 times), and δ = 2^18 reloads 17 times. With δ = 2^8 at -30 dBFS (g = 10)
 the regularisation still dominates the weakest direction after 400 updates,
 so the error stays 14 dB above the noise. δ = 2^12 converges to within
-0.6 dB of the noise at -10, -20 and -30 dBFS at s = 8.
+0.5 dB of the noise at -10, -20 and -30 dBFS at s = 8.
 
-Rows of unexcited terms stay at the cap and hold the shared exponent, so the
-excited block has fewer bits the further it lies below δ. With terms 0 to 3
+Rows of unexcited terms stay at δ or climb to 2^14 above the smallest
+diagonal, and hold the shared exponent, so the excited block has fewer bits
+the further it lies below them. With terms 0 to 3
 complex Gaussian (uᴴu = 0.4) and terms 4 to 11 at zero, the mean q over the
 last 200 of 3,000 updates, in units of 2^-s, compares with floating-point
 exponentially weighted RLS as follows.
@@ -602,38 +657,44 @@ exponentially weighted RLS as follows.
    * - 8
      - 2^8
      - 4.06
-     - 4.13
+     - 4.48
      - none
    * - 8
      - 2^12
      - 4.06
-     - 6.46
+     - 6.78
      - none
    * - 8
      - 2^16
      - 4.06
-     - reloading
-     - 5, the first at update 591
+     - 16.3
+     - 3, the first at update 715
    * - 12
      - 2^8
      - 7.98
-     - 20.1
+     - 20.4
      - none
    * - 12
      - 2^12
      - 7.98
-     - 66.1
+     - 65.0
+     - none
+   * - 12
+     - 2^16
+     - 7.98
+     - 188
      - none
 
 A q above the floating-point figure means that the decrement along u has
 fallen below half an LSB, so the gain stays larger than designed, tracking
-is faster and the coefficient noise is higher. Release 1.4 gave 1.43 and 3.85 at
-s = 8 and 18.0 and 58.9 at s = 12, and reloaded once at δ = 2^16.
+is faster and the coefficient noise is higher. Release 1.4 gave 1.43, 3.85
+and 13.7 at s = 8 and 18.0, 58.9 and 199 at s = 12, and reloaded once at
+s = 8, δ = 2^16.
 
-With a single tone every row stays at the cap, so its updates are those of
-release 1.4. The table gives the mean of q over the last 100 of 3,000
+With a single tone from δ·I every diagonal stays above δ/2, so its updates
+are those of release 1.4. The table gives the mean of q over the last 100 of 3,000
 updates at -20 dBFS (g = 7, uᴴu ≈ 0.2), in units of 2^-s, where 1 is the
-design value (``model/tone_table.py``, run r28-model).
+design value (``model/tone_table.py``, run r32-model).
 
 .. list-table::
    :header-rows: 1

@@ -159,15 +159,21 @@ the update, the observation sample that it pairs with u(f) and the effect of
 restart, freeze and the settings are given in :doc:`rls`.
 
 The engine is exponentially weighted RLS with λ = 1 - 2^-s. P starts at
-δ·I, and each covariance row has a cap of its own: a row whose diagonal
-divided by λ would pass δ/2 is not divided by λ, so an unexcited term's row
-stays bounded while the excited terms keep their weighting by λ. An update
-with every row at the cap divides nothing by λ and limits the gain step by
-directional forgetting, which keeps uᴴPu near 2^-s under a single tone. The
-model's tests hold the engine to floating-point exponentially weighted RLS
-within 1.25 times its coefficient error plus 0.002, at s = 4, 8 and 12 and
-δ = 2^8 and 2^12 (run r28-model). The reasons for this cap, its limits at
-long memory and large δ, and the figures of release 1.4's single cap are in
+δ·I. A covariance row whose diagonal lies 2^14 or more above the smallest
+diagonal is not divided by λ, so an unexcited term's row stays bounded
+while the other terms keep their weighting by λ, however weakly they are
+excited. An update in which every diagonal has passed δ/2 divides nothing
+by λ and limits the gain step by directional forgetting, which bounds P and
+keeps uᴴPu near 2^-s under a single tone. The model's tests hold the engine
+to floating-point exponentially weighted RLS within 1.25 times its
+coefficient error plus 0.002, at s = 4, 8 and 12 and δ = 2^8 and 2^12, for
+complex Gaussian inputs through the basis generator at -10 and -20 dBFS,
+where floating-point RLS observes every term (run r32-model). At -30 dBFS the
+fifth-order terms are not observed and the rule holds on the residual that
+the coefficient error leaves in the output instead. The claim covers only
+updates in which some diagonal lies below δ/2, that is, while the
+best-excited direction carries more than about 2/δ of information. The
+reasons for this cap and its limits at long memory and large δ are in
 :doc:`rls`, "Choice of the cap" and "Limits".
 
 Memories

@@ -154,7 +154,7 @@ VARIANTS = {
     "row cap, lambda held in g": dict(cap="row", scale=True, floor=False),
     "as above, forgetting with any row at the cap": dict(cap="row", scale=True, floor=True),
     "as above, forgetting with every row at the cap": dict(cap="row", scale=True, floor="every"),
-    "as above, rows at the cap from delta / 2 (release 1.5)": dict(cap="row", level=2, scale=True,
+    "as above, rows at the cap from delta / 2 (c9ffd6d)": dict(cap="row", level=2, scale=True,
                                                                   floor="every"),
     "as above, cap raised to 2^(22 - s)": dict(cap="row", level=2, scale=True, floor="every",
                                                 raised=22),
