@@ -116,8 +116,9 @@ synthesis.
 Cycle n of ``clk`` begins at rising edge n and ends at edge n + 1. An input
 in cycle n is sampled by its port register at the edge that ends cycle n, and
 an output in cycle n changes at the edge that starts it. Every output is
-driven straight from a flop. The stream inputs and both resets go straight
-into flops, and the AXI inputs pass only the handshake logic of the front end.
+driven straight from a flop. The stream inputs and ``rst_n`` go straight into
+flops, and ``aresetn`` and the other AXI inputs pass only the reset and
+handshake logic of the front end.
 An aclk edge is always also a clk edge, so aclk edges are numbered as clk
 edges below.
 
@@ -413,7 +414,8 @@ Both resets are synchronous and active low. ``rst_n`` is registered at the
 port and then passes two more register stages, one replica for each unit, so
 that a unit is in reset in cycles L + 3 to R + 3 when ``rst_n`` is low at the
 pin in cycles L to R. ``aresetn`` is registered at the port on ``aclk`` and
-resets the front end at the next aclk edge.
+resets the front end at the next aclk edge. The flops of the AXI valid and
+ready outputs also take the pin itself, so they clear one aclk edge earlier.
 
 .. list-table::
    :header-rows: 1
@@ -467,19 +469,19 @@ AXI reset
 ~~~~~~~~~
 
 With ``aresetn`` low at the pin in the aclk cycles that end at edges A to B,
-the front end is reset at edges A + 2 to B + 2. Its ready and valid outputs
-are low from edge A + 2 and the ready outputs rise again at B + 4 at the
-earliest, so that a transfer presented in the first aclk cycle after the
-reset is accepted at B + 6. Note that ``s_axi_bvalid`` and ``s_axi_rvalid``
-can stay high until edge A + 2, because of the port register.
+the front end is reset at edges A + 2 to B + 2. Every ready and valid output
+is low from edge A, the first edge that samples the pin low, to edge B + 4,
+so no handshake completes at an edge at which the front end is reset. The
+ready outputs rise again at B + 4 at the earliest, so that a transfer
+presented in the first aclk cycle after the reset is accepted at B + 6.
 
 A request issued at or before edge A is performed on ``clk`` as usual. A
-response that has not been taken by edge A + 2 is lost. A transfer that the
-front end holds and has not issued by edge A is dropped without effect, as is
-a handshake that completes at edge A + 2. The request to the register file is a level that the AXI reset clears,
-and the register file acts only on a request that rises while its
-acknowledge is low, so a cleared request is never acted on later. The front
-end issues again only after it has seen the acknowledge low.
+response that has not been taken before edge A is lost. A transfer that the
+front end has accepted at or before edge A and not issued by then is dropped
+without effect. The request to the register file is a level that the AXI
+reset clears, and the register file acts only on a request that rises while
+its acknowledge is low, so a cleared request is never acted on later. The
+front end issues again only after it has seen the acknowledge low.
 
 The minimum length of the AXI reset is one aclk cycle at the pin. The port
 register passes it unchanged, one aclk edge clears every front-end flop, and

@@ -82,6 +82,7 @@ module sic #(
   logic [RESET_UNITS-1:0] unit_rst_n;
   logic                   core_running;
   logic                   axi_rst_n;
+  logic                   axi_output_rst_n;
 
   logic [FRAME_COPIES-1:0]      frame_run;
   logic [FRAME_COPIES-1:0]      frame_start;
@@ -181,13 +182,14 @@ module sic #(
   sic_reset #(
     .UNITS (RESET_UNITS)
   ) u_reset (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .aclk         (aclk),
-    .aresetn      (aresetn),
-    .unit_rst_n   (unit_rst_n),
-    .core_running (core_running),
-    .axi_rst_n    (axi_rst_n)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .aclk             (aclk),
+    .aresetn          (aresetn),
+    .unit_rst_n       (unit_rst_n),
+    .core_running     (core_running),
+    .axi_rst_n        (axi_rst_n),
+    .axi_output_rst_n (axi_output_rst_n)
   );
 
   sic_frame #(
@@ -239,6 +241,7 @@ module sic #(
   ) u_axi (
     .aclk           (aclk),
     .axi_rst_n      (axi_rst_n),
+    .output_rst_n   (axi_output_rst_n),
     .core_running   (core_running),
     .s_axi_awaddr   (s_axi_awaddr),
     .s_axi_awvalid  (s_axi_awvalid),

@@ -3,6 +3,7 @@ module sic_axi #(
 ) (
   input  logic        aclk,
   input  logic        axi_rst_n,
+  input  logic        output_rst_n,
   input  logic        core_running,
 
   input  logic [11:0] s_axi_awaddr,
@@ -147,7 +148,7 @@ module sic_axi #(
 
   // responses
   always_ff @(posedge aclk) begin
-    if (!axi_rst_n) begin
+    if (!output_rst_n) begin
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
     end else begin
@@ -165,7 +166,7 @@ module sic_axi #(
 
   // ready outputs
   always_ff @(posedge aclk) begin
-    if (!axi_rst_n) begin
+    if (!output_rst_n) begin
       s_axi_awready <= 1'b0;
       s_axi_wready  <= 1'b0;
       s_axi_arready <= 1'b0;

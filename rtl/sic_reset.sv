@@ -7,7 +7,8 @@ module sic_reset #(
   input  logic             aresetn,
   output logic [UNITS-1:0] unit_rst_n,
   output logic             core_running,
-  output logic             axi_rst_n
+  output logic             axi_rst_n,
+  output logic             axi_output_rst_n
 );
 
   logic             port_rst_n;
@@ -45,5 +46,9 @@ module sic_reset #(
   always_ff @(posedge aclk) begin
     axi_rst_n <= aresetn;
   end
+
+  // The AXI valid and ready registers also clear on the pin itself, so that they are low from the first
+  // aclk edge that samples aresetn low, one edge before the rest of the front end.
+  assign axi_output_rst_n = aresetn & axi_rst_n;
 
 endmodule

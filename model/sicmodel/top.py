@@ -459,10 +459,7 @@ class Control:
         if not self.axi_rst_n:
             self.aw_full = self.w_full = self.ar_full = self.read_older = 0
             self.req = self.req_write = 0
-            self.bvalid = self.rvalid = 0
-            self.awready = self.wready = self.arready = 0
         else:
-            running = self.core_running
             self.read_older = int(bool(ar_full_next and ((not (aw_full_next and w_full_next))
                                                           if ar_take else self.read_older)))
             self.aw_full = aw_full_next
@@ -470,12 +467,20 @@ class Control:
             self.ar_full = ar_full_next
             self.req = req_next
             self.req_write = req_write_next
+
+        # the valid and ready outputs clear on the pin too, an edge ahead of the rest
+        aresetn = int(bool(pins.get("aresetn", 0)))
+        if not (self.axi_rst_n and aresetn):
+            self.bvalid = self.rvalid = 0
+            self.awready = self.wready = self.arready = 0
+        else:
+            running = self.core_running
             self.bvalid = bvalid_next
             self.rvalid = rvalid_next
             self.awready = int(bool(running and not aw_full_next and not write_busy_next))
             self.wready = int(bool(running and not w_full_next and not write_busy_next))
             self.arready = int(bool(running and not ar_full_next and not read_busy_next))
-        self.axi_rst_n = int(bool(pins.get("aresetn", 0)))
+        self.axi_rst_n = aresetn
 
 
 class Engine:
