@@ -660,6 +660,11 @@ those of the hand-off netlist.
 In func mode ``scan_en`` must be held at 0. ``scan_out`` then follows the last
 flop of each chain and carries no meaning.
 
+Shift leaves the flops at arbitrary values, so both resets must be applied
+with ``scan_en`` at 0 before the block is used in func mode again. The
+assertions of the RTL are not checked while ``scan_en`` is high, nor
+afterwards until the next core reset, so an RTL simulation of shift runs on.
+
 Spare cells
 -----------
 

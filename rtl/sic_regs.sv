@@ -358,9 +358,16 @@ module sic_regs #(
     end
   end
 
+  // assertions only in functional operation, from a core reset with scan_en low until scan_en rises
+  logic functional;
+
+  always_ff @(posedge clk) begin
+    functional <= !scan_en && (functional || !rst_n);
+  end
+
   // the picks must be those of the request's own address
   always_ff @(posedge clk) begin
-    if (rst_n && access && !req_write) begin
+    if (functional && !scan_en && rst_n && access && !req_write) begin
       assert (word_pick == named_pick(req_word));
       assert (tap_pick == tap_decode(req_word));
       assert (coef_pick == coef_decode(req_word));

@@ -101,6 +101,7 @@ module sic_rls (
     .clk               (clk),
     .gclk              (engine_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .frame_run         (frame_run),
     .frame_start       (frame_start),
     .frame_cycle       (frame_cycle),

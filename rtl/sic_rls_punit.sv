@@ -379,8 +379,15 @@ module sic_rls_punit #(
     every_row <= &{cap_rows, other_rows};
   end
 
+  // assertions only in functional operation, from a core reset with scan_en low until scan_en rises
+  logic functional;
+
   always_ff @(posedge clk) begin
-    if (rst_n && e_issue) begin
+    functional <= !scan_en && (functional || !rst_n);
+  end
+
+  always_ff @(posedge clk) begin
+    if (functional && !scan_en && rst_n && e_issue) begin
       for (int r = 0; r < 6; r++) begin
         assert (cap_rows[r] == above_limit(diag[5-r], cap_limit));
       end
@@ -782,7 +789,7 @@ module sic_rls_punit #(
         end
 
         always_ff @(posedge clk) begin
-          if (rst_n && e_valid[6+step]) begin
+          if (functional && !scan_en && rst_n && e_valid[6+step]) begin
             assert (pick == step_pick(step, e_cap[6+step], 9'd1 << (s - 4'd4)));
           end
         end

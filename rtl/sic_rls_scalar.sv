@@ -272,8 +272,15 @@ module sic_rls_scalar (
     cap_limit <= cap_none ? '1 : 23'(l_mant >> cap_distance);
   end
 
+  // assertions only in functional operation, from a core reset with scan_en low until scan_en rises
+  logic functional;
+
   always_ff @(posedge clk) begin
-    if (rst_n && (c_issue || commit)) begin
+    functional <= !scan_en && (functional || !rst_n);
+  end
+
+  always_ff @(posedge clk) begin
+    if (functional && !scan_en && rst_n && (c_issue || commit)) begin
       assert (g_mant[23]);
       assert (l_mant == scaled_lambda(g_mant, s));
       assert (cap_limit == (cap_none ? '1 : 23'(l_mant >> cap_distance)));
@@ -580,7 +587,7 @@ module sic_rls_scalar (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && (expo_take || pi_valid)) begin
+      if (functional && !scan_en && rst_n && (expo_take || pi_valid)) begin
         assert (shift == 6'(pi_shift + 6'sd23));
       end
     end
@@ -694,7 +701,7 @@ module sic_rls_scalar (
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && q_track[3]) begin
+      if (functional && !scan_en && rst_n && q_track[3]) begin
         assert (swap_copy == q_offset[11]);
         assert (align_copy == clamp27(q_offset[11] ? 12'(-q_offset) : 12'(q_offset)));
       end

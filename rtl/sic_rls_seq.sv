@@ -2,6 +2,7 @@ module sic_rls_seq (
   input  logic        clk,
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        frame_run,
   input  logic        frame_start,
@@ -142,18 +143,15 @@ module sic_rls_seq (
     assign capture_copy[copy] = load;
   end
 
-  // The assertions hold from the first reset on. Before it a four-state simulation
-  // has unknown state, so they wait for checking, which only a reset sets.
-  logic checking;
+  // assertions only in functional operation, from a core reset with scan_en low until scan_en rises
+  logic functional;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checking <= 1'b1;
-    end
+    functional <= !scan_en && (functional || !rst_n);
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if (functional && !scan_en && rst_n) begin
       assert (capture == (capture_window && armed && mode == MODE_IDLE && !restart_pending));
       assert (capture_copy == {7{capture}});
     end
@@ -395,7 +393,7 @@ module sic_rls_seq (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if (functional && !scan_en && rst_n) begin
       assert (q_pick == {4{8'd1 << q_row}});
       assert (term_pick == {2{pi_entry(term)}});
     end
@@ -417,7 +415,7 @@ module sic_rls_seq (
   assign e_start = running && cnt == 9'(E_FIRST - 2);
 
   always_ff @(posedge clk) begin
-    if (rst_n && checking) begin
+    if (functional && !scan_en && rst_n) begin
       assert (slot_start == ((upd && cnt_next == 9'(A_FIRST)) || (mode_next == MODE_INIT && cnt_next == 9'd1)));
       assert (slot_start || norm_slot == (upd && in_window(cnt_next, NORM_FIRST, 6)));
       assert (slot_start || gain_slot == (upd && in_window(cnt_next, K_FIRST, 6)));
