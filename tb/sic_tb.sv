@@ -4,9 +4,10 @@ module sic_tb;
 
   localparam int STIM_DEPTH = 32768;
   localparam int RX_DEPTH = 16384;
-  localparam int AXI_DEPTH = 4096;
+  localparam int AXI_DEPTH = 8192;
   localparam logic [31:0] MAGIC = 32'h51C0_CA5E;
   localparam int MAX_ERRORS = 10;
+  localparam real SHIFT_PERIOD_NS = 10.0;
 
   // record kinds
   localparam logic [7:0] KIND_HEAD = 8'hff;
@@ -15,6 +16,7 @@ module sic_tb;
   localparam logic [7:0] KIND_RX = 8'h03;
   localparam logic [7:0] KIND_RST = 8'h10;
   localparam logic [7:0] KIND_ARST = 8'h11;
+  localparam logic [7:0] KIND_SCAN = 8'h12;
   localparam logic [7:0] KIND_WRITE = 8'h20;
   localparam logic [7:0] KIND_READ = 8'h21;
   localparam logic [7:0] KIND_CHECK = 8'h30;
@@ -262,6 +264,8 @@ module sic_tb;
           if (!argument[0])
             abort_master();
         end
+        KIND_SCAN:
+          scan_en = argument[0];
         KIND_WRITE:
           write_queue.push_back(record);
         KIND_READ:
@@ -517,15 +521,24 @@ module sic_tb;
   endtask
 
 `include "sic_tb_reset_cycles.svh"
+`include "sic_tb_axi_reset.svh"
 
   // clocks
+  function automatic real half_period();
+    return (scan_en === 1'b1 ? SHIFT_PERIOD_NS : period_ns) / 2.0;
+  endfunction
+
+  // In shift both clocks run from one edge at 100 MHz, as on the tester, and aclk rises
+  // again at the end of the first even cycle after it.
   task automatic run_clocks();
     forever begin
-      #(period_ns / 2.0);
+      #(half_period());
       clk = 1'b1;
-      aclk = !aclk;
-      #(period_ns / 2.0);
+      aclk = scan_en === 1'b1 || cycle % 2 == 0;
+      #(half_period());
       clk = 1'b0;
+      if (scan_en === 1'b1)
+        aclk = 1'b0;
     end
   endtask
 
@@ -620,8 +633,13 @@ module sic_tb;
       run_clocks();
     join_none
 
+    // axi_reset runs on from the end of reset_cycles
     if (test_name == "reset_cycles") begin
       run_reset_cycles(0);
+      run_axi_reset(cycle);
+      give_verdict();
+    end else if (test_name == "axi_reset") begin
+      run_axi_reset(0);
       give_verdict();
     end else begin
       load_cases();
@@ -643,6 +661,7 @@ module sic_tb;
       end
 
       run_reset_cycles(cycle + 1 - cycle % 2);
+      run_axi_reset(cycle);
       give_verdict();
     end
   end

@@ -241,6 +241,16 @@
     model_awready = core_running(edge_cycle) && !aw_held && !write_busy;
     model_wready = core_running(edge_cycle) && !w_held && !write_busy;
     model_arready = core_running(edge_cycle) && !ar_held && !read_busy;
+
+    // the outputs clear at the first edge that samples aresetn low, and rdata is free until the reset clears it
+    if (!past_aresetn[slot(edge_cycle - 1)]) begin
+      model_awready = 1'b0;
+      model_wready = 1'b0;
+      model_arready = 1'b0;
+      model_bvalid = 1'b0;
+      model_rvalid = 1'b0;
+      model_rdata_mask = '0;
+    end
   endfunction
 
   // outputs of the current cycle against the model

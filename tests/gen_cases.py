@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import collections
 import pathlib
 import sys
 
@@ -8,9 +9,10 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
-from sicmodel.datapath import A_LIMIT, fracdelay_taps  # noqa: E402
+from sicmodel.datapath import A_LIMIT, Basis, FracDelay, fracdelay_taps  # noqa: E402
+from sicmodel.fixed import rne  # noqa: E402
 from sicmodel.rls import TERMS  # noqa: E402
-from sicmodel.top import Sic  # noqa: E402
+from sicmodel.top import Q_CYCLE, Sic  # noqa: E402
 
 MAGIC = 0x51C0CA5E
 
@@ -20,6 +22,7 @@ KIND_OBS = 0x02
 KIND_RX = 0x03
 KIND_RST = 0x10
 KIND_ARST = 0x11
+KIND_SCAN = 0x12
 KIND_WRITE = 0x20
 KIND_READ = 0x21
 KIND_CHECK = 0x30
@@ -97,6 +100,7 @@ class Case:
         self.records = []
         self.update = None
         self.updates = []
+        self.captures = []
 
     def add(self, cycle, kind, argument=0, data=0):
         self.records.append((int(cycle), kind, argument & 0xFFFFFF, data & 0xFFFFFFFF))
@@ -123,6 +127,9 @@ class Case:
 
     def axi_reset(self, cycle, level):
         self.add(cycle, KIND_ARST, level)
+
+    def scan(self, cycle, level):
+        self.add(cycle, KIND_SCAN, level)
 
     def checking(self, cycle, on):
         self.add(cycle, KIND_CHECK, int(on))
@@ -242,6 +249,7 @@ def simulate(case):
 
     top = Sic(LEAK_TAPS)
     case.updates = []
+    case.captures = []
     record_updates(top, case)
     pins = {port: 0 for port in INPUT_PORTS}
     pins["s_axi_bready"] = 1
@@ -254,6 +262,7 @@ def simulate(case):
     index = 0
 
     shown = None
+    scan_before = 0
     for cycle in range(end_cycle + 1):
         if checking:
             data = pack(out["rx_out_i"], out["rx_out_q"])
@@ -282,6 +291,8 @@ def simulate(case):
                 master.write_queue.append(records[index - 1])
             elif kind == KIND_READ:
                 master.read_queue.append(records[index - 1])
+            elif kind == KIND_SCAN:
+                pins["scan_en"] = argument & 1
             elif kind == KIND_CHECK:
                 checking = bool(argument & 1)
 
@@ -291,7 +302,11 @@ def simulate(case):
             master.step(cycle, pins, out if out is not None else idle_outputs(), checking, responses)
         else:
             master.drive(pins)
-        out = top.step(dict(pins, aclk_edge=cycle % 2 == 0))
+        # aclk rises with every clk edge in shift, as the testbench drives it
+        aclk_before = not scan_before and (cycle - 1) % 2 == 0
+        aclk_after = pins["scan_en"] or cycle % 2 == 0
+        scan_before = pins["scan_en"]
+        out = top.step(dict(pins, aclk_edge=aclk_after and not aclk_before))
         if top.engine.done:
             case.updates.append(case.update)
 
@@ -300,12 +315,17 @@ def simulate(case):
     return records, received, responses
 
 
+Capture = collections.namedtuple("Capture", "cycle u status w")
+
+
+# every update that reaches the decision on q, with the coefficients after it
 def record_updates(top, case):
     math = top.engine.math
     update = math.update
 
-    def recorded(*arguments):
-        case.update = update(*arguments)
+    def recorded(u, *arguments):
+        case.update = update(u, *arguments)
+        case.captures.append(Capture(top.cycle - Q_CYCLE, list(u), case.update.status, list(math.w)))
         return case.update
 
     math.update = recorded
@@ -1102,6 +1122,133 @@ def cap_kinds(case):
         sys.exit(f"{case.name}: no completed update with {' or '.join(missing)} at the cap")
 
 
+# rls fit at the ports
+
+FIT_UPDATES = 300
+FIT_TX_LIMIT = 4326
+FIT_W_LIMIT = 11173
+FIT_NOISE = 19
+FIT_GAIN = 4
+FIT_SPECIAL = (-32768, 32767, -32767, 0, 1, -1, 16384, -16384)
+
+
+def fit_basis(tx):
+    """u(f) for every window f at coarse delay 0, phase 0 and g3 = g5 = FIT_GAIN."""
+    fracdelay = FracDelay()
+    basis = Basis()
+    return [basis.step(fracdelay.step((int(i), int(q)), 0), FIT_GAIN, FIT_GAIN) for i, q in tx]
+
+
+def fit_observation(u, w, noise):
+    real = sum(w_i * u_i + w_q * u_q for (u_i, u_q), (w_i, w_q) in zip(u, w))
+    imag = sum(w_i * u_q - w_q * u_i for (u_i, u_q), (w_i, w_q) in zip(u, w))
+    return [max(-32767, min(32767, rne(part, 17) + int(extra))) for part, extra in zip((real, imag), noise)]
+
+
+def rls_fit(case):
+    rng = np.random.default_rng(25)
+    windows = WINDOW * (FIT_UPDATES + 2)
+    cycle = boot(case)
+
+    tx = rng.integers(-FIT_TX_LIMIT, FIT_TX_LIMIT + 1, (windows, 2))
+    special = rng.random((windows, 2)) < 0.02
+    tx[special] = rng.choice(FIT_SPECIAL, int(special.sum()))
+    w_true = [tuple(int(part) for part in pair) for pair in rng.integers(-FIT_W_LIMIT, FIT_W_LIMIT + 1, (TERMS, 2))]
+    noise = rng.integers(-FIT_NOISE, FIT_NOISE + 1, (windows, 2))
+
+    # the update that captures u(f) in window f + 4 reads the observation entry of window f + 8
+    u = fit_basis(tx)
+    obs = np.zeros(windows, dtype=complex)
+    for window in range(8, windows):
+        i, q = fit_observation(u[window - 8], w_true, noise[window])
+        obs[window] = i + 1j * q
+
+    writes = [(RLS_LAMBDA, 4), (RLS_DELTA, 8), (RLS_THRESH, 0), (GAIN, FIT_GAIN | (FIT_GAIN << 8)), (DELAY, 0),
+              (CTRL, COMMIT), (OBS_DELAY, 0), (CTRL, CANCEL | ADAPT | RESTART)]
+    cycle = program(case, cycle + 2, writes)
+    t0 = even(cycle + 100)
+    streams(case, t0, tx[:, 0] + 1j * tx[:, 1], obs)
+
+    # The first capture takes u of the window before the first sample, which is zero and reloads P.
+    # The coefficients of update n are active from the capture of update n + 1.
+    for update in range(1, FIT_UPDATES + 1):
+        cycle = read_all(case, capture_cycle(t0, update + 1) + 8, COEFS)
+    cycle = read_all(case, cycle, COUNTERS)
+    case.end(max(cycle, t0 + WINDOW * windows) + 60)
+    case.fit = (t0, u, w_true)
+
+
+def fit_updates(case):
+    t0, u, w_true = case.fit
+    for capture in case.captures:
+        window, phase = divmod(capture.cycle - t0, WINDOW)
+        if phase or capture.u != (u[window - 4] if window >= 4 else [(0, 0)] * TERMS):
+            sys.exit(f"{case.name}: the update captured in cycle {capture.cycle} did not take u of window {window - 4}")
+    done = [capture for capture in case.captures if capture.status == "done"]
+    if len(done) < FIT_UPDATES:
+        sys.exit(f"{case.name}: {len(done)} of {FIT_UPDATES} updates completed")
+
+    error = [np.linalg.norm([complex(*w) - complex(*true) for w, true in zip(capture.w, w_true)]) / 2 ** 15
+             for capture in done[:FIT_UPDATES]]
+    print(f"{case.name}: {len(done)} updates completed, mean norm of w - w_true over updates 150 to 300 "
+          f"{np.mean(error[FIT_UPDATES // 2 - 1:]):.3f}")
+
+
+# scan shift
+
+# cycles from a capture to scan_en, cycles of shift, cycles to the core reset, cycles from it to the AXI reset
+SCAN_SEQUENCES = ((90, 170, 1, 0), (93, 168, 2, 4), (94, 171, 1, 9), (96, 173, 3, 2))
+
+
+def scan_shift(case):
+    rng = np.random.default_rng(26)
+    cycle = boot(case)
+    tx, obs, rx, taps = link(rng, 640)
+    writes = settings(delay=TX_DELAY, phase=TX_PHASE, taps=taps)
+    cycle = program(case, cycle + 2, writes)
+    t0 = even(cycle + 20)
+
+    # functional state is free in shift, so the outputs are checked again only after both resets
+    frame = t0
+    update = 4
+    case.scan_starts = []
+    for offset, length, gap, axi_gap in SCAN_SEQUENCES:
+        read_all(case, capture_cycle(frame, update - 1) + 16, COUNTERS + COEFS)
+        start = capture_cycle(frame, update) + offset
+        case.scan_starts.append(start)
+        case.checking(start, False)
+        case.scan(start, 1)
+        case.scan(start + length, 0)
+
+        low = start + length + gap
+        case.core_reset(low, 0)
+        case.core_reset(low + CORE_RESET_MIN, 1)
+        axi = low + axi_gap + 1 - (low + axi_gap) % 2
+        case.axi_reset(axi, 0)
+        case.axi_reset(axi + 2, 1)
+        release = max(low + CORE_RESET_MIN, axi + 2)
+        case.checking(release + 6, True)
+        cycle = program(case, release + 8, writes)
+
+        # transmit samples up to two cycles after the reset are ignored
+        frame = t0 + WINDOW * -(-(low + CORE_RESET_MIN + 2 - t0) // WINDOW)
+        update = (cycle - frame) // (WINDOW * WINDOW) + 3
+
+    cycle = read_all(case, capture_cycle(frame, update) + 16, COUNTERS + COEFS)
+    windows = (cycle - t0) // WINDOW
+    streams(case, t0, tx[:windows], obs[:windows], rx[:windows])
+    case.end(cycle + 60)
+
+
+def scan_captures(case):
+    offsets = []
+    for start in case.scan_starts:
+        offsets.append(start - max(capture.cycle for capture in case.captures if capture.cycle < start))
+        if not 90 <= offsets[-1] <= 96:
+            sys.exit(f"{case.name}: scan_en rises in cycle {start}, not 90 to 96 cycles after a capture")
+    print(f"{case.name}: scan_en rises {', '.join(map(str, offsets))} cycles after a capture")
+
+
 CASES = {
     "workload": workload,
     "frozen": frozen,
@@ -1117,10 +1264,12 @@ CASES = {
     "rounding_ties": rounding_ties,
     "tap_holdoff": tap_holdoff,
     "cap_rows": cap_rows,
+    "rls_fit": rls_fit,
+    "scan_shift": scan_shift,
 }
 
 # a case that must reach given states of the model fails the generation when it misses one
-REACHES = {"cap_rows": cap_kinds}
+REACHES = {"cap_rows": cap_kinds, "rls_fit": fit_updates, "scan_shift": scan_captures}
 
 # reset_min carries reset_cycles, which is judged by its own rules and not the model
 LENGTH_CASES = [name for name in CASES if name != "reset_min"]
