@@ -3,8 +3,9 @@ Verification
 
 The top-level testbench ``sic_tb`` drives ``sic`` only at its pins and
 checks only its pins. It instantiates the block once as ``dut`` with its
-default parameters and holds ``scan_en`` and ``scan_in`` at zero. Every run
-except ``reset_cycles`` reads its stimulus and its expected results from case files that
+default parameters and holds ``scan_in`` at zero, and ``scan_en`` too except
+in ``scan_shift``. Every run except ``reset_cycles`` and ``axi_reset`` reads
+its stimulus and its expected results from case files that
 ``tests/gen_cases.py`` writes with the reference model, so the testbench
 holds no arithmetic of the design, and the same files serve the RTL and every
 netlist.
@@ -20,11 +21,21 @@ testbench drives the inputs of cycle n and samples the outputs of cycle n at
 the falling edge inside cycle n, so ``aclk`` rises at the end of every
 even-numbered cycle.
 
+While ``scan_en`` is high, both clocks run at 100 MHz from one edge, as in
+shift on the tester. ``aclk`` then rises with every rising edge of ``clk``
+and falls with its falling edge, except at the end of an odd cycle in which
+``scan_en`` rises, where ``aclk`` is already high. The cycle in which
+``scan_en`` rises keeps the functional period, the one in which it falls
+lasts 10 ns, and from the end of that cycle ``aclk`` follows the functional
+phase again. The generator gives the model the same ``aclk`` edges. The RTL
+has no scan chains, so in shift every clock gate is open and every flop takes
+its functional input.
+
 A stimulus record applies in one cycle. It drives one sample on one of the
 three input streams (the valid is high for that cycle only, and the data keep
-their last value), sets ``rst_n`` or ``aresetn``, queues an AXI4-Lite write or
-read, switches checking on or off, opens or closes the measurement window, or
-ends the run.
+their last value), sets ``rst_n``, ``aresetn`` or ``scan_en``, queues an
+AXI4-Lite write or read, switches checking on or off, opens or closes the
+measurement window, or ends the run.
 
 The AXI4-Lite master steps at every rising edge of ``aclk``. It keeps one
 write and one read in flight, independently of each other, each in the order
@@ -96,7 +107,7 @@ address in [11:0], WSTRB in [15:12], the AWVALID or ARVALID delay in [17:16],
 the WVALID delay in [19:18], the BREADY or RREADY delay in [21:20], and in
 [22] a mark on the read whose data give the ``update_cycles`` figure. The
 files are regenerated from the project's root with ``python3
-tests/gen_cases.py``, which takes about 10 seconds and writes about 3 MB.
+tests/gen_cases.py``, which takes about 16 seconds and writes about 3 MB.
 
 The transmit stream is complex Gaussian noise shaped by a 9-tap Hann window
 and scaled to -20 dBFS. A memory polynomial of orders 1, 3 and 5 with one
@@ -166,8 +177,8 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
    * - ``reset_min,reset_cycles``
      - Both resets at their minimum length from the start, then each reset
        alone and both together at the minimum length, started in each of
-       the 12 cycles of a write in flight. ``reset_cycles`` then runs on in
-       the same simulation (see "Resets").
+       the 12 cycles of a write in flight. ``reset_cycles`` and
+       ``axi_reset`` then run on in the same simulation (see "Resets").
      - R6
    * - ``delay_after_reset``
      - A coarse delay of 100 with ``obs_delay`` 240 committed right after
@@ -210,10 +221,11 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
      - rounding
 
 The main bench holds the twelve runs that the sign-off command allows, so
-the directed runs ``tap_holdoff`` and ``cap_rows`` run in a design of their
-own at 12 taps, and at 16 and 32 taps with the other runs of that length
-(see "Other leakage FIR lengths"). The coverage and mutant checks run the
-main bench only, so these two runs do not count there.
+the directed runs ``tap_holdoff``, ``cap_rows``, ``rls_fit`` and
+``scan_shift`` run in a design of their own at 12 taps, and at 16 and 32 taps
+with the other runs of that length (see "Other leakage FIR lengths"). The
+coverage and mutant checks run the main bench only, so these four runs do not
+count there.
 
 ``cap_rows`` holds covariance rows at the cap in sets that change during the
 run (see "Rows at the cap" in the RLS engine description). It sets s = 4 and
@@ -254,6 +266,77 @@ none. At every length 19 updates have no row at the cap, 44 have some rows
 at it and others below, so that pass E writes entries with one row at the
 cap, and 24 have every row at it (run r28-bench). The run takes 23,824
 cycles at 12 taps.
+
+``rls_fit`` gives the engine a linear fit with known coefficients at the
+ports. It writes ``RLS_LAMBDA`` = 4, ``RLS_DELTA`` = 8, ``RLS_THRESH`` = 0,
+``GAIN`` with ``g3`` = ``g5`` = 4, ``DELAY`` = 0 with a commit and
+``OBS_DELAY`` = 0, and then ``CTRL`` with ``cancel_en``, ``adapt_en`` and
+``restart``. No leakage taps and no receive stream are given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Stream
+     - One sample a window
+   * - transmit
+     - I and Q each uniform from -4326 to 4326 (about -19 dBFS), except that
+       2% of the values are drawn from -32768, 32767, -32767, 0, 1, -1, 16384
+       and -16384
+   * - observation, window f + 8
+     - w_trueᴴu(f) rounded to Q1.15, plus noise uniform from -19 to 19 LSB in
+       each part, with each part of w_true uniform from -11173 to 11173
+       (Q3.15)
+
+The update that captures u(f) in window f + 4 reads the observation entry
+of window f + 8. The generator forms u(f) of every window with the model's
+fractional delay and basis generator, and fails when a capture of the model
+takes any other u. The first capture takes the zero u of the window before
+the first sample and reloads P. The 300 updates after it complete, and the 24
+``COEF`` words are read after each, from 8 cycles after the next capture, when
+its coefficients are active. The generator also prints the mean norm of
+w - w_true over updates 150 to 300, as the model gives it.
+
+``scan_shift`` adapts with the settings of the other runs and raises
+``scan_en`` four times while an update is running. Each shift is followed by
+a core reset of 2 cycles and an AXI reset of one ``aclk`` cycle, which starts
+in the first odd cycle from the given offset after the core reset. Checking
+is off from the cycle in which ``scan_en`` rises to 6 cycles after the later
+reset ends, because the functional state is free in shift. The settings are
+then written again, and three updates later ``STATUS``, the counters and
+every ``COEF`` word are read, before the next shift and at the end of the run.
+The generator fails when ``scan_en`` does not rise 90 to 96 cycles after a
+capture of the model. An assertion of the RTL that stops the simulation in
+shift fails the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Shift
+     - ``scan_en`` high from
+     - Cycles of shift
+     - ``rst_n`` low from
+     - ``aresetn`` low from
+   * - 1
+     - capture + 90
+     - 170
+     - 1 cycle after ``scan_en`` falls
+     - the start of the core reset
+   * - 2
+     - capture + 93
+     - 168
+     - 2 cycles after
+     - 4 cycles after the start of the core reset
+   * - 3
+     - capture + 94
+     - 171
+     - 1 cycle after
+     - 9 cycles after
+   * - 4
+     - capture + 96
+     - 173
+     - 3 cycles after
+     - 2 cycles after
 
 Resets
 ------
@@ -299,14 +382,16 @@ sixth cycle of the test and the receive outputs from the fourth:
    * - ``rx_out_i``, ``rx_out_q``
      - while valid, the receive sample of four cycles before
    * - AWREADY, WREADY, ARREADY
-     - high exactly when the core is running, the front end is out of reset
-       and holds no transfer of its channel and none is outstanding
+     - high exactly when the core is running, the front end is out of reset,
+       the last ``aclk`` edge did not sample ``aresetn`` low, and the front
+       end holds no transfer of its channel and none is outstanding
    * - BVALID, RVALID
      - high from two ``aclk`` cycles after the request is issued until the
-       handshake or the front end's reset
+       handshake or the first ``aclk`` edge that samples ``aresetn`` low
    * - RDATA
      - the data of the last read response, zero after an AXI reset, with
-       ``STATUS.rls_busy`` left out
+       ``STATUS.rls_busy`` left out, and not compared in the ``aclk`` cycle
+       after an edge that samples ``aresetn`` low
    * - BRESP, RRESP
      - OKAY while valid
 
@@ -317,12 +402,41 @@ first and the write first on a tie. A write changes its register two cycles
 after the issue, a read samples it in the issue cycle, and the register file
 takes its reset values while it is in reset (cycles L + 3 to R + 3). The
 front end is reset at every ``aclk`` edge E for which ``aresetn`` was low at
-the pin in cycle E - 3, and it then holds nothing and owes no response. The
-cases reach every outcome that the interface description gives: a transfer
-held through a core reset and performed after it on the reset registers, a
-transfer dropped by the AXI reset, a request performed whose response the
-AXI reset loses while RVALID or BVALID stays high up to the front end's reset
-edge, and a transfer completed before either reset.
+the pin in cycle E - 3, and it then holds nothing and owes no response. Its
+valid and ready outputs are already low after every edge E at which
+``aresetn`` was low in cycle E - 1. The cases reach every outcome that the
+interface description gives: a transfer held through a core reset and
+performed after it on the reset registers, a transfer dropped by the AXI
+reset, a request performed whose response the AXI reset loses, and a transfer
+completed before either reset.
+
+``axi_reset`` runs on from the end of ``reset_cycles`` and can also be given
+alone (``+test=axi_reset``). It has no case files and no model of the front
+end. It drives the AXI4-Lite pins itself and checks two rules in every cycle:
+AWREADY, WREADY, ARREADY, BVALID and RVALID are low in every ``aclk`` cycle
+that starts at an edge that sampled ``aresetn`` low, and every B or R
+handshake answers a write or read that the front end accepted after the last
+AXI reset. Each response must come within 40 ``aclk`` cycles of its request,
+and read data must equal the value last written. The test opens with both
+resets at their minimum length and then runs two cases for each AXI reset
+length of 1, 2 and 3 ``aclk`` cycles, with ``rst_n`` high throughout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - Sequence
+   * - responses waiting
+     - BREADY and RREADY low, a write and a read of ``RLS_THRESH`` until
+       BVALID and RVALID are both high, and 2, 4 or 6 cycles more. Then the
+       AXI reset, with BREADY and RREADY high from its end on. A read of
+       ``RLS_THRESH`` presented in the first cycle after the reset must
+       return the value written before it, and be the only response.
+   * - idle
+     - every ready high and no transfer in flight. Then the AXI reset, and a
+       write and a read of ``RLS_THRESH`` presented in the first cycle after
+       it, which must be answered once each with the new value.
 
 .. list-table:: Reset cases and the runs that cover them
    :header-rows: 1
@@ -367,6 +481,19 @@ edge, and a transfer completed before either reset.
    * - ring contents after a reset
      - ``delay_after_reset``
      - the same
+   * - valid and ready outputs in the ``aclk`` cycles after ``aresetn`` is
+       sampled low, with responses waiting or the front end idle, and an
+       access in the first cycle after the reset
+     - ``axi_reset`` (AXI resets of 1, 2 and 3 ``aclk`` cycles),
+       ``reset_cycles``
+     - ``+test=axi_reset`` and ``+test=reset_cycles`` on a copy of the RTL
+       of commit 84c5a09 with the output registers also reset by
+       ``aresetn`` at the pin (see below)
+   * - scan shift during an update, then both resets at their minimum
+       length
+     - ``scan_shift`` (four shifts)
+     - ``bench-taps12``, ``bench-taps16`` and ``bench-taps32`` on commit
+       84c5a09, and the run alone with assertions off (see below)
    * - from a random start state
      - every run, on both netlists, from three random starts and from all
        ones (the sign-off gatesim check), ``reset_min`` opening with both
@@ -390,8 +517,8 @@ changed in a scratch copy of the testbench and the test run alone:
      - cycle 9: ``rx_out is 4b0e d28f, expected 961d a51e``
    * - core running from ``rst_n`` one cycle later
      - cycle 6: ``awready wready arready are 000, expected 111``
-   * - AXI reset taken from ``aresetn`` in cycle E - 1
-     - cycle 2061: ``awready wready arready are 111, expected 000``
+   * - front end reset from ``aresetn`` in cycle E - 1
+     - cycle 2061: ``rdata is 0000008b, expected 00000000``
    * - read response two ``aclk`` cycles late
      - cycle 13: ``bvalid rvalid are 01, expected 00``
    * - read data kept through the AXI reset
@@ -410,6 +537,28 @@ changed in a scratch copy of the testbench and the test run alone:
      - cycle 127: ``response is not OKAY``
    * - test ended 140 cycles early
      - cycle 11540: ``axi transfers still open at the end of reset_cycles``
+
+The two rows of the AXI reset were run on a copy of the RTL whose valid and
+ready outputs are also reset by ``aresetn`` at the pin. On an RTL whose
+outputs clear only at the front end's reset edge, one ``aclk`` edge later,
+the unchanged test fails in cycle 2061 with ``awready wready arready are 111,
+expected 000``, and ``axi_reset`` alone fails with these first errors:
+
+.. code-block:: text
+
+   ERROR cycle 29: awready wready arready bvalid rvalid are 00011 after aresetn was sampled low
+   ERROR cycle 30: write response with no write accepted since the last AXI reset
+   ERROR cycle 30: read response with data 00000100 and no read accepted since the last AXI reset
+   ERROR cycle 51: awready wready arready bvalid rvalid are 11100 after aresetn was sampled low
+   ERROR cycle 131: write and read responses after the AXI reset never came
+
+On the RTL of commit 84c5a09, ``scan_shift`` stops at every length on the
+assertion at line 385 of ``sic_rls_punit.sv``, 102 shift cycles after
+``scan_en`` first rises. With every assertion switched off from the cycle in
+which ``scan_en`` rises until checking resumes after the resets
+(``$assertoff`` and ``$asserton`` in a scratch copy of the testbench), the
+run passes at 12 taps, and with every assertion off (``+verilator+noassert``)
+it passes at 12, 16 and 32 taps.
 
 The bench on the RTL starts its flops and memories at zero. From an all-ones
 start (``+verilator+rand+reset+1``) and from the random start of seed 1
@@ -482,12 +631,13 @@ into a second design, ``build/lengths/tapsN-2/design.json``.
      - Runs
    * - 12
      - ``tests/cases``
-     - the runs that the main bench does not hold, ``tap_holdoff`` and
-       ``cap_rows``
+     - the runs that the main bench does not hold, ``tap_holdoff``,
+       ``cap_rows``, ``rls_fit`` and ``scan_shift``
    * - 16, 32
      - ``tests/cases_taps16``, ``tests/cases_taps32``
      - every run of the main bench except ``reset_min,reset_cycles``, and
-       ``tap_holdoff`` (``tapsN``), then ``cap_rows`` (``tapsN-2``)
+       ``tap_holdoff`` (``tapsN``), then ``cap_rows``, ``rls_fit`` and
+       ``scan_shift`` (``tapsN-2``)
 
 The length sizes the shadow and active tap registers with their decode and
 reset, the hold-off decode of the front end, and the FIR's lanes, history
@@ -515,23 +665,25 @@ event's commit, 40 windows of receive output that the model does not give.
 
    * - Target
      - Work
-     - Time (run r28-bench)
+     - Time (commit 84c5a09, two cores)
    * - ``cases-lengths-check``
      - regenerates the 16 and 32 tap case files and fails on a difference
        from git or on a file that git does not hold
-     - 18 s
+     - 33 s
    * - ``bench-taps12``, ``bench-taps16``, ``bench-taps32``
      - ``signoff run signoff/sic.toml -D
        design=build/lengths/D/design.json --only design,bench`` for each
        design D of the length, failing unless its exit status is zero and
        its report shows design and bench passed
-     - 21 s, 37 s, 41 s
+     - 47 s, 95 s, 91 s
    * - ``bench-lengths``
      - the three lengths one after another
-     - 99 s
+     - about 235 s
 
-Most of each bench target is the Verilator build of the testbench.
-``make ci`` runs ``bench-taps32``, the length at which a narrow tap index
+Most of each bench target is the Verilator build of the testbench, once for
+each design. Of the runs on commit 84c5a09, ``rls_fit`` is the longest at
+77,688 cycles, which simulate in 1.2 to 1.4 s at each length, and
+``scan_shift`` takes 7,252 to 9,780 cycles and at most 0.15 s. ``make ci`` runs ``bench-taps32``, the length at which a narrow tap index
 first goes wrong, and ``make signoff`` runs ``cases-lengths-check`` and
 ``bench-lengths``. Coverage, mutants and the netlist simulations run only at
 12 taps. At 32 taps the read just past the last tap word in ``collisions``
@@ -541,9 +693,11 @@ read at that length.
 Not covered
 -----------
 
-The testbench does not check ``scan_out`` or scan shift, which the scan
-simulation covers, and WSTRB is 0xF except in the strobe part of
-``collisions``. The convergence of the RLS engine over thousands of updates,
+The testbench does not check ``scan_out`` or the scan chains, which the scan
+simulation covers. ``scan_shift`` runs shift only on the RTL, where it opens
+every clock gate, and checks that the resets after it return the block to the
+model. WSTRB is 0xF except in the strobe part of ``collisions``. The
+convergence of the RLS engine over thousands of updates,
 the zero-input case of R8 and the single-tone limit of C5 need far more
 cycles than the testbench can spend and are left to the model's own tests.
 In the RLS engine the runs do not reach the lz = -1 shift on read, the
