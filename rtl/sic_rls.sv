@@ -110,7 +110,7 @@ module sic_rls (
     .restart           (restart),
     .obs_delay         (obs_delay),
     .below_thresh      (below_thresh),
-    .q_nonpositive     (q_nonpositive),
+    .indefinite        (q_nonpositive || min_nonpositive),
     .d_valid           (d_valid),
     .engine_en         (engine_en),
     .div_en            (div_en),
@@ -173,6 +173,7 @@ module sic_rls (
   logic               above_all1;
   logic signed [23:0] diag_min0;
   logic signed [23:0] diag_min1;
+  logic               min_nonpositive;
   logic               all_at_cap;
   logic [47:0]        a_peak0;
   logic [47:0]        a_peak1;
@@ -304,6 +305,7 @@ module sic_rls (
     .other_above_all (above_all1),
     .other_cap_rows  (cap_rows1),
     .cap_rows        (cap_rows0),
+    .min_nonpositive (min_nonpositive),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),
@@ -352,6 +354,7 @@ module sic_rls (
     .other_above_all (above_all0),
     .other_cap_rows  (cap_rows0),
     .cap_rows        (cap_rows1),
+    .min_nonpositive (),
     .c_mant         (c_mant),
     .pi_i           (pi_i),
     .pi_q           (pi_q),

@@ -33,6 +33,7 @@ module sic_rls_punit #(
   input  logic                other_above_all,
   input  logic [5:0]          other_cap_rows,
   output logic [5:0]          cap_rows,
+  output logic                min_nonpositive,
   input  logic [16:0]         c_mant,
 
   input  logic [287:0]        pi_i,
@@ -415,6 +416,7 @@ module sic_rls_punit #(
     for (int r = 0; r < 6; r++) begin
       cap_rows[r] <= spread_above(diag[5-r], row_min);
     end
+    min_nonpositive <= row_min[23] || row_min == '0;
   end
 
   assign above_all = &above;
@@ -434,6 +436,7 @@ module sic_rls_punit #(
       end
       assert (diag_min == smaller(smaller(smaller(diag[0], diag[1]), smaller(diag[2], diag[3])),
                                   smaller(diag[4], diag[5])));
+      assert (min_nonpositive == (smaller(diag_min, other_diag_min) <= 0));
       assert (other_rows == other_cap_rows);
       assert (other_above == other_above_all);
       assert (every_row == (above_all && other_above));

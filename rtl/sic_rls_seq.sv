@@ -13,7 +13,7 @@ module sic_rls_seq (
   input  logic [7:0]  obs_delay,
 
   input  logic        below_thresh,
-  input  logic        q_nonpositive,
+  input  logic        indefinite,
   input  logic        d_valid,
 
   output logic        engine_en,
@@ -199,7 +199,7 @@ module sic_rls_seq (
   // status pulses
   assign finish = mode == MODE_UPDATE && cnt == 9'(LAST_WRITE);
   assign skip_threshold = mode == MODE_UPDATE && cnt == 9'(THRESH_CYCLE) && below_thresh;
-  assign skip_reload = mode == MODE_UPDATE && cnt == 9'(Q_CYCLE) && q_nonpositive;
+  assign skip_reload = mode == MODE_UPDATE && cnt == 9'(Q_CYCLE) && indefinite;
   assign skip_observation = mode == MODE_UPDATE && cnt == 9'(D_CYCLE) && !d_valid;
 
   always_ff @(posedge clk) begin

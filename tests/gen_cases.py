@@ -315,7 +315,7 @@ def simulate(case):
     return records, received, responses
 
 
-Capture = collections.namedtuple("Capture", "cycle u status w")
+Capture = collections.namedtuple("Capture", "cycle u status w q")
 
 
 # every update that reaches the decision on q, with the coefficients after it
@@ -325,7 +325,8 @@ def record_updates(top, case):
 
     def recorded(u, *arguments):
         case.update = update(u, *arguments)
-        case.captures.append(Capture(top.cycle - Q_CYCLE, list(u), case.update.status, list(math.w)))
+        case.captures.append(Capture(top.cycle - Q_CYCLE, list(u), case.update.status, list(math.w),
+                                     case.update.q))
         return case.update
 
     math.update = recorded
@@ -1059,7 +1060,7 @@ def tap_holdoff(case):
     case.end(cycle + 60)
 
 
-def cap_rows(case):
+def cap_rows(case, settle=True):
     rng = np.random.default_rng(24)
     phases = {"fifth": 480, "nominal": 320, "low": 320, "again": 320}
     windows = sum(phases.values())
@@ -1097,7 +1098,13 @@ def cap_rows(case):
 
     # nominal level and gains
     nominal = [(GAIN, G3 | (G5 << 8)), (RLS_LAMBDA, 4), (RLS_THRESH, THRESH), (CTRL, CANCEL | ADAPT | COMMIT)]
-    program(case, before(first["nominal"]), nominal)
+    # rows left at delta = 2^22 meet the loud phase with q far above 1, which rounding
+    # turns into a negative diagonal within a few updates; a restart at 2^14 avoids it
+    if settle:
+        program(case, before(first["nominal"]), [(RLS_DELTA, 14)] + nominal)
+        case.write(before(first["nominal"] + 64), CTRL, CANCEL | ADAPT | RESTART)
+    else:
+        program(case, before(first["nominal"]), nominal)
     read_all(case, before(first["low"]) - 400, [STATUS, UPDATE_COUNT] + COEFS)
 
     # low level, threshold off and a restart once the fractional delay holds only low samples
@@ -1143,6 +1150,17 @@ def fit_observation(u, w, noise):
     real = sum(w_i * u_i + w_q * u_q for (u_i, u_q), (w_i, w_q) in zip(u, w))
     imag = sum(w_i * u_q - w_q * u_i for (u_i, u_q), (w_i, w_q) in zip(u, w))
     return [max(-32767, min(32767, rne(part, 17) + int(extra))) for part, extra in zip((real, imag), noise)]
+
+
+def negative_diagonal(case):
+    cap_rows(case, settle=False)
+
+
+def diagonal_reloads(case):
+    reloads = [capture for capture in case.captures if capture.status == "reload" and capture.q > 0]
+    print(f"{case.name}: {len(reloads)} reloads with q positive")
+    if not reloads:
+        sys.exit(f"{case.name}: no reload with q positive")
 
 
 def rls_fit(case):
@@ -1264,12 +1282,13 @@ CASES = {
     "rounding_ties": rounding_ties,
     "tap_holdoff": tap_holdoff,
     "cap_rows": cap_rows,
+    "negative_diagonal": negative_diagonal,
     "rls_fit": rls_fit,
     "scan_shift": scan_shift,
 }
 
 # a case that must reach given states of the model fails the generation when it misses one
-REACHES = {"cap_rows": cap_kinds, "rls_fit": fit_updates, "scan_shift": scan_captures}
+REACHES = {"cap_rows": cap_kinds, "negative_diagonal": diagonal_reloads, "rls_fit": fit_updates, "scan_shift": scan_captures}
 
 # reset_min carries reset_cycles, which is judged by its own rules and not the model
 LENGTH_CASES = [name for name in CASES if name != "reset_min"]

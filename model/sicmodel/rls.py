@@ -216,9 +216,9 @@ class RlsEngine:
         pi_exp = a_exp - 17 + pi_shift
         y_re, y_im = self.pa_output(u)
 
-        # step b
+        # step b: P is indefinite when q or a diagonal is not positive
         q_sum = sum(cmul_conj_y(u[i], pi[i])[0] for i in range(TERMS))
-        if q_sum <= 0:
+        if q_sum <= 0 or smallest <= 0:
             self.init(self.delta_exp, keep_w=True)
             self.reloads += 1
             return UpdateResult("reload", cap_rows=cap_rows, q=q_sum, q_exponent=pi_exp - 17)

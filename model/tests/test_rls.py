@@ -201,6 +201,26 @@ def test_indefinite_p_reloads_and_keeps_w():
     assert engine.reloads == 1
 
 
+# a row whose term is zero leaves q positive, so only its diagonal shows the fault
+def test_negative_diagonal_reloads():
+    engine = RlsEngine(delta_exp=10)
+    link = Link(-20, 7, 7)
+    run_link(engine, link, 50, 6)
+    w_before = list(engine.w)
+    last = TERMS - 1
+    engine.p[last][last] = (-1, 0)
+    for j in range(TERMS - 1):
+        engine.p[last][j] = (0, 0)
+        engine.p[j][last] = (0, 0)
+    u, d, _ = link.draw()
+    u[last] = (0, 0)
+    result = engine.update(u, True, d, 6, 1)
+    assert result.status == "reload"
+    assert result.q > 0
+    assert engine.w == w_before
+    assert engine.reloads == 1
+
+
 def test_skip_freeze_and_invalid_observation():
     engine = RlsEngine(delta_exp=8)
     link = Link(-20, 7, 7)
