@@ -95,6 +95,7 @@ module sic_rls (
   logic [1:0][11:0] term_pick;
   logic        below_thresh;
   logic        q_nonpositive;
+  logic        min_nonpositive;
   logic        d_valid;
 
   sic_rls_seq u_seq (
@@ -173,7 +174,6 @@ module sic_rls (
   logic               above_all1;
   logic signed [23:0] diag_min0;
   logic signed [23:0] diag_min1;
-  logic               min_nonpositive;
   logic               all_at_cap;
   logic [47:0]        a_peak0;
   logic [47:0]        a_peak1;

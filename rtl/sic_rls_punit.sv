@@ -375,9 +375,6 @@ module sic_rls_punit #(
 
   logic [22:0]        limit;
   logic [5:0]         above;
-  logic signed [23:0] pair_min [3];
-  logic signed [23:0] quad_min;
-  logic signed [23:0] last_min;
   logic signed [23:0] other_min;
   logic signed [23:0] row_min;
 
@@ -403,20 +400,29 @@ module sic_rls_punit #(
     every_row <= above_all && other_above;
   end
 
-  // smallest diagonal, three stages here, then with the other unit's
+  // smallest diagonal, kept as the rows arrive, then with the other unit's
+  logic min_fresh;
+
   always_ff @(posedge clk) begin
-    for (int n = 0; n < 3; n++) begin
-      pair_min[n] <= smaller(diag[2*n], diag[2*n+1]);
+    if (!rst_n || capture) begin
+      min_fresh <= 1'b1;
+    end else if (diag_take) begin
+      min_fresh <= 1'b0;
     end
-    quad_min <= smaller(pair_min[0], pair_min[1]);
-    last_min <= pair_min[2];
-    diag_min <= smaller(quad_min, last_min);
+  end
+
+  always_ff @(posedge diag_clk) begin
+    diag_min <= min_fresh ? p_re : smaller(diag_min, p_re);
+  end
+
+  assign row_min = smaller(diag_min, other_min);
+
+  always_ff @(posedge clk) begin
     other_min <= other_diag_min;
-    row_min <= smaller(diag_min, other_min);
     for (int r = 0; r < 6; r++) begin
       cap_rows[r] <= spread_above(diag[5-r], row_min);
     end
-    min_nonpositive <= row_min[23] || row_min == '0;
+    min_nonpositive <= row_min <= 0;
   end
 
   assign above_all = &above;
