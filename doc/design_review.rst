@@ -6,7 +6,7 @@ through it (rows R1 to R13). A second set of cases was then worked against
 the plan, and the plan changed to meet them (rows S1 to S5). The changed plan
 was reviewed again in the same way (rows C1 to C9). Later rows come from
 readings of a released design and the reviews of their fixes (L1, K1 to
-K12). Each row gives the
+K12, M1 to M11). Each row gives the
 failing case, its severity, the fix or the reason for none, the test or run
 that covers it and the state of the row. A row is closed when its test has
 run and shows the fix, open when the test fails or has not run, and accepted
@@ -536,10 +536,157 @@ Rows K2 and K3 changed the plan before the RTL was built: the cap moved to
      - bench runs read ``UPDATE_CYCLES``
      - accepted
 
+Review of the cap from the smallest diagonal
+--------------------------------------------
+
+The cap at δ/2 of K1 held every weakly excited row at δ/2 (row M1). The
+plan then changed to the rule of "Rows at the cap" in the RLS engine
+description: every row at the cap once all diagonals pass δ/2, otherwise a
+row at the cap when its diagonal lies 2^14 above the smallest. That plan was
+reviewed against the requirements by working concrete cases through its
+text alone, with a floating-point and an integer model built from that text
+(rows M2 to M11). Figures marked "review" come from those models, the
+others from the project's model (runs r32-study and r33-limits). Row M6
+changed the plan before the layout was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 22 27 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - M1
+     - A row whose diagonal divided by λ would pass δ/2 was not divided by
+       λ, so a weakly excited term kept 2/δ of information for ever.
+       Through the basis generator at -20 dBFS, s = 4 and δ = 2^8 the norm
+       of w - w_true over updates 1,000 to 1,200 was 0.437 against 0.036
+       for floating-point exponentially weighted RLS, and 0.40 against
+       0.031 at the port levels of ``rls_fit``.
+     - high
+     - The cap of a row follows the smallest diagonal (2^14 above it), and
+       δ/2 decides only the update with every row at the cap.
+     - model tests ``test_tracking_basis``, ``test_tracking_weak_terms``
+       and ``test_tracking_port_levels``, 11 of which fail on the previous
+       model (run r32-model); bench run ``rls_fit`` at 12, 16 and 32 taps;
+       study r32-study
+     - closed
+   * - M2
+     - Where the natural spread of the diagonals exceeds 2^14, the rule of
+       the specification is missed. With the basis gains at 0, a strong PA
+       (w_0 = 0.9, w_4 = -0.3, w_8 = 0.1) and little noise at -20 dBFS,
+       floating point spreads its diagonal over 2^20.6 and has an error of
+       0.083 at s = 8 and δ = 2^8, the engine 0.247 (run r33-limits).
+     - high
+     - None within the 24-bit shared exponent. A wider spread costs the
+       excited block the same bits, and the raised cap of the study
+       (variant G) reloads P and leaves it indefinite under a tone. The
+       basis gains bring the orders together (g3 = g5 = 3 gives 2^8.7), and
+       the specification's claim names the condition.
+     - ``model/limits_study.py`` (run r33-limits)
+     - open
+   * - M3
+     - With little observation noise the engine's word lengths set an error
+       floor. At -20 dBFS, g3 = g5 = 3, s = 8 and δ = 2^8 the engine stays
+       near 0.006 while floating point reaches 0.0014 at a noise of 10^-5
+       rms (run r33-limits). The review found the same stall of the 18-bit
+       coefficient step at -10 dBFS, s = 8 (review: 0.0066 against a limit
+       of 0.0022).
+     - medium
+     - None in this revision. The coefficient register and the ``COEF``
+       words are 18 bits, and guard bits would change the scalar unit and
+       the register map. The claim holds from a noise of 10^-4 rms, as in
+       the model tests.
+     - ``model/limits_study.py`` (run r33-limits)
+     - open
+   * - M4
+     - The plan said that a term that loses its excitation stops 2^14
+       above the smallest diagonal. A term that was never excited keeps its
+       diagonal at δ, which can lie further above (review: 2^15.6 to 2^19.1
+       at -10 dBFS).
+     - medium
+     - The RLS engine description says so, and "Limits" gives the
+       precision that the excited block then has.
+     - text only; ``model/limits_study.py`` precision table
+     - closed
+   * - M5
+     - P can lose positive definiteness in the integer formats when q is
+       far above 1: after a step of the transmit level, after a start at a
+       large δ, and for narrowband input (review: a step from -30 to
+       -10 dBFS at s = 12, δ = 2^12 left P indefinite in 43% of updates).
+       In the project's model the step leaves P not positive definite in
+       8, 40 and 77 of 300 sampled updates at s = 4, 8 and 12, against 0,
+       114 and 4 for release 1.4 (run r33-limits).
+     - high
+     - None in this revision. The cause is the 18-bit gain against the
+       shared exponent, as in K2 and C5, and not the cap. A diagonal at or
+       below zero now reloads P (M6).
+     - ``model/limits_study.py`` (run r33-limits)
+     - open
+   * - M6
+     - A smallest diagonal at or below zero made every row count as at the
+       cap without the every-row update, and a negative diagonal went on
+       until q turned non-positive, which a row whose term is zero never
+       does.
+     - medium
+     - P is reloaded when a diagonal is at or below zero, in the same
+       cycle as the check of q.
+     - model test ``test_negative_diagonal_reloads``; bench run
+       ``negative_diagonal``, which fails on the previous RTL in cycle
+       10030
+     - closed
+   * - M7
+     - With ``RLS_THRESH`` = 0 a zero input reloads P at every capture.
+     - medium
+     - None. The threshold is there to keep P while the input is zero, and
+       the RLS engine description says so.
+     - text only ("Freeze, settings and restart" in the RLS engine
+       description)
+     - accepted
+   * - M8
+     - The bound on the diagonal was given as about 2^13·δ/λ². The review
+       reached 8.25e3·δ against 8,256·δ at s = 8.
+     - low
+     - The description gives it as a bound.
+     - text only
+     - closed
+   * - M9
+     - Directional forgetting does not raise a q that rounding has taken
+       below 2^-s (review: 0.028·2^-s held with α = 0).
+     - low
+     - The description says so. The limit is that of C5.
+     - ``model/tone_table.py``
+     - accepted
+   * - M10
+     - When δ/2 lies below the diagonal of the best-excited term, nearly
+       every update has every row at the cap, so the memory is longer than
+       exponential weighting gives (review: 3,855 of 4,000 updates at
+       δ = 2^0, -10 dBFS, s = 4).
+     - low
+     - The specification's claim covers only updates with a diagonal below
+       δ/2.
+     - text only
+     - accepted
+   * - M11
+     - At ⌊D_i/2^14⌋ = D_min a row stays below the cap up to
+       2^14·D_min + 2^14 - 1.
+     - low
+     - The description gives the exact bound.
+     - text only
+     - closed
+
 Open rows
 ---------
 
-One row is open. C5 is a known limitation of the 24-bit covariance at
-s = 11 and 12 with a single tone, for which this revision has no fix. K2,
-the precision of the excited block when unexcited rows hold the shared
-exponent, is accepted for the same reason.
+Four rows are open. C5 is a known limitation of the 24-bit covariance at
+s = 11 and 12 with a single tone, for which this revision has no fix. M2
+and M3 bound where the engine meets the specification's tracking rule: the
+spread of the diagonal that floating-point RLS needs must lie within 2^14,
+and the observation noise must be at least 10^-4 rms. M5 is the loss of
+positive definiteness when q is far above 1, which the reload catches only
+once q or a diagonal turns non-positive. K2, the precision of the excited
+block when unexcited rows hold the shared exponent, is accepted for the same
+reason as C5.

@@ -133,12 +133,14 @@ Rows at the cap
   cap when n_c ≥ 1 and D_i > ⌊L_m / 2^n_c⌋ for all twelve rows, that is
   when every diagonal divided by λ would pass δ/2. Otherwise row i is at the
   cap when ⌊D_i / 2^14⌋ > D_min, where D_min is the smallest of the twelve
-  D_i, both taken as signed integers. The decision is made once per update
-  from the values that pass A reads, and holds for the whole of pass E.
+  D_i. A row stays below the cap up to D_i = 2^14·D_min + 2^14 - 1. The
+  decision is made once per update from the values that pass A reads, and
+  holds for the whole of pass E. D_min ≤ 0 reloads P (see q and γ).
 
 q and γ
   Q = Σ_i Re(conj(u_i) π_i) exactly, so q = Q · 2^(e_π - 17) in stored
-  units. If Q ≤ 0 the update is abandoned and P is reloaded (see below). Q
+  units. If Q ≤ 0 or D_min ≤ 0, P is not positive definite, so the update is
+  abandoned and P is reloaded (see below). Q
   is rounded to a 24-bit mantissa, and γ = L + q is the correctly rounded
   24-bit sum of the two floats.
 
@@ -206,12 +208,15 @@ smallest diagonal. Among them the update is exponentially weighted RLS with
 the factor λ, whatever the rows at the cap do, so a weakly excited term
 keeps the diagonal of about 1/(2^s·|u_j|²) that exponential weighting gives
 it as long as that lies within 2^14 of the best-excited term's. A term that
-loses its excitation stops 2^14 above the smallest diagonal. Nothing grows
-once every diagonal has passed δ/2·λ, so a diagonal stays below about
-2^13·δ/λ², apart from the rounding of its own scaling. With every row at the
-cap, F = I and nothing is rounded beyond the gain step, and the directional
-forgetting of α keeps q from falling below 2^-s along a repeated direction,
-as a single tone needs. That update is the at-cap update of release 1.4.
+loses its excitation climbs to 2^14 above the smallest diagonal and stops
+there, while a term that was never excited keeps its diagonal at δ, which
+can lie further above the smallest. Nothing grows once every diagonal has
+passed δ/2·λ, so no diagonal passes 2^13·δ/λ², apart from the rounding of
+its own scaling. With every row at the cap, F = I and nothing is rounded
+beyond the gain step, and the directional forgetting of α never takes the
+gain step below the one that leaves q at 2^-s along a repeated direction,
+as a single tone needs. It does not raise a q that rounding has already
+taken below 2^-s. That update is the at-cap update of release 1.4.
 
 P stays exactly Hermitian, because every off-diagonal value is computed once
 and written twice, the rounding is symmetric in sign and the diagonal is
@@ -454,9 +459,13 @@ copies that the sequencer registers from the next count, one for each part of
 each multiplier operand that they steer (two in each P-unit, two in the scalar
 unit).
 
-Each P-unit keeps the diagonal values of its own rows as pass A reads them
-and compares them with the threshold ⌊L_m / 2^n_c⌋ once that is formed, well
-before pass E. The two units exchange their six flags. The λ steps of pass E
+Each P-unit keeps the diagonal values of its own rows as pass A reads them,
+with their running minimum, and compares them with the threshold
+⌊L_m / 2^n_c⌋ once that is formed, well before pass E. The units exchange
+their minima, so each forms D_min, its six row flags and, in unit 0, the
+flag of a diagonal at or below zero that joins the check of q in cycle 97.
+The two units then exchange their six flags and whether all six lie above
+the threshold. The λ steps of pass E
 take their shifts as one-hot picks, registered for each slot from the slot's
 two flags and s as the slot enters the pipeline, so that the adders see only
 flop outputs. Each P-unit also rounds the negated imaginary part
@@ -574,7 +583,7 @@ reloads P at every capture.
 Reload
 ------
 
-If q ≤ 0 in cycle 97 the update is abandoned, ``reload`` pulses and the
+If Q ≤ 0 or D_min ≤ 0 in cycle 97 the update is abandoned, ``reload`` pulses and the
 initialisation pass runs with the latched δ, keeping w. As for a restart,
 e_P = e_cap - 1, g_m = 2^23 and lz = 0. Its writes land in
 cycles 99 to 170.

@@ -167,14 +167,20 @@ by λ and limits the gain step by directional forgetting, which bounds P and
 keeps uᴴPu near 2^-s under a single tone. The model's tests hold the engine
 to floating-point exponentially weighted RLS within 1.25 times its
 coefficient error plus 0.002, at s = 4, 8 and 12 and δ = 2^8 and 2^12, for
-complex Gaussian inputs through the basis generator at -10 and -20 dBFS,
-where floating-point RLS observes every term (run r32-model). At -30 dBFS the
-fifth-order terms are not observed and the rule holds on the residual that
-the coefficient error leaves in the output instead. The claim covers only
-updates in which some diagonal lies below δ/2, that is, while the
-best-excited direction carries more than about 2/δ of information. The
-reasons for this cap and its limits at long memory and large δ are in
-:doc:`rls`, "Choice of the cap" and "Limits".
+complex Gaussian inputs through the basis generator at -10 and -20 dBFS
+with g3 = g5 = 3 and an observation noise of 10^-4 rms, and for the port
+levels of the bench run ``rls_fit`` (run r32-model). The claim holds under
+three conditions, which :doc:`rls` ("Limits") measures. The diagonals that
+floating-point RLS reaches must lie within 2^14 of one another, which the
+basis gains arrange. With the gains at 0 a strong fifth-order term at
+-20 dBFS spreads them over 2^20.6 and the engine misses the rule. The
+observation noise must be at least about 10^-4 rms, because below it the
+engine's word lengths set an error floor near 0.006 at -20 dBFS and s = 8.
+And some diagonal must lie below δ/2, that is, the best-excited direction
+must carry more than about 2/δ of information. At -30 dBFS the fifth-order
+terms are not observed and the rule holds on the residual that the
+coefficient error leaves in the output instead. The reasons for this cap
+are in :doc:`rls`, "Choice of the cap".
 
 Memories
 --------

@@ -221,15 +221,15 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
      - rounding
 
 The main bench holds the twelve runs that the sign-off command allows, so
-the directed runs ``tap_holdoff``, ``cap_rows``, ``rls_fit`` and
-``scan_shift`` run in a design of their own at 12 taps, and at 16 and 32 taps
-with the other runs of that length (see "Other leakage FIR lengths"). The
-coverage and mutant checks run the main bench only, so these four runs do not
-count there.
+the directed runs ``tap_holdoff``, ``cap_rows``, ``negative_diagonal``,
+``rls_fit`` and ``scan_shift`` run in a design of their own at 12 taps, and at
+16 and 32 taps with the other runs of that length (see "Other leakage FIR
+lengths"). The coverage and mutant checks run the main bench only, so these
+five runs do not count there.
 
 ``cap_rows`` holds covariance rows at the cap in sets that change during the
 run (see "Rows at the cap" in the RLS engine description). It sets s = 4 and
-δ = 2^14, which a restart after the settings takes, and runs four phases:
+δ = 2^22, which a restart after the settings takes, and runs four phases:
 
 .. list-table::
    :header-rows: 1
@@ -242,30 +242,38 @@ run (see "Rows at the cap" in the RLS engine description). It sets s = 4 and
      - Transmit magnitude at most 1200, ``g3`` 12 and ``g5`` 0. From
        window 240 the PA output is scaled by 0.8·e^(j0.6) in the observation
        and the receive stream, and s is 9.
-     - every row in the first four updates, then rows 8 to 11 in every
-       update, alone from window 241. The fifth-order terms are exactly
-       zero, because p2 stays below 2^22, where a5 rounds to zero at
-       ``g5`` = 0.
+     - every row in the first three updates, then none while rows 8 to 11
+       climb from δ, and rows 8 to 11 from window 291, once they lie 2^14
+       above the smallest diagonal. The fifth-order terms are exactly zero,
+       because p2 stays below 2^22, where a5 rounds to zero at ``g5`` = 0.
    * - 480 to 799
-     - -20 dBFS, ``g3`` 5, ``g5`` 10, s = 4 and a threshold of 4
-     - rows 8 to 11 for four more updates, none from window 593
+     - -20 dBFS, ``g3`` 5, ``g5`` 10, s = 4, a threshold of 4 and
+       ``RLS_DELTA`` = 14, with a restart after four updates
+     - rows 8 to 11 once more, then rows 9 to 11, rows 9 and 10 and none,
+       and every row for two updates after the restart
    * - 800 to 1119
      - Transmit magnitude at most 40 and a threshold of 0, with a restart
        after two updates
      - none before the restart and every row after it, because uᴴPu stays
        below 2^-s, so α is zero and no row falls
    * - 1120 to 1439
-     - as from window 480
-     - every row for three more updates, then the fifth-order rows leave
-       first and the first-order rows last, none from window 1393
+     - as from window 480, without the restart
+     - every row for two more updates, then none from window 1171
 
 The coefficients, ``STATUS`` and the counters are read at the end of each
 phase. The generator counts the completed updates of each kind from the row
 mask that the model returns, prints the counts, and fails when a kind has
-none. At every length 19 updates have no row at the cap, 44 have some rows
+none. At every length 46 updates have no row at the cap, 15 have some rows
 at it and others below, so that pass E writes entries with one row at the
-cap, and 24 have every row at it (run r28-bench). The run takes 23,824
+cap, and 25 have every row at it (run r32-bench). The run takes 23,824
 cycles at 12 taps.
+
+``negative_diagonal`` is ``cap_rows`` without the change of δ and the
+restart in its second phase. The rows left at δ = 2^22 meet the loud input
+with q far above 1, and the rounding of the gain step drives a diagonal
+negative while q stays positive. The engine reloads P on that diagonal,
+twice in the run, and the generator fails unless a reload with q positive
+occurs. The run takes 23,824 cycles at 12 taps.
 
 ``rls_fit`` gives the engine a linear fit with known coefficients at the
 ports. It writes ``RLS_LAMBDA`` = 4, ``RLS_DELTA`` = 8, ``RLS_THRESH`` = 0,
@@ -632,12 +640,12 @@ into a second design, ``build/lengths/tapsN-2/design.json``.
    * - 12
      - ``tests/cases``
      - the runs that the main bench does not hold, ``tap_holdoff``,
-       ``cap_rows``, ``rls_fit`` and ``scan_shift``
+       ``cap_rows``, ``negative_diagonal``, ``rls_fit`` and ``scan_shift``
    * - 16, 32
      - ``tests/cases_taps16``, ``tests/cases_taps32``
      - every run of the main bench except ``reset_min,reset_cycles``, and
-       ``tap_holdoff`` (``tapsN``), then ``cap_rows``, ``rls_fit`` and
-       ``scan_shift`` (``tapsN-2``)
+       ``tap_holdoff`` (``tapsN``), then ``cap_rows``,
+       ``negative_diagonal``, ``rls_fit`` and ``scan_shift`` (``tapsN-2``)
 
 The length sizes the shadow and active tap registers with their decode and
 reset, the hold-off decode of the front end, and the FIR's lanes, history

@@ -9,7 +9,7 @@ import numpy as np
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent / "tests"))
 
 from sicmodel import rls  # noqa: E402
-from test_rls import Link, q_value, run_link  # noqa: E402
+from test_rls import Link, basis_vector, q_value, quantise, run_link, to_complex  # noqa: E402
 from test_tracking import FloatRls, complex_gaussian, observation, quantise_u  # noqa: E402
 
 S_TRACKING = 8
@@ -23,6 +23,10 @@ PRECISION_UU = 0.4
 PRECISION_DELTAS = (8, 12, 16)
 TONE_UPDATES = 10_000
 TONE_S = (8, 10, 11, 12)
+RULE_UPDATES = 3000
+RULE_CASES = ((0, 1e-4), (3, 1e-6), (3, 1e-5), (3, 1e-4))
+STEP_UPDATES = 1500
+STEP_S = (4, 8, 12)
 
 
 def load_release(folder):
@@ -133,6 +137,56 @@ def tone_reloads(model, s, delta_exp):
     return updates
 
 
+def strong_pa(model, gain, noise, s=8, delta_exp=8):
+    """-20 dBFS complex Gaussian through the basis generator into a PA with w_0 = 0.9,
+    w_4 = -0.3 and w_8 = 0.1: mean norm of w - w_true over the second half for the model
+    and floating point, and the spread of the floating-point diagonal in octaves."""
+    rng = np.random.default_rng(11)
+    engine = model.RlsEngine(delta_exp=delta_exp)
+    reference = FloatRls(2.0**delta_exp, s)
+    w_true = np.zeros(rls.TERMS, dtype=complex)
+    w_true[[0, 4, 8]] = (0.9, -0.3, 0.1)
+    xi, xq = quantise(complex_gaussian(rng, 0.1, RULE_UPDATES + 3))
+    model_error = []
+    float_error = []
+    for n in range(3, RULE_UPDATES + 3):
+        u = basis_vector(xi, xq, n, gain, gain)
+        vector = to_complex(u, 17)
+        i, q = quantise(np.array([np.vdot(w_true, vector) + complex_gaussian(rng, noise)]))
+        d = (int(i[0]), int(q[0]))
+        reference.update(vector, complex(*d) / 2**15)
+        engine.update(u, True, d, s, 0)
+        model_error.append(np.linalg.norm(to_complex(engine.w, 15) - w_true))
+        float_error.append(np.linalg.norm(reference.w - w_true))
+    diagonal = np.diag(reference.p).real
+    half = RULE_UPDATES // 2
+    return np.mean(model_error[half:]), np.mean(float_error[half:]), math.log2(diagonal.max() / diagonal.min())
+
+
+def level_step(model, s, delta_exp=12):
+    """Complex Gaussian through the basis generator (g3 = g5 = 3) at -30 dBFS, then at -10 dBFS,
+    with the fifth-order terms held at zero: updates whose P is not positive definite, checked
+    every tenth update, and reloads."""
+    rng = np.random.default_rng(7)
+    engine = model.RlsEngine(delta_exp=delta_exp)
+    w_true = complex_gaussian(rng, 0.1, rls.TERMS)
+    x = np.concatenate([complex_gaussian(rng, 10**(-30 / 20), STEP_UPDATES + 3),
+                        complex_gaussian(rng, 10**(-10 / 20), STEP_UPDATES)])
+    xi, xq = quantise(x)
+    indefinite = 0
+    checked = 0
+    reloads = 0
+    for n in range(3, len(x)):
+        u = basis_vector(xi, xq, n, 3, 3)
+        u[8:] = [(0, 0)] * 4
+        reloads += engine.update(u, True, observation(rng, w_true, u), s, 1).status == "reload"
+        if n % 10 == 0:
+            stored = np.array([[complex(*entry) for entry in row] for row in engine.p])
+            indefinite += np.linalg.eigvalsh(stored)[0] <= 0
+            checked += 1
+    return indefinite, checked, reloads
+
+
 def list_table(title, header, rows):
     lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
@@ -211,6 +265,33 @@ def main():
     header = ["s"] + [f"δ = 2^{delta_exp}, {name}" for name in names for delta_exp in (8, 12)]
     print(list_table(f"Reloads in {TONE_UPDATES:,} updates of a single tone at -20 dBFS (g = 7)",
                      header, rows))
+    print()
+
+    # the tracking rule against the spread of the diagonal and the noise
+    rows = []
+    for gain, noise in RULE_CASES:
+        row = [f"g = {gain}, noise {noise:g}"]
+        for _, model in models:
+            model_error, float_error, spread = strong_pa(model, gain, noise)
+            row.append(f"{model_error:.4f}")
+        rows.append(row + [f"{float_error:.4f}", f"2^{spread:.1f}"])
+    header = ["Case"] + [f"error, {name}" for name in names] + ["error, floating point", "diagonal spread"]
+    print(list_table(f"Strong PA at -20 dBFS, s = 8, δ = 2^8, mean norm of w - w_true over the last "
+                     f"{RULE_UPDATES // 2:,} of {RULE_UPDATES:,} updates", header, rows))
+    print()
+
+    # a step of the transmit level
+    rows = []
+    for s in STEP_S:
+        row = [s]
+        for _, model in models:
+            indefinite, checked, reloads = level_step(model, s)
+            row.append(f"{indefinite} of {checked}, " + ("no reload" if not reloads else
+                                                          "1 reload" if reloads == 1 else f"{reloads} reloads"))
+        rows.append(row)
+    header = ["s"] + [f"P not positive definite, {name}" for name in names]
+    print(list_table(f"Step from -30 to -10 dBFS after {STEP_UPDATES:,} updates, fifth-order terms "
+                     "at zero, δ = 2^12", header, rows))
 
 
 if __name__ == "__main__":
