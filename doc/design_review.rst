@@ -577,9 +577,11 @@ changed the plan before the layout was built.
    * - M2
      - Where the natural spread of the diagonals exceeds 2^14, the rule of
        the specification is missed. With the basis gains at 0, a strong PA
-       (w_0 = 0.9, w_4 = -0.3, w_8 = 0.1) and little noise at -20 dBFS,
-       floating point spreads its diagonal over 2^20.6 and has an error of
-       0.083 at s = 8 and δ = 2^8, the engine 0.247 (run r33-limits).
+       (w_0 = 0.9, w_4 = -0.3, w_8 = 0.1) and a noise of 10^-4 rms at
+       -20 dBFS, floating point spreads its diagonal over 2^20.6 and has an
+       error of 0.143 at s = 8 and δ = 2^8, the engine 0.185 against a
+       limit of 0.180 (run r33-limits). The review found the same at
+       s = 8 and 12 (review: 0.108 against 0.046).
      - high
      - None within the 24-bit shared exponent. A wider spread costs the
        excited block the same bits, and the raised cap of the study

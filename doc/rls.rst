@@ -635,15 +635,16 @@ Limits
 
 The shared exponent gives P about 22 bits of dynamic range between its
 largest entry and its smallest eigenvalue. The figures below are made by
-``model/limits_study.py`` (run r32-limits) with the complex Gaussian and
+``model/limits_study.py`` (run r33-limits) with the complex Gaussian and
 single-tone inputs of the model tests: the basis generator's gains g3 = g5 =
 g, and the tone at 0.37 rad a sample.
 
 When δ·uᴴu is large, the first updates after an initialisation exhaust the
 range and P is found indefinite. The reload recovers, but convergence is
 delayed. With a complex Gaussian input at -10 dBFS (g = 3, uᴴu ≈ 2.3) and
-s = 8, δ = 2^16 reloads twice in the first 400 updates, the first time at
-update 58 (release 1.4: 8 times), and δ = 2^18 reloads 17 times. With δ = 2^8 at -30 dBFS (g = 10)
+s = 8, δ = 2^16 reloads 9 times in the first 400 updates, the first time at
+update 53 (release 1.4: 8 times), and δ = 2^18 reloads 23 times. Most of
+these reloads find a diagonal at or below zero while q is still positive. With δ = 2^8 at -30 dBFS (g = 10)
 the regularisation still dominates the weakest direction after 400 updates,
 so the error stays 14 dB above the noise. δ = 2^12 converges to within
 0.5 dB of the noise at -10, -20 and -30 dBFS at s = 8.
@@ -699,6 +700,54 @@ fallen below half an LSB, so the gain stays larger than designed, tracking
 is faster and the coefficient noise is higher. Release 1.4 gave 1.43, 3.85
 and 13.7 at s = 8 and 18.0, 58.9 and 199 at s = 12, and reloaded once at
 s = 8, δ = 2^16.
+
+The tracking rule of the specification needs the diagonals that
+floating-point RLS reaches to lie within 2^14 of one another, and enough
+observation noise that the engine's own word lengths do not set the error.
+The table gives the mean norm of w - w_true over the last 1,500 of 3,000
+updates at -20 dBFS, s = 8 and δ = 2^8, with a strong PA (w_0 = 0.9,
+w_4 = -0.3, w_8 = 0.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Basis gains, noise (rms)
+     - Floating point
+     - Engine
+     - Release 1.4
+     - Spread of the floating-point diagonal
+   * - g = 0, 10^-4
+     - 0.143
+     - 0.185
+     - 0.170
+     - 2^20.6
+   * - g = 3, 10^-6
+     - 0.0013
+     - 0.0062
+     - 0.067
+     - 2^8.7
+   * - g = 3, 10^-5
+     - 0.0014
+     - 0.0065
+     - 0.066
+     - 2^8.7
+   * - g = 3, 10^-4
+     - 0.0058
+     - 0.0060
+     - 0.066
+     - 2^8.7
+
+With the gains at 0 the fifth-order rows would need 2^20.6 above the linear
+ones, and the engine misses the rule (limit 0.180). With g = 3 it meets the
+rule at 10^-4 and stays near 0.006 below that, where the 18-bit gain and
+coefficient steps round away what floating point still learns.
+
+A step of the transmit level by 20 dB makes q far above 1 for a while, and
+the rounding of the gain step can then leave P not positive definite without
+q or a diagonal turning non-positive. With the fifth-order terms held at
+zero, 1,500 updates at -30 dBFS and then -10 dBFS, δ = 2^12, P was not
+positive definite in 8, 40 and 77 of 300 updates checked at s = 4, 8 and 12,
+with 3, 2 and 1 reloads (release 1.4: 0, 114 and 4, no reload).
 
 With a single tone from δ·I every diagonal stays above δ/2, so its updates
 are those of release 1.4. The table gives the mean of q over the last 100 of 3,000

@@ -110,6 +110,20 @@ moves a little and large δ reloads sooner:
      - reloading, 5 times
      - 16.3, 3 reloads
 
+After the reload on a diagonal at or below zero (r33-limits)
+-------------------------------------------------------------
+
+Commit c3a931e reloads P when a diagonal is at or below zero. The new model
+test ``test_negative_diagonal_reloads`` fails on the model of a2d3d0f and
+passes after it, and the suite gives "78 passed in 54.70s". Run r33-limits
+repeats ``limits_study.py`` on that model, with two tables added (a strong
+PA with the basis gains at 0 and 3, and a 20 dB step of the level). At -10
+dBFS and s = 8, δ = 2^16 now reloads 9 times in the first 400 updates (the
+first at update 53) and δ = 2^18 23 times, because negative diagonals that
+q did not show are now found. The precision and tone tables are unchanged.
+The new tables are in "Limits" of the RLS engine description and in rows M2,
+M3 and M5 of the design review.
+
 What did not run
 ----------------
 
