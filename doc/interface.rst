@@ -156,7 +156,7 @@ Observation samples before T0 are dropped and set no flag. The sample in
 cycle T0 itself belongs to window 0. An observation I value of -32768 is
 entered as -32767.
 
-The frame counter starts in cycle T0 + 2, and STATUS.``frame_run`` is set
+The frame counter starts in cycle T0 + 2, and ``STATUS.frame_run`` is set
 from that cycle until the next core reset.
 
 Register map
@@ -356,7 +356,7 @@ I + 2 on, that is the first cycle of a window (T0 + 16f), and
 ``commit_pending`` is cleared at the same edge. The datapath therefore sees
 the new settings from the second cycle of that window, and every unit reads
 them in the window that starts there. ``commit_pending`` is set for 1 to 16
-cycles. While STATUS.``frame_run`` is low, the active copy is loaded at the
+cycles. While ``STATUS.frame_run`` is low, the active copy is loaded at the
 end of cycle I + 2, one cycle after the write.
 
 A write to a shadowed register that is ready to issue while a commit is
@@ -410,12 +410,12 @@ uᴴPu at about 2^-s. Every completed update takes 238 cycles, so
 ``UPDATE_CYCLES`` follows the engine's register directly, so a read that
 samples cycle 239 of the first completed update or later returns 238.
 
-STATUS.``rls_busy`` is the engine's busy signal in the cycle that the read
+``STATUS.rls_busy`` is the engine's busy signal in the cycle that the read
 samples. Counting from the capture as in :doc:`rls`, it is high from cycle 1
 to the update's last event, which is cycle 18 for a threshold skip, 140 for
 an invalid d, 169 for a reload and its initialisation pass and 238 for a
 completed update. A restart pulse in cycle c holds it high from cycle c + 1
-to c + 73. STATUS.``rls_reload`` is set at the end of cycle 98, so a read
+to c + 73. ``STATUS.rls_reload`` is set at the end of cycle 98, so a read
 that samples cycle 99 or later sees it.
 
 Resets

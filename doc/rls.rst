@@ -114,7 +114,7 @@ below are exact integer operations unless a rounding is stated. rne(x, n) is
 x / 2^n rounded half to even, and an exact left shift for n ≤ 0.
 
 Threshold
-  uu = Σ |u_j|^2 exactly. The update is skipped when ⌊uu / 2^18⌋ is below
+  uu = Σ \|u_j\|^2 exactly. The update is skipped when ⌊uu / 2^18⌋ is below
   ``RLS_THRESH``.
 
 Scale
@@ -124,8 +124,8 @@ Scale
 
 Pass A
   P'_ij = M_ij · 2^lz for lz ≥ 0, else rne(M_ij, 1). A_i = Σ_j P'_ij u_j
-  (exact, 48 bits). With p the bit length of the largest |Re A_i| or
-  |Im A_i|, sp = p - 23 and π_i = sat24(rne(A_i, sp)), e_π = e_A - 17 + sp.
+  (exact, 48 bits). With p the bit length of the largest magnitude of the
+  parts Re A_i and Im A_i, sp = p - 23 and π_i = sat24(rne(A_i, sp)), e_π = e_A - 17 + sp.
   The scalar unit forms y = wᴴu = Σ conj(w_j) u_j exactly at the same time.
 
 Rows at the cap
@@ -206,7 +206,7 @@ F_ii = λ^(-1/2) for a row below the cap and 1 for a row at the cap, and
 arithmetic. Rows below the cap are those within a factor of 2^14 of the
 smallest diagonal. Among them the update is exponentially weighted RLS with
 the factor λ, whatever the rows at the cap do, so a weakly excited term
-keeps the diagonal of about 1/(2^s·|u_j|²) that exponential weighting gives
+keeps the diagonal of about 1/(2^s·\|u_j\|²) that exponential weighting gives
 it as long as that lies within 2^14 of the best-excited term's. A term that
 loses its excitation climbs to 2^14 above the smallest diagonal and stops
 there, while a term that was never excited keeps its diagonal at δ, which
@@ -228,7 +228,7 @@ Choice of the cap
 Exponentially weighted RLS lets the diagonal of a term with no excitation
 grow by 1/λ at every update, so P needs a bound. The bound must not act on a
 term that is only weakly excited. There exponential weighting holds the
-diagonal near 1/(2^s·|u_j|²), which at -20 dBFS and s = 4 lies about 2^16
+diagonal near 1/(2^s·\|u_j\|²), which at -20 dBFS and s = 4 lies about 2^16
 above the linear terms' diagonals for the fifth-order terms.
 
 Release 1.4 decided one cap for the whole matrix from its largest entry, so
@@ -568,7 +568,7 @@ initialisation pass, which writes δ·I to both banks in cycles c + 3 to
 c + 74 (one word a bank a cycle). A restart taken in the same cycle as a skip,
 reload or the last write of an update wins, and the update counts as
 abandoned. A restart taken at the end of cycle 97 suppresses the reload and
-does not set STATUS.``rls_reload``. One taken at the end of cycle 98, the
+does not set ``STATUS.rls_reload``. One taken at the end of cycle 98, the
 cycle of the ``reload`` pulse, leaves ``rls_reload`` set, and its own
 initialisation pass replaces the reload's.
 A capture is skipped while the pass runs or a restart is pending,
