@@ -86,3 +86,11 @@ r28-bench,"RTL of c9ffd6d (working tree before commit) with cases from 2eb3bc3",
 r28-sizes,"RTL of c9ffd6d with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 117250 / 122984 / 139374 standard cells; SS setup on the synthesized netlists +335.7 / +326.5 / +325.8 ps (ideal clocks),,,,,,15627,r28-sizes.rst
 r28,make signoff --release of c9ffd6d from a clean checkout (RLS per-row cap): SIGNOFF FAIL on hold (scan_in[12] to its chain head; -2.3 ps) the die area goal (35284 um2) and the record; everything else passed,sign-off,23.7,0.0,-2.3,0,0,18949,r28-release.rst
 r29,make signoff-run --record of 674b7b7 from a clean checkout (outline held; ECO hold step): SIGNOFF PASS with 28 checks; record written to runs/signoff.csv,sign-off,21.9,0.0,3.9,0,0,18892,r29-record.rst
+r30,make signoff --release of ece7a4f from a clean checkout: ended with the machine before a verdict; no result,,,,,,,,
+r31,make signoff of ca22b7e from a clean checkout on a new machine: stopped during the repair after the clock tree once the RTL changed,clock tree,,,,,,,
+r32-model,"model of a2d3d0f (cap from the smallest diagonal); model of ca22b7e with the new tests","model tests: 11 of 30 in test_tracking fail on the previous model, all pass on the new one (77 passed; 78 after c3a931e)",,,,,,,r32-model.rst
+r32-study,"cap_study.py on the model of a2d3d0f","variants A to H; H meets the tracking rule in case 1 at s = 4 (0.037 and 0.036 against 0.036) and keeps P positive definite for the tone",,,,,,,r32-model.rst
+r32-bench,"RTL of 4258bc7 (working tree) with the regenerated cases","bench: 16 of 16 main runs and every length design pass; cap_rows 46/15/25 updates with none/some/every row; negative_diagonal fails on the previous RTL",,,,,,,r32-bench.rst
+r33-limits,"limits_study.py on the model of c3a931e","strong PA: 0.185 against 0.143 with the basis gains at 0; floor near 0.006 below 1e-4 rms of noise; 20 dB level step: P not positive definite in 8/40/77 of 300 checked updates",,,,,,,r32-model.rst
+ci-520235c,".ci/run of 520235c from a clean checkout: check-floorplan failed, starting utilisation 54.5% against the 54% that the check accepts; led to the running minimum of 4258bc7",placement,,,,,,,
+r33,make signoff --release of c3a931e from a clean checkout: check-taps-range failed (read_slang: min_nonpositive used before its declaration); stopped,checks before synthesis,,,,,,,
