@@ -216,26 +216,31 @@ Size
 The block is planned at 115,000 standard cells. The figure is the count of
 the netlist frozen for release 1.0 with ``LEAK_TAPS`` at its floor of 12,
 which is 114,421 standard cells and the four memories after synthesis
-(114,425 instances in run r20, commit ce19169). The per-row cap of the RLS
-engine in release 1.5 adds 2,829 cells, so the netlist of commit c9ffd6d has
-117,250, 2.0% above the plan (run r28-sizes). The 52,000 cells of the
-statement of work is an estimate made before the first synthesis and is not
-a target. No setting of ``LEAK_TAPS`` from 12 to 32 comes near it, because
-the RLS engine alone takes 73,040 cells. The sign-off size check counts the
-cells other than buffers and ties against the specification's limit of
-104,000 and accepts up to half again (156,000). Run r28-sizes has 108,563
-such cells (run r20: 106,026).
+(114,425 instances in run r20, commit ce19169). The RTL of release 1.5,
+mainly the per-row cap of the RLS engine, adds 3,746 cells, so the netlist
+of commit 4258bc7 has 118,167, 2.8% above the plan (run r33-sizes). That of
+commit c9ffd6d, which capped each row at δ/2, had 117,250 (run r28-sizes).
+The 52,000 cells of the statement of work is an estimate made before the
+first synthesis and is not a target. No setting of ``LEAK_TAPS`` from 12 to
+32 comes near it, because the RLS engine alone takes 73,895 cells. The
+sign-off size check counts the cells other than buffers and ties against
+the specification's limit of 104,000 and accepts up to half again
+(156,000). Run r33-sizes has 109,382 such cells (run r28-sizes 108,563,
+run r20 106,026).
 
 The cells of each unit come from a synthesis with the hierarchy kept
-(``make synth-units``) of commit c9ffd6d, with the flow's synthesis script
+(``make synth-units``) of commit 4258bc7, with the flow's synthesis script
 and settings, so each module is mapped exactly as in the flat netlist.
-Flattening then removes 455 cells across module ports. The plan column gives
-the estimate made before the first synthesis. Release 1.4's figures (run
-r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
-70,178 cells and 10,520 flops, of which 22,088 and 22,075 in the P-units,
-24,168 in the scalar unit and 1,761 in the divider and sequencer.
+Flattening then removes 473 cells across module ports. The plan column gives
+the estimate made before the first synthesis. Against commit c9ffd6d (run
+r28-sizes) the RLS engine has 855 more cells and 114 more flops, 57 in each
+P-unit, and every other unit lies within 68 cells of its count there.
+Release 1.4's figures (run r27-sizes, equal to those of commit ce19169)
+differ mainly in the RLS engine: 70,178 cells and 10,520 flops, of which
+22,088 and 22,075 in the P-units, 24,168 in the scalar unit and 1,761 in the
+divider and sequencer.
 
-.. list-table:: Standard cells per unit, ``LEAK_TAPS`` = 12, commit c9ffd6d, run r28-sizes
+.. list-table:: Standard cells per unit, ``LEAK_TAPS`` = 12, commit 4258bc7, run r33-sizes
    :header-rows: 1
 
    * - Unit
@@ -245,29 +250,29 @@ r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
      - Cell area (um²)
    * - RLS engine (``sic_rls``)
      - 32,000
-     - 73,040
-     - 11,075
-     - 9,987
+     - 73,895
+     - 11,189
+     - 10,108
    * - of which P-unit 0 (``sic_rls_punit``)
      -
-     - 23,052
-     - 3,464
-     - 3,180
+     - 23,396
+     - 3,521
+     - 3,229
    * - of which P-unit 1
      -
-     - 23,140
-     - 3,464
-     - 3,186
+     - 23,491
+     - 3,521
+     - 3,240
    * - of which scalar unit (``sic_rls_scalar``)
      -
-     - 25,058
+     - 25,199
      - 3,877
-     - 3,397
+     - 3,412
    * - of which divider and sequencer
      -
-     - 1,700
+     - 1,721
      - 270
-     - 215
+     - 217
    * - PA model (``sic_pamodel``)
      - 7,000
      - 12,398
@@ -275,9 +280,9 @@ r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
      - 1,496
    * - leakage FIR (``sic_leakfir``)
      - 7,500 at 16 taps
-     - 9,920
+     - 9,914
      - 1,221
-     - 1,320
+     - 1,331
    * - basis generator (``sic_basis``)
      - 3,500
      - 7,257
@@ -285,17 +290,17 @@ r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
      - 919
    * - fractional delay (``sic_fracdelay``)
      - 3,000
-     - 5,659
+     - 5,675
      - 705
-     - 737
+     - 744
    * - register file and AXI front end
      - 2,500
-     - 6,843
+     - 6,911
      - 1,269
-     - 852
+     - 864
    * - receive path, port unit, ring controls, frame counter, reset
      - 900
-     - 2,569
+     - 2,571
      - 637
      - 358
    * - top level and memory wrappers
@@ -305,14 +310,14 @@ r27-sizes, equal to those of commit ce19169) differ only in the RLS engine:
      - 1
    * - total
      - 56,000
-     - 117,705
-     - 16,961
-     - 15,670
+     - 118,640
+     - 17,075
+     - 15,822
    * - flat netlist
      -
-     - 117,250
-     - 16,916
-     - 15,627
+     - 118,167
+     - 17,029
+     - 15,775
 
 Every multiplier is a radix-4 Booth array whose nine partial-product rows
 are reduced in carry-save form to a sum and carry pair, with the operands
@@ -323,26 +328,27 @@ an 18×18 of the same form, synthesised alone with the same script, to about
 ones and the stage that adds their pairs, 8,214 cells in all. The RLS engine
 has three of them, 24,642 cells, and the datapath has eleven real 18×18
 multipliers (four in the PA model, three FIR lanes, two each in the basis
-generator and the fractional delay), about 14,000 cells. About 8,600 cells
+generator and the fractional delay), about 14,000 cells. About 9,000 cells
 of the unit count are buffers from synthesis, which the floorplan removes
 before it sizes the core.
 
-Each P-unit holds one complex multiplier and about 14,840 cells around it,
-2,668 of them flops. They hold the six rows of π = P·u that the unit
+Each P-unit holds one complex multiplier and about 15,180 cells around it,
+2,725 of them flops. They hold the six rows of π = P·u that the unit
 accumulates (46 bits, I and Q), k for its six rows, the three-step
 shift-and-add chain that scales a pass E result by λ or λ^(1/2) with its
-rounding, the six diagonals of its rows with their comparison against the
-row limit, and the pass E address and write pipeline with the class of each
-slot. Each step, part and half word of the chain has its own one-hot shift
-pick, reloaded for each slot, because one register of s fanned out over both
-P-units missed the clock at SS (run r15).
+rounding, the six diagonals of its rows with their running minimum and a
+copy of the other unit's, the comparison of each row with the threshold and
+with the smallest diagonal, and the pass E address and write pipeline with
+the class of each slot. Each step, part and half word of the chain has its
+own one-hot shift pick, reloaded for each slot, because one register of s
+fanned out over both P-units missed the clock at SS (run r15).
 
-The scalar unit holds the third complex multiplier and about 16,840 cells
+The scalar unit holds the third complex multiplier and about 16,990 cells
 around it, 3,081 of them flops. It keeps π for all twelve terms at 24 bits
 (576 flops), which it broadcasts to both P-units, the captured u
 (432 flops), the next coefficient set w (432 flops), and the carry-save
 sums of uᴴu, q and wᴴu. It also holds the matrix scale g, forms L = λ·g and
-the row limit of the cap, γ = L + q with its alignment, the α of
+the threshold of the cap, γ = L + q with its alignment, the α of
 directional forgetting, the error e and the saturation masks of the
 coefficient step.
 
@@ -354,19 +360,19 @@ history of twelve complex PA outputs (432 flops). The register file holds
 the tap shadows and the active taps (864 flops at 12 taps) and the read
 multiplexer over the tap, coefficient and control words.
 
-``LEAK_TAPS`` moves the size most. Run r28-sizes (``make sizes``) synthesised the
-RTL of commit c9ffd6d at 12, 16 and 32 taps, flat and with the
-hierarchy kept, with the flow's script and settings. Each step of four taps
-adds a FIR lane with its four taps of history and, in the register file,
-the shadows, active taps and read multiplexer of the four taps. From 12 to
-16 taps the lane takes 3,130 cells (348 flops) and the register file 1,460
-(296 flops). From 16 to 32 taps a step adds 4,287 cells with the hierarchy
-kept, of which 3,041 are the lane's and 1,246 the register file's, as in
-release 1.4 (run r27-sizes). The other units differ by up to 1,066 cells
-between the syntheses with no change to their RTL, which is the spread of
-the mapping.
+``LEAK_TAPS`` moves the size most. Run r33-sizes (``make sizes``)
+synthesised the RTL of commit 4258bc7 at 12, 16 and 32 taps, flat and with
+the hierarchy kept, with the flow's script and settings. Each step of four
+taps adds a FIR lane with its four taps of history and, in the register
+file, the shadows, active taps and read multiplexer of the four taps. From
+12 to 16 taps the lane takes 3,137 cells (348 flops) and the register file
+1,375 (296 flops). From 16 to 32 taps a step adds 4,298 cells with the
+hierarchy kept, of which 3,038 are the lane's and 1,260 the register
+file's, against 4,287 in release 1.4 (run r27-sizes). The other units
+differ by up to 654 cells between the syntheses with no change to their
+RTL, which is the spread of the mapping.
 
-.. list-table:: Standard cells per unit by ``LEAK_TAPS``, hierarchy kept, run r28-sizes
+.. list-table:: Standard cells per unit by ``LEAK_TAPS``, hierarchy kept, run r33-sizes
    :header-rows: 1
 
    * - Unit
@@ -374,67 +380,67 @@ the mapping.
      - 16 taps
      - 32 taps
    * - RLS engine
-     - 73,040
-     - 74,106
-     - 73,449
+     - 73,895
+     - 73,961
+     - 74,549
    * - of which P-unit 0
-     - 23,052
-     - 23,234
-     - 23,157
+     - 23,396
+     - 23,543
+     - 23,692
    * - of which P-unit 1
-     - 23,140
-     - 23,066
-     - 23,127
+     - 23,491
+     - 23,533
+     - 23,665
    * - of which scalar unit
-     - 25,058
-     - 25,901
-     - 25,277
+     - 25,199
+     - 25,067
+     - 25,391
    * - of which divider and sequencer
-     - 1,700
-     - 1,815
-     - 1,798
+     - 1,721
+     - 1,730
+     - 1,713
    * - PA model
      - 12,398
      - 12,375
      - 12,378
    * - leakage FIR
-     - 9,920
-     - 13,050
-     - 25,213
+     - 9,914
+     - 13,051
+     - 25,203
    * - basis generator
      - 7,257
      - 7,264
-     - 7,304
+     - 7,336
    * - fractional delay
-     - 5,659
+     - 5,675
      - 5,751
-     - 5,606
+     - 5,736
    * - register file and AXI front end
-     - 6,843
-     - 8,303
-     - 13,288
+     - 6,911
+     - 8,286
+     - 13,325
    * - receive path, port unit, ring controls, frame counter, reset
-     - 2,569
-     - 2,569
-     - 2,569
+     - 2,571
+     - 2,571
+     - 2,571
    * - top level and memory wrappers
      - 19
      - 19
      - 19
    * - total
-     - 117,705
-     - 123,437
-     - 139,826
+     - 118,640
+     - 123,278
+     - 141,117
    * - flops
-     - 16,961
-     - 17,605
-     - 20,185
+     - 17,075
+     - 17,719
+     - 20,299
 
-Every length passes the size check. At 32 taps the flat netlist is 21.2%
-above the planned 115,000 cells and its count for the check is 82% of the
+Every length passes the size check. At 32 taps the flat netlist is 22.3%
+above the planned 115,000 cells and its count for the check is 83% of the
 bar.
 
-.. list-table:: Flat netlist by ``LEAK_TAPS``, run r28-sizes
+.. list-table:: Flat netlist by ``LEAK_TAPS``, run r33-sizes
    :header-rows: 1
 
    * - Figure
@@ -442,36 +448,38 @@ bar.
      - 16 taps
      - 32 taps
    * - standard cells
-     - 117,250
-     - 122,984
-     - 139,374
+     - 118,167
+     - 122,821
+     - 140,656
    * - against the planned 115,000
-     - +2,250 (+2.0%)
-     - +7,984 (+6.9%)
-     - +24,374 (+21.2%)
+     - +3,167 (+2.8%)
+     - +7,821 (+6.8%)
+     - +25,656 (+22.3%)
    * - size check, cells other than buffers and ties (at most 156,000)
-     - 108,563, pass
-     - 113,765, pass
-     - 128,123, pass
+     - 109,382, pass
+     - 113,704, pass
+     - 129,358, pass
    * - flops
-     - 16,916
-     - 17,560
-     - 20,140
+     - 17,029
+     - 17,673
+     - 20,253
    * - cell area, memories aside (um²)
-     - 15,627
-     - 16,352
-     - 18,632
+     - 15,775
+     - 16,365
+     - 18,786
    * - worst setup slack at SS, ``clk`` (ps)
-     - +335.7
-     - +326.5
-     - +325.8
+     - +285.5
+     - +314.6
+     - +309.2
    * - worst setup slack at SS, ``aclk`` (ps)
-     - +714.3
-     - +701.6
-     - +686.1
+     - +718.0
+     - +703.7
+     - +686.6
 
 Release 1.4's flat netlists (run r27-sizes) had 114,421, 119,637 and 136,788
-standard cells and +340.7, +319.7 and +319.7 ps at SS on ``clk``.
+standard cells and +340.7, +319.7 and +319.7 ps at SS on ``clk``. Those
+of commit c9ffd6d (run r28-sizes) had 117,250, 122,984 and 139,374 cells
+and +335.7, +326.5 and +325.8 ps.
 
 The slack is that of each flat netlist as synthesised, timed by OpenSTA
 (in OpenROAD) with the SS Liberty files of the three flavours and the
@@ -486,15 +494,20 @@ block, whose 12-tap netlist had +40.6 ps after the tree and its repair
 (run r28). Paths at the memories rest on their typical views and are
 estimates.
 
-At every length the longest ``clk`` paths are in the RLS engine, whose RTL
-does not depend on ``LEAK_TAPS``. At each length the worst runs from a shift
-pick of the pass E chain in a P-unit to the chain's next step (for example
-``u_rls.u_punit0`` pick to ``w_im[0]`` at 12 taps), and the row limit's
-comparison follows at +337.3 ps. The worst FIR path, into a lane's partial
-sum or the estimate sum, has +465.5 to +507.9 ps, and the worst in the
-register file +631.2 to +645.9 ps. On
-``aclk`` the worst path runs from the register file's acknowledge
-(``u_regs.ack``, on ``clk``) to the AXI read data register.
+At every length the longest ``clk`` paths are in the P-units of the RLS
+engine, whose RTL does not depend on ``LEAK_TAPS``. Most run through the
+shift-and-add chain of pass E, from a shift pick or one step of the chain to
+the next (for example ``u_rls.u_punit0.w_re[1]`` to ``w_re[2]``, the worst
+at 12 taps). The worst at 16 taps runs from the shifted read of P into the
+subtraction ahead of the chain (``p_re`` to ``x_diff_re`` in
+``u_rls.u_punit1``). The comparison of a row with the smallest diagonal
+(``diag_min`` to ``cap_rows``) has +304.0 ps at 12 taps. The worst FIR
+path, into a lane's partial sum or carry, has +498.2 to +517.9 ps, and the
+worst in the register file +604.4 to +648.5 ps. On ``aclk`` the worst path
+runs at 12 and 16 taps from the first register of the core reset
+(``u_reset.port_rst_n``, on ``clk``) to the AXI request registers, and at
+32 taps from the register file's acknowledge (``u_regs.ack``, on ``clk``) to
+the AXI read data register.
 
 The final netlist of run r20 has 121,220 standard cells, with the clock
 tree, the hold cells and the port-register taps added by the flow.

@@ -86,3 +86,4 @@ r28-bench,"RTL of c9ffd6d (working tree before commit) with cases from 2eb3bc3",
 r28-sizes,"RTL of c9ffd6d with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 117250 / 122984 / 139374 standard cells; SS setup on the synthesized netlists +335.7 / +326.5 / +325.8 ps (ideal clocks),,,,,,15627,r28-sizes.rst
 r28,make signoff --release of c9ffd6d from a clean checkout (RLS per-row cap): SIGNOFF FAIL on hold (scan_in[12] to its chain head; -2.3 ps) the die area goal (35284 um2) and the record; everything else passed,sign-off,23.7,0.0,-2.3,0,0,18949,r28-release.rst
 r29,make signoff-run --record of 674b7b7 from a clean checkout (outline held; ECO hold step): SIGNOFF PASS with 28 checks; record written to runs/signoff.csv,sign-off,21.9,0.0,3.9,0,0,18892,r29-record.rst
+r33-sizes,"RTL of 4258bc7 with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 118167 / 122821 / 140656 standard cells; SS setup on the synthesized netlists +285.5 / +314.6 / +309.2 ps (ideal clocks),,,,,,15775,r33-sizes.rst
