@@ -94,3 +94,4 @@ r32-bench,"RTL of 4258bc7 (working tree) with the regenerated cases","bench: 16 
 r33-limits,"limits_study.py on the model of c3a931e","strong PA: 0.185 against 0.143 with the basis gains at 0; floor near 0.006 below 1e-4 rms of noise; 20 dB level step: P not positive definite in 8/40/77 of 300 checked updates",,,,,,,r32-model.rst
 ci-520235c,".ci/run of 520235c from a clean checkout: check-floorplan failed, starting utilisation 54.5% against the 54% that the check accepts; led to the running minimum of 4258bc7",placement,,,,,,,
 r33,make signoff --release of c3a931e from a clean checkout: check-taps-range failed (read_slang: min_nonpositive used before its declaration); stopped,checks before synthesis,,,,,,,
+r33-sizes,"RTL of 4258bc7 with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 118167 / 122821 / 140656 standard cells; SS setup on the synthesized netlists +285.5 / +314.6 / +309.2 ps (ideal clocks),,,,,,15775,r33-sizes.rst
