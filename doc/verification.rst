@@ -196,16 +196,12 @@ transmit sample, and the block runs with a coarse delay of 3, phase 2,
    * - ``saturation``
      - Full-scale transmit, observation and receive values, a receive
        sample in every cycle, taps and gain shifts at their limits, and
-       s = 4. After a second reset, 640 windows at -10 dBFS and s = 4.
-       This segment writes δ = 2^12 but no restart takes it, so the engine
-       keeps δ = 2^8. It was made for a rounding tie in the division by λ
-       of release 1.4, which the corrected arithmetic no longer has, and
-       whether it still reaches a tie was not checked.
-       After a third reset, 640 windows with δ = 2^34 (taken by a
-       restart), a transmit input of one to three counts (-94 dBFS) and a
-       threshold of 0, so that the coefficient step drops only 8 to 11
-       bits of its product. The first four coefficients are read every 64
-       windows.
+       s = 4. After a second reset, 656 windows at s = 4 that reach exact
+       ties in the λ step of pass E (see below). After a third reset, 640
+       windows with δ = 2^34 (taken by a restart), a transmit input of one
+       to three counts (-94 dBFS) and a threshold of 0, so that the
+       coefficient step drops only 8 to 11 bits of its product. The first
+       four coefficients are read every 64 windows.
      - saturation
    * - ``rounding_ties``
      - 320 windows with adaptation on and one leakage tap of -131072
@@ -226,6 +222,22 @@ the directed runs ``tap_holdoff``, ``cap_rows``, ``negative_diagonal``,
 16 and 32 taps with the other runs of that length (see "Other leakage FIR
 lengths"). The coverage and mutant checks run the main bench only, so these
 five runs do not count there.
+
+The second segment of ``saturation`` writes δ = 2^22, which a restart in
+window 64 takes, so the updates before it must keep the δ = 2^8 latched at
+the reset. In the first 352 windows the transmit magnitude is at most 1200
+with ``g3`` 12, so the fifth-order terms are exactly zero, and rows 8 to 11
+reach the cap once their diagonal lies 2^14 above the smallest. From window
+352 the input is at -20 dBFS with ``g3`` 5. The fifth-order terms are then
+rare and tiny, so rows 8 to 11 stay at the cap while the gain step moves
+their entries, and pass E scales those entries in 18 updates. At s = 4 the
+scaling by λ ends in an exact tie in 20 parts, with at least two odd and two
+even results in each part of each P-unit, and 574 scaled parts have the half
+bit set with nonzero bits below it. From window 576 ``g5`` is 6, which takes
+the rows off the cap, so that the ties reach the coefficients and the receive
+output. The generator fails unless the run has completed updates with no
+row, some rows and every row at the cap. The run takes 29,754 cycles at 12
+taps.
 
 ``cap_rows`` holds covariance rows at the cap in sets that change during the
 run (see "Rows at the cap" in the RLS engine description). It sets s = 4 and
@@ -712,22 +724,24 @@ In the RLS engine the runs do not reach the lz = -1 shift on read, the
 saturation of a pass E result, the renormalising carry of the divider, the
 rounding carries of q, γ and c, or c = 0. A diagonal exactly equal to the
 row limit of the cap is not reached either (the closest is 515 LSB away, in
-``workload``), so a comparison that took ≥ for > would go unseen. The
-saturation of a coefficient step, which the scalar unit detects from
-registered masks in place of a bit-length search, is rarely reached by the
-runs and has no targeted test of its own. The expected values are only as
-right as the model, so a fault that the model shares with the RTL is not
-found here.
+``workload``), so a comparison that took ≥ for > would go unseen. An entry
+with one row at the cap ties in the λ^(1/2) step only when X is 2^(3s+3)
+modulo 2^(3s+4), which no run reaches, so that step meets its half bit only
+with nonzero bits below it. The saturation of a coefficient step, which the
+scalar unit detects from registered masks in place of a bit-length search, is
+rarely reached by the runs and has no targeted test of its own. The expected
+values are only as right as the model, so a fault that the model shares with
+the RTL is not found here.
 
 Mutants
 -------
 
 The mutant check of the sign-off command passes. On the RTL with the cap
-decided for each row (run r28-bench) it catches 30 of 30 in the main draw
-(one more proved equivalent) and 19 of 20 in the control draw, with 98.6% of
-lines and 97.6% of branches covered. Its one survivor is the ``shift_take``
-compare in the table below, which lists the survivors met on this and other
-revisions.
+tied to the smallest diagonal (run r35-function) it catches 30 of 30 in the
+main draw (one more proved equivalent) and 19 of 20 in the control draw, with
+98.6% of lines and 97.8% of branches covered. Its one survivor is the
+``shift_take`` compare in the table below, which lists the survivors met on
+this and other revisions.
 For each the RTL shows that no input can change an output, so no test can
 catch them. This is an argument from reading the RTL, not a proof, since the
 check's own proof does not finish on this design.
@@ -776,9 +790,29 @@ The ``gain_slot`` mutant also breaks the sequencer's own assertion on that
 signal, so every run of the testbench stops on it. The mutant check reads
 the RTL without assertions and counts it as a survivor.
 
-An earlier survivor, the write address of a sticky bit in P-unit 1, changed
-the result only on an exact rounding tie. The second segment of ``saturation``
-was added to reach that tie, and catches it.
+Two survivors of run r34 change a result only on an exact tie in the λ step
+of pass E: the write address of a sticky bit in P-unit 1 and the odd bit of
+the imaginary part in P-unit 0. The step acts only on entries whose rows are
+at the cap in an update where other rows are below it, which no run of the
+main bench reached once the cap was tied to the smallest diagonal, so the
+main draw caught 28 of 30. The second segment of ``saturation`` was tuned
+again to reach those ties, and catches both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Main draw
+     - Control draw
+     - Lines, branches
+   * - r34
+     - 28 of 30
+     - 19 of 20
+     - 98.6%, 97.3%
+   * - r35-function
+     - 30 of 30
+     - 19 of 20
+     - 98.6%, 97.8%
 
 Bit 6 of the carry-save sum of the imaginary product in the scalar unit's
 multiplier stuck at 0 survived on an earlier state of the same RTL. It takes

@@ -412,7 +412,11 @@ def quantize(values):
 
 def link(rng, windows, dbfs=-20.0, taps=None):
     """Transmit, observation and receive streams of one uplink, in Q1.15 counts."""
-    x = uplink(rng, windows, dbfs)
+    return link_of(rng, uplink(rng, windows, dbfs), taps)
+
+
+def link_of(rng, x, taps=None):
+    windows = len(x)
     z = power_amplifier(x)
     taps = leakage_channel(rng) if taps is None else taps
     leak = np.convolve(delayed(z, RX_LAG), taps)[:windows]
@@ -880,15 +884,29 @@ def saturation(case):
     case.write(cycle, CTRL, CANCEL | ADAPT | COMMIT)
     cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS + [TAP_BASE])
 
-    # exact ties in the division by lambda
-    # this seed gives an imaginary part of P-unit 1 exactly halfway at s = 4 in update 20, with an even result
-    rng = np.random.default_rng(54)
-    windows = 16 * 40
+    # exact ties in the lambda step of pass e
+    # below a magnitude of 2048 and at g5 = 0 the fifth-order terms are zero, so rows 8 to 11 stay at
+    # delta = 2^22 and reach the cap once they lie 2^14 above the smallest diagonal. At -20 dBFS the
+    # terms are rare and tiny, so the rows stay at the cap while the gain step moves their entries,
+    # and at s = 4 the scaling by lambda of an entry with both rows at the cap ends in an exact tie
+    # about once in 16. g5 = 6 then takes the rows off the cap, so that the ties reach the
+    # coefficients. This seed gives ties with odd and even results in both parts of both P-units.
+    rng = np.random.default_rng(12)
+    phases = {"quiet": 352, "rare": 224, "fifth": 80}
+    windows = sum(phases.values())
+    first = dict(zip(phases, np.cumsum([0] + list(phases.values()))))
     cycle = boot(case, cycle + 40)
-    tx, obs, rx, taps = link(rng, windows, dbfs=-10.0)
-    cycle = program(case, cycle + 2, settings(delay=TX_DELAY, phase=TX_PHASE, taps=taps, s=4, delta=DELTA_EXP + 4))
+    x = uplink(rng, windows, -20.0)
+    x[:first["rare"]] *= 1200 / 32768 / np.max(np.abs(x[:first["rare"]]))
+    tx, obs, rx, taps = link_of(rng, x)
+    cycle = program(case, cycle + 2, settings(delay=TX_DELAY, phase=TX_PHASE, g3=12, g5=0, taps=taps, s=4, delta=22))
     t0 = even(cycle + 20)
     streams(case, t0, tx, obs, rx)
+
+    # the updates before the restart keep the delta latched at the reset
+    case.write(t0 + WINDOW * 64 - 100, CTRL, CANCEL | ADAPT | RESTART)
+    program(case, t0 + WINDOW * first["rare"] - 100, [(GAIN, G3), (CTRL, CANCEL | ADAPT | COMMIT)])
+    program(case, t0 + WINDOW * first["fifth"] - 100, [(GAIN, G3 | (6 << 8)), (CTRL, CANCEL | ADAPT | COMMIT)])
     cycle = read_all(case, t0 + WINDOW * windows, COUNTERS + COEFS)
 
     # largest coefficient gain: with delta = 2^34 and a transmit input of one to three counts the
@@ -1288,7 +1306,8 @@ CASES = {
 }
 
 # a case that must reach given states of the model fails the generation when it misses one
-REACHES = {"cap_rows": cap_kinds, "negative_diagonal": diagonal_reloads, "rls_fit": fit_updates, "scan_shift": scan_captures}
+REACHES = {"saturation": cap_kinds, "cap_rows": cap_kinds, "negative_diagonal": diagonal_reloads, "rls_fit": fit_updates,
+           "scan_shift": scan_captures}
 
 # reset_min carries reset_cycles, which is judged by its own rules and not the model
 LENGTH_CASES = [name for name in CASES if name != "reset_min"]
