@@ -95,3 +95,5 @@ r33-limits,"limits_study.py on the model of c3a931e","strong PA: 0.185 against 0
 ci-520235c,".ci/run of 520235c from a clean checkout: check-floorplan failed, starting utilisation 54.5% against the 54% that the check accepts; led to the running minimum of 4258bc7",placement,,,,,,,
 r33,make signoff --release of c3a931e from a clean checkout: check-taps-range failed (read_slang: min_nonpositive used before its declaration); stopped,checks before synthesis,,,,,,,
 r33-sizes,"RTL of 4258bc7 with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 118167 / 122821 / 140656 standard cells; SS setup on the synthesized netlists +285.5 / +314.6 / +309.2 ps (ideal clocks),,,,,,15775,r33-sizes.rst
+r32,make signoff --release of 520235c from a clean checkout: after the repair on the global routes SS setup +12.9 ps and hold +12.4/+19.8/+9.5 ps at SS/TT/FF; stopped in detailed routing to leave memory for r34,detailed routing,12.9,0.0,9.5,0,,,
+r35-function,"RTL of de2e36f with the saturation segment of 4701801","function check: mutants 30 of 30 (main) and 19 of 20 (control), survivors 22 and 30 of r34 caught; coverage 98.6 / 97.8%",,,,,,,r35-function.rst
