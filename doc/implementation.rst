@@ -46,11 +46,11 @@ width to whole sites of 0.054 um. The die aspect stays within 1.59 to 1.61.
 Note that this netlist is 2.3 times the planned 52,000 cells. The netlist
 frozen for release 1.0 (114,421 cells, 15,781.5 um² after the scan swap)
 gave the same outline. The locked goal on the die area (33,800 to
-34,520 um²) holds the die there since. The RLS cap of release 1.5 adds
+34,520 um²) holds the die there since. The RLS cap of commit c9ffd6d added
 389 um² of cells, which at 52% would have grown the die to 237.600 x
 148.500 um (35,284 um², run r28), so ``flow/floorplan.tcl`` now draws the
-outline above as fixed sizes, and the netlist of commit c9ffd6d starts at
-53.0%. The floorplan check accepts 51 to 54%.
+outline above as fixed sizes. The netlist of release 1.5 (commit de2e36f)
+starts at 53.8% on it and is 55.0% placed (run r34). The floorplan check accepts 51 to 54%.
 
 Memories
 --------

@@ -97,3 +97,5 @@ r33,make signoff --release of c3a931e from a clean checkout: check-taps-range fa
 r33-sizes,"RTL of 4258bc7 with LEAK_TAPS 12, 16 and 32",synthesis (flat and with hierarchy) and the size check: 118167 / 122821 / 140656 standard cells; SS setup on the synthesized netlists +285.5 / +314.6 / +309.2 ps (ideal clocks),,,,,,15775,r33-sizes.rst
 r32,make signoff --release of 520235c from a clean checkout: after the repair on the global routes SS setup +12.9 ps and hold +12.4/+19.8/+9.5 ps at SS/TT/FF; stopped in detailed routing to leave memory for r34,detailed routing,12.9,0.0,9.5,0,,,
 r35-function,"RTL of de2e36f with the saturation segment of 4701801","function check: mutants 30 of 30 (main) and 19 of 20 (control), survivors 22 and 30 of r34 caught; coverage 98.6 / 97.8%",,,,,,,r35-function.rst
+r34,make signoff --release of de2e36f from a clean checkout: SIGNOFF FAIL on clocks only (3 register clock pins at 61.9 ps against 60 at TT); every own check passed but views-readback (scan_out[12] early transition 2.28 ps optimistic at SS),sign-off,19.4,0.0,3.3,0,0,19036,r34-release.rst
+r36-eco,"ECO of r34's routed database with the leaf clock buffer clkbuf_leaf_139_u_rls.engine_clk_regs in its faster flavour: worst register clock slew at TT 60.7 ps, still over 60; setup and hold unchanged",eco,19.4,0.0,3.3,,,,r34-release.rst

@@ -20,31 +20,73 @@ global routes (tracks taken by wires and those removed by blockages and
 layer adjustments, so a gcell without wires shows 30 to 40%), and
 runs/routed.png its routed wires by layer.
 
-## Release 1.4
+## Release 1.5, not yet signed off
 
-Release 1.4 is commit a291608. `make signoff SIGNOFF_ARGS=--release` from a
-clean checkout of a291608 with an empty home folder (run r27, 3 h 41 min on
-15 cores) gives SIGNOFF PASS for `sic` in both modes at every corner under
-the release bars, with the locked limits and the record compared, and every
-own check passes in the same run, `views-readback` and `views-faults`
-included. The block is signed off at 12 taps. runs/r27-release.rst gives the
-verdict, the time of each stage and the log's lines. The commits after
-a291608 are named under "After release 1.4".
+The design of release 1.5 is commit de2e36f. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of de2e36f with an empty home
+folder (run r34, 3 h 28 min on 15 cores) gives SIGNOFF FAIL on one check:
+three register clock pins on one leaf of the RLS engine's clock reach
+61.9 ps at TT against the clock slew limit of 60 ps (row `sic:clocks` in
+[signoff/pending](signoff/pending)). Every other check of the sign-off
+passed, with the record compared, and so did the benches of every length
+and every own check but one: the views' readback finds the early output
+transition of `scan_out[12]` at the inner point of its table 2.28 ps
+optimistic at SS, against its limit of 2.0 ps (row `views-readback`)
+(runs/r34-release.rst). The buffer of
+that leaf in its faster flavour, the only change that keeps every wire,
+brings the pins to 60.7 ps on r34's routed database (run r36-eco), still
+over. Release 1.5 is therefore not named, and release 1.4 (commit a291608)
+stays the last signed-off release. Commit 4701801 re-tunes a segment of the
+bench run `saturation` so that the mutant check catches two mutants that
+r34 left (runs/r35-function.rst); it changes no RTL and no flow.
 
-Release 1.4 corrects a fault that only a leakage FIR of 32 taps shows
-(design review row L1): the front end compared the tap index at 5 bits, so
-at 32 taps a tap write was not held off during a commit and could join it.
-The compare is now 6 bits wide, and elaboration stops for a length outside
-12 to 32 (`make check-taps-range`). The synthesis netlist at 12 taps is byte
-for byte that of release 1.3, and the flow, constraints and hand-off are
-release 1.3's. The rebuilt layout equals r26's up to the repair after the
-clock tree, which settles mirroring ties differently in every run (see
-"Repeatability"), and its sign-off figures are within 2 ps of r26's. The testbench now also runs
-at 16 and 32 taps through `signoff run` (`make bench-lengths`; 32 taps in
-`make ci`), with a directed case, `tap_holdoff`, that fails on release 1.3's
-RTL at 32 taps and passes with the fix (runs/r27-tap-holdoff.rst). It is
-also the first whole `make signoff` with the power check's own build limit
-(commit c3ac4d2).
+Release 1.5 changes the RTL for four findings and the flow for one:
+
+- The RLS engine's covariance cap (design review rows K1 and M1 to M11).
+  A row of P stops growing when its diagonal lies 2^14 above the smallest
+  diagonal, and every row once all diagonals pass δ/2, where the update is
+  release 1.4's at-cap update with directional forgetting. The division by
+  λ is held in a matrix scale g. Release 1.4 held the whole matrix by its
+  largest entry, and the intermediate commit c9ffd6d each row at δ/2, which
+  kept a regulariser of 2/δ on every weakly excited term for ever: at
+  -20 dBFS, s = 4 and δ = 2^8 its coefficient error was 0.437 against 0.036
+  for floating-point exponentially weighted RLS, and is now 0.037
+  (doc/rls.rst, "Rows at the cap" and "Choice of the cap").
+- P is reloaded when a diagonal is at or below zero, as when q is (row M6).
+- The AXI valid and ready outputs are low from the first `aclk` edge that
+  samples `aresetn` low, so no response to a cancelled request is given
+  and no handshake completes at an edge where the front end is reset
+  (doc/interface.rst, "AXI reset").
+- The RTL's assertions are checked only in functional operation, not in
+  shift nor after it until the next core reset, so an RTL simulation of
+  shift runs on (doc/integration.rst, "Scan").
+- `make signoff` times the clock arrival check on the routed block with its
+  extracted parasitics, and the check fails on a routed database given
+  without them (doc/checks.rst, "Clock arrival").
+
+The model's tests hold the engine to floating-point exponentially weighted
+RLS within 1.25 times its coefficient error plus 0.002 through the basis
+generator at s = 4, 8 and 12, δ = 2^8 and 2^12 and -10 and -20 dBFS, and at
+the port levels of the bench run `rls_fit`; 11 of them fail on the previous
+model (runs/r32-model.rst). The claim holds where the diagonals that
+floating-point RLS reaches lie within 2^14 of one another and the
+observation noise is at least 10^-4 rms, which rows M2 and M3 leave open
+with their figures (doc/specification.rst, "Frame timing", and doc/rls.rst,
+"Limits"). New bench runs (`axi_reset`, `scan_shift`, `rls_fit`,
+`negative_diagonal`, and `cap_rows` by the new rule) each fail on the RTL
+before its fix and pass at 12, 16 and 32 taps (runs/r32-bench.rst). The
+interface, RLS and datapath documents close six outcomes that they had left
+open (the order of a read and a write to one address, the restart in cycle
+14, the latching of `RLS_DELTA`, the cycles of `STATUS.rls_busy` and
+`rls_reload`, `UPDATE_CYCLES` and a restart against a reload).
+
+At sign-off r34 gives setup +19.4 ps at SS and hold +2.8/+5.4/+3.3 ps at
+SS/TT/FF in both modes, 118,167 cells after synthesis (2.8% above the plan)
+and 133,786 in the final netlist, 53.8% starting utilisation on the locked
+outline, 68.04 mW at TT for the workload with the memories and IR drops of
+1.27% and 1.06%. The clock check, now on the extracted parasitics, puts the
+mean of `aclk` +17.2 ps from that of `clk` at SS (release 1.4: +22.9 ps on
+placement estimates). The table below gives the rest.
 
 The hand-off views are measured on the routed netlist with its parasitics
 and the block's derates, by mode (functional and scan shift) and corner (SS
@@ -62,58 +104,36 @@ without derates, a hold table lowered by 5 ps, an allowance widened by
 10 ps, an input's capacitance halved) and requires the readback to fail on
 each. The view sessions run two at a time.
 
-### After release 1.4
+### Between releases 1.4 and 1.5
 
-Commits 73d1bb2, 2eb3bc3 and c9ffd6d correct the RLS engine's covariance cap
-(design review row K1). Release 1.4 decided one cap for the whole matrix
-from its largest entry, so a basis term held at zero put nearly every update
-at the cap, where nothing was divided by λ, and the excited directions lost
-their exponential weighting. Each row now has a cap of its own at δ/2, the
-division by λ is held in a matrix scale g, and directional forgetting acts
-only with every row at the cap, where the update is release 1.4's at-cap
-update (doc/rls.rst, "Update arithmetic" and "Choice of the cap"). Every
-update takes 238 cycles. The model's new tests hold the engine to
-floating-point exponentially weighted RLS within 1.25 times its coefficient
-error plus 0.002 at s = 4, 8 and 12 and δ = 2^8 and 2^12, and fail on
-release 1.4's model (runs/r28-model.rst). The bench has a directed case,
-`cap_rows`, with rows at and below the cap and mixed entries at 12, 16 and
-32 taps, bit-exact, which fails on release 1.4's RTL (runs/r28-bench.rst).
-The change was reviewed before the RTL was built (rows K2 to K12). It adds
-2,829 cells (117,250 after synthesis at 12 taps, 2.0% over the plan; run
-r28-sizes).
-
-`make signoff SIGNOFF_ARGS=--release` of c9ffd6d (run r28) failed, so c9ffd6d
-is not a release (runs/r28-release.rst). The floorplan had sized the die
-from the grown cell area past the locked die-area goal, one scan input was
-2.3 ps short of hold on the extracted wires, the record still held
-release 1.4's figures, and the views' readback found one output transition
-2.46 ps optimistic at the inner point of its table. Commit 674b7b7 holds the
-outline at release 1.4's (starting utilisation 53.0%) and lets the ECO give
-the driver of an endpoint short of hold a slower flavour, which keeps every
-wire, and commits 3a7bd1c and ece7a4f add a load point at 25 fF to the
-views' output tables (with a data transition point at 50 ps, since the
-views' sweep steps the two indexes together; with them the readback of
-r28's layout passes, at 1.83 ps). Everything else passed in r28,
-with setup +23.7 ps at SS. A sign-off run of 674b7b7 from a clean checkout
-with the record written (run r29, runs/r29-record.rst) then gave SIGNOFF PASS
-with 28 checks: setup +21.9 ps and hold +3.9/+5.9/+6.3 ps at SS/TT/FF, the
-die at 34,518 um², 132,892 cells in the final netlist. Its record is in
-runs/signoff.csv since commit 3bc01a3. The release run of ece7a4f (r30,
-`make signoff SIGNOFF_ARGS=--release` from a clean checkout) had started
-when this was written, and its result is not recorded here. Release 1.5 has
-not been signed off yet.
+Commit c9ffd6d first gave each row of P a cap at δ/2. Its release run r28
+failed (runs/r28-release.rst): the floorplan had sized the die from the
+grown cell area past the locked die-area goal, one scan input was 2.3 ps
+short of hold, the record held release 1.4's figures and the views'
+readback found one output transition 2.46 ps optimistic. Commit 674b7b7
+holds the outline at release 1.4's and lets the ECO give the driver of an
+endpoint short of hold a slower flavour, commits 3a7bd1c and ece7a4f add a
+load point at 25 fF and a data transition point at 50 ps to the views'
+tables, and run r29 (runs/r29-record.rst) renewed the record in
+runs/signoff.csv (commit 3bc01a3). The release run of ece7a4f (r30) ended
+with the machine before a verdict, and the cap of c9ffd6d was then found to
+miss the tracking rule, so no release was named on it.
 
 Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
 32 taps and gives the cells per unit, the size check and the SS setup slack
-of each synthesized netlist (the specification's "Size" section, now from
-run r28-sizes). Commit c138b5d adds `make power-breakdown` and
+of each synthesized netlist (the specification's "Size" section, from run
+r33-sizes), and commit c138b5d adds `make power-breakdown` and
 doc/power.rst, a breakdown of release 1.3's full-load power by unit and kind
 with the levers that it points to (run r27-power). Neither target is part
 of `make ci` or `make signoff`.
 
 ### Earlier releases
 
-Each release is named by a commit. Release 1.3 is commit 86c0f3a (run r26,
+Each release is named by a commit. Release 1.4 is commit a291608 (run r27,
+runs/r27-release.rst): it corrects a fault that only a leakage FIR of 32
+taps shows (row L1), where the front end compared the tap index at 5 bits,
+and stops elaboration for a length outside 12 to 32; its synthesis netlist
+at 12 taps equals release 1.3's. Release 1.3 is commit 86c0f3a (run r26,
 runs/r26-release.rst): it brought the stricter readback of the views, with
 the input capacitances and the exact skew part. Release 1.2 is commit 308f68d (run r24,
 runs/r24-release.rst): it brought the hand-off views above, judged without
@@ -155,39 +175,43 @@ port stages gave r24's, and the repair after the tree gave a database of
 its own each time; the routed setup at SS was +21.8, +21.4 and +21.6 ps,
 against +10.2 in r24 (runs/r27-release.rst).
 
-The RTL was frozen at commit ce19169. Two changes followed, each for a
-finding: commit b3371e7 holds tap writes off during a commit at 32 taps and
-stops elaboration outside 12 to 32 taps (design review row L1, release 1.4),
-and commit c9ffd6d gives the RLS engine a covariance cap for each row (row
-K1, after release 1.4). The die is 235.008 x 146.880 um (aspect 1.600), the
-core 230.688 x 142.560 um, with standard cells on 52.2% of the core's free
-area at the floorplan in release 1.4 and 53.0% with the RTL of c9ffd6d.
+The RTL was frozen at commit ce19169. Changes since, each for a finding:
+commit b3371e7 holds tap writes off during a commit at 32 taps and stops
+elaboration outside 12 to 32 taps (design review row L1, release 1.4), and
+release 1.5 changes the RLS engine's cap (rows K1, M1 and M6), the AXI
+outputs' reset and the assertions' guard. The die is 235.008 x 146.880 um
+(aspect 1.600), the core 230.688 x 142.560 um, with standard cells on 52.2%
+of the core's free area at the floorplan in release 1.4 and 53.8% in
+release 1.5, where the locked die-area goal holds the outline.
 
-The table gives release 1.4's figures (run r27, commit a291608).
+The table gives the figures of release 1.5's design (run r34, commit
+de2e36f), apart from the function check after 4701801.
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r27, a291608 |
-| RLS update, cycles | at most 256 | 238 (224 off the cap) | same run |
+| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r34, de2e36f |
+| RLS update, cycles | at most 256 | 238 | same run |
 | receive latency, cycles pin to pin | at most 4 | 4 | same run |
-| line and branch coverage | 90% | 98.7% and 97.9% | r27, a291608 |
-| mutants caught | 85% and 70% | 29 of 30, 18 of 20 | r27, a291608 |
-| standard cells | 115,000 planned (first estimate 52,000) | 114,421 after synthesis; 129,726 in the final netlist | r27, a291608; `make check-cells` |
-| leakage FIR length | 12 to 32 taps | benches pass at 12, 16 and 32 taps; elaboration stops at 11 and 33; 119,637 and 136,788 cells after synthesis at 16 and 32 taps | r27, a291608; r27-sizes |
-| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps | SS setup +39.8 ps; hold +27.4/+27.0/+22.2 ps at SS/TT/FF | r27, a291608 |
-| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +9.4 ps, 0.6 ps short; hold +20.3/+19.4/+8.9 ps; no overflow | r27, a291608 |
-| setup and hold at sign-off, both modes, three corners | not negative | setup +21.6 ps (func, SS); hold +26.2/+17.6/+7.9 ps at SS/TT/FF | r27, a291608 |
-| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 23.5/22.6/21.0 ps at SS/TT/FF; aclk 5.2/2.8/2.6 ps | r27, a291608 |
-| slew at SS | at most 320 ps | none over (worst 313.2 ps) | r27, a291608 |
-| static IR drop per rail | at most 2% | VDD 1.23% (8.6 mV), VSS 1.45% (10.2 mV) | r27, a291608 |
-| SLVT share | at most 28% | 17.7% of 129,726 cells in the final netlist | `make check-cells`, r27 |
-| idle power against full load | at most 15% | 12.2% (5.59 of 45.99 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r27 |
-| partial-load power against full load | at most 60% | 41.9% (19.26 mW) | same run |
-| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r27 |
-| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r27 |
-| starting utilisation | 52% | 52.2% (53% placed, 60% after the tree and hold repair) | r21 and r23 |
-| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | optimistic by at most 0.10 ps on setup and hold, 0.91 ps on arrivals and 1.73 ps on output transitions; pessimistic by at most 1.73 ps; `aclk` within 16.8 ps late and 29.8 ps early of `clk` (FF; 30.7 and 77.0 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r27, a291608 |
-| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r27, a291608 |
+| line and branch coverage | 90% | 98.6% and 97.8% (r34: 97.3% of branches) | r35-function, 4701801 |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 (r34: 28 of 30) | r35-function, 4701801 |
+| standard cells | 115,000 planned (first estimate 52,000) | 118,167 after synthesis (102.8%); 133,786 in the final netlist | r34, de2e36f; `make check-cells` |
+| leakage FIR length | 12 to 32 taps | benches pass at 12, 16 and 32 taps; elaboration stops at 11 and 33; 122,821 and 140,656 cells after synthesis at 16 and 32 taps | r34, de2e36f; r33-sizes |
+| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps | SS setup +36.0 ps; hold +26.6/+25.4/+11.6 ps at SS/TT/FF | r34, de2e36f |
+| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +11.6 ps; hold +13.0/+15.9/+10.3 ps; no overflow | r34, de2e36f |
+| setup and hold at sign-off, both modes, three corners | not negative | setup +19.4 ps (func, SS); hold +2.8/+5.4/+3.3 ps at SS/TT/FF | r34, de2e36f |
+| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 18.2/18.6/18.1 ps at SS/TT/FF; aclk 2.1/1.9/1.9 ps | r34, de2e36f |
+| clock slew at the registers, TT | at most 60 ps | missed: 61.9 ps at 3 of 17,029 pins | r34, de2e36f; signoff/pending |
+| data slew at SS | at most 320 ps | none over (worst 297.2 ps) | r34, de2e36f |
+| static IR drop per rail | at most 2% | VDD 1.27% (8.9 mV), VSS 1.06% (7.45 mV) | r34, de2e36f |
+| SLVT share | at most 28% | 18.1% of 133,786 cells in the final netlist | `make check-cells`, r34 |
+| idle power against full load | at most 15% | 11.6% (5.52 of 47.40 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r34 |
+| partial-load power against full load | at most 60% | 40.5% (19.19 mW) | same run |
+| `aclk` mean from `clk` mean at the registers, routed | at most 30 ps | +17.2/+17.4/+12.5 ps at SS/TT/FF | `make check-clocks` on `final.spef`, r34 |
+| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r34 |
+| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r34 |
+| starting utilisation | 52% | 53.8% on the locked outline (55.0% placed) | `make check-floorplan`, r34 |
+| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | missed at SS: the early transition of `scan_out[12]` at the inner point 2.28 ps optimistic; otherwise optimistic by at most 0.12 ps on setup and hold, 0.66 ps on arrivals and 1.42 ps on output transitions, pessimistic by at most 2.31 ps; `aclk` within 25.1 ps late and 18.1 ps early of `clk` (FF; 49.1 and 72.5 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r34, de2e36f |
+| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r34, de2e36f |
 
 Closed: the specification with the planned size and its derivation, the
 reference model, the RTL of every unit at full size and its freeze, the block
@@ -208,58 +232,57 @@ synthesis of each length in the specification's "Size" section) and a
 breakdown of the full-load power with its levers
 ([doc/power.rst](doc/power.rst)).
 
-Open: release 1.5. The head's RTL (the covariance cap of c9ffd6d) has not
-yet passed a clean-checkout `make signoff SIGNOFF_ARGS=--release`; r28
-failed as described under "After release 1.4", and the fixes of 674b7b7 and
-a renewed record are not yet through a release run. Nothing stands in
-[signoff/pending](signoff/pending). Setup on the global
-routes after their repair was +9.4 ps in r25 to r27 (+9.6 ps in r23 and
-r24), 0.6 ps short of the +10 ps that the flow aims for before detailed
-routing; the routed block reached +21.6 ps in r27 (r24: +10.2 ps).
-Coverage, mutants and the netlist simulations run at 12 taps only, and no
-layout of 16 or 32 taps has been built; at 32 taps the `collisions` run's
-read just past the last tap word lands on the first coefficient word, so no
-unmapped word of the tap page is read at that length.
-Two runs of one commit do not give the same layout (see
+Open: the RLS engine meets the specification's tracking rule only where
+the diagonals that floating-point RLS reaches lie within 2^14 of one
+another and the observation noise is at least 10^-4 rms (design review rows
+M2 and M3; with the basis gains at 0 and a strong fifth-order term at
+-20 dBFS the engine has 0.185 against 0.143 for floating point, limit 0.180,
+and below 10^-4 rms of noise its error stays near 0.006, run r33-limits).
+After a 20 dB step of the transmit level P can be left not positive definite
+for some updates without a reload (row M5: 8, 40 and 77 of 300 checked
+updates at s = 4, 8 and 12). C5 (a single tone at s = 11 and 12 leaves q at
+2.1 and 3.6 times its floor) has no fix, and K2 (the excited rows lose bits
+while unexcited rows hold the shared exponent) is accepted, since the
+24-bit shared format of the covariance is kept; under a single tone at
+s = 12 and δ = 2^12 the engine reloads P 5 times in 10,000 updates.
+The clock slew at TT, the views' output transition at the inner point and
+the tracking rule stand in [signoff/pending](signoff/pending) (rows
+`sic:clocks`, `views-readback` and `rls-tracking`).
+Setup on the global routes after their repair was +11.6 ps in r34, above
+the +10 ps that the flow aims for before detailed routing. Coverage, mutants and the netlist
+simulations run at 12 taps only, and no layout of 16 or 32 taps has been
+built; at 32 taps the `collisions` run's read just past the last tap word
+lands on the first coefficient word, so no unmapped word of the tap page is
+read at that length. `reset_min,reset_cycles` is not among the runs at 16
+and 32 taps. Two runs of one commit do not give the same layout (see
 "Repeatability"). [doc/design_review.rst](doc/design_review.rst) gives the
-state of every review finding. C5 (a single tone at s = 11 and 12 leaves the
-covariance's q at 2.1 and 3.6 times its floor) has no fix, and K2 (the
-excited rows lose bits while unexcited rows hold the shared exponent at the
-cap; at δ = 2^12, s = 8 and four excited terms q is 6.5 times its floor
-against 4.1 in floating point) is accepted, since the 24-bit shared format
-of the covariance is kept. Under a single tone at s = 12 and δ = 2^12 the
-engine reloads P about once in 2,000 updates (release 1.4: once in 1,250).
-No bench run reaches a diagonal exactly at the row limit of the cap, and
-some RLS branches (the lz = -1 read shift, the rounding carries of q, γ and
-c, pass E saturation) are not reached (doc/verification.rst, "Not
-covered").
+state of every review finding. No bench run reaches a diagonal exactly at
+the row limit of the cap, and some RLS branches (the lz = -1 read shift,
+the rounding carries of q, γ and c, pass E saturation) are not reached
+(doc/verification.rst, "Not covered").
 
 Weaknesses found and listed: from a random or all-ones start the RTL
 simulation stops on an assertion before the first reset, since the flops
 that enable the assertions are not reset (the netlists pass from such
-starts); 7 of 49,965 equivalence points rest on 20,000 random cycles;
-mutant 90 survives (argued in doc/verification.rst; 29 and 103 are killed
-since 2eb3bc3). The timing
-views are judged at five points of their tables, and between grid points the
-output transitions are up to 1.73 ps (r27) from the netlist's at the inner point
-(2.46 ps in r28 before the point at 25 fF, 1.83 ps after);
-OpenSTA's handling of clock gates in shift and of output loads on nets with
-parasitics is worked round in the views and the readback
-(doc/integration.rst, "Readback"). `duplicates` finds the RTL's repeated
-pipeline shapes, which stay as frozen, the port hookup that the bench and the
-four-state reset simulation both declare, and the shift-mode scan-enable
-setting and the kit's library list, which the view generator and the
-readback each keep, so that the check does not run the generator's code.
-The power breakdown's leakage step reads the corner libraries as the clock
-check does, and the range check and the power check open with the same
-tool tests; these were left apart so that no sign-off check changes after
-release 1.4. The cap study (model/cap_study.py) repeats the model's update
-with switches for the variants it compares, and checks that its variant with
-the model's settings gives the model's P and w exactly. The ECO's procedures
-for a faster and a slower flavour, and for slew and hold violators, have the
-same shape; they were left apart so that the flow of the release candidate
-ece7a4f does not change during its run (144 pairs in all, 137 at release
-1.4).
+starts); 7 of 51,991 equivalence points rest on 20,000 random cycles (r34);
+mutant 90 survives (argued in doc/verification.rst). The timing views are judged at five points of their tables, and
+between grid points the output transitions are up to 2.28 ps (r34) from the
+netlist's at the inner point; OpenSTA's handling of clock gates in shift and
+of output loads on nets with parasitics is worked round in the views and
+the readback (doc/integration.rst, "Readback"). `duplicates` finds 140
+pairs: the RTL's repeated pipeline shapes, which stay as frozen, the port
+hookup that the bench and the four-state reset simulation both declare, the
+shift-mode scan-enable setting and the kit's library list, which the view
+generator and the readback each keep so that the check does not run the
+generator's code, the power breakdown's leakage step and the clock check,
+which read the corner libraries alike, the range check and the power check,
+which open with the same tool tests, the cap study, which repeats the
+model's update with switches for its variants and checks that its variant
+with the model's settings gives the model's P and w exactly, and the ECO's
+procedures for a faster and a slower flavour and for slew and hold
+violators. These were left apart so that no sign-off check or flow step
+changes during a release run; nothing that this round added repeats
+another part (`duplicates --change`).
 
 ## Building and testing
 
@@ -286,8 +309,9 @@ c138b5d in 22.9 minutes beside r27's detailed routing and checks. On the
 idle machine a clean checkout of 31694a4 passed in 22.1 minutes, against
 21 minutes for df48108 before the range check and the 32-tap bench were
 added. Clean checkouts of c9ffd6d and fa6aea4 passed in 15.8 and 15.1
-minutes and of 3463f26 in 16.4, each at low priority beside a layout run,
-within the aim of 20.
+minutes and of 3463f26 in 16.4, and of 17327b7 (the head after release
+1.5's run) in 20.3, each at low priority beside a layout run, within the
+aim of 20 or at it.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
@@ -302,7 +326,8 @@ project's own checks (`check-floorplan`, `check-cells`, `check-power`,
 `check-reset-x`, `check-scan` and `check-clocks`), each with its log in
 `signoff-parts/` of the build folder.
 Each part runs even when an earlier one fails, and the target fails if any
-did. In run r27 it took 3 h 41 min on 15 cores: the tools, model, bench,
+did. In run r34 it took 3 h 28 min on 15 cores (detailed routing 72 minutes,
+the checks side by side 59), and in run r27 3 h 41 min: the tools, model, bench,
 length and mutant checks 9 minutes, synthesis to placement 14, the tree,
 the port branches and their repair 32, the global routes and their repair
 15, detailed routing 74 on 12 threads (40.4 GB at its peak, so nothing heavy
