@@ -10,14 +10,14 @@ four memory macros. The specification is in [doc/](doc/index.rst).
 
 ![placed block, cells coloured by unit](runs/layout.png)
 
-The picture is the placed block of run r24: the standard cells coloured by
-unit, the four memories on the west and south edges, and the port pins on
-the west, north and east edges. Synthesis flattens the design, so only
-registers, clock gates and macros keep their unit's name; every other cell
-takes the unit of its nearest named neighbours in the netlist.
-runs/congestion.png is r24's global-route usage before the repair on the
-global routes (tracks taken by wires and those removed by blockages and
-layer adjustments, so a gcell without wires shows 30 to 40%), and
+The picture is the placed block of run r34 (commit de2e36f): the standard
+cells coloured by unit, the four memories on the west and south edges, and
+the port pins on the west, north and east edges. Synthesis flattens the
+design, so only registers, clock gates and macros keep their unit's name;
+every other cell takes the unit of its nearest named neighbours in the
+netlist. runs/congestion.png is r34's global-route usage before the repair
+on the global routes (tracks taken by wires and those removed by blockages
+and layer adjustments, so a gcell without wires shows 30 to 40%), and
 runs/routed.png its routed wires by layer.
 
 ## Release 1.5, not yet signed off
