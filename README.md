@@ -309,9 +309,10 @@ c138b5d in 22.9 minutes beside r27's detailed routing and checks. On the
 idle machine a clean checkout of 31694a4 passed in 22.1 minutes, against
 21 minutes for df48108 before the range check and the 32-tap bench were
 added. Clean checkouts of c9ffd6d and fa6aea4 passed in 15.8 and 15.1
-minutes and of 3463f26 in 16.4, and of 17327b7 (the head after release
-1.5's run) in 20.3, each at low priority beside a layout run, within the
-aim of 20 or at it.
+minutes and of 3463f26 in 16.4, and of 17327b7 in 20.3, each at low
+priority beside a layout run, and of 172a10f (the code and tests of this
+README's head) in 18.2 minutes on the idle machine, within the aim of 20 or
+at it.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
