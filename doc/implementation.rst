@@ -250,6 +250,28 @@ from the net above the nearest leaf buffer of its clock. Joined to the leaf
 net itself, a memory 77 um from the leaf buffer was clocked 170 ps after its
 registers at FF and its inputs missed hold (run r08).
 
+Sign-off holds every register clock pin to 60 ps of transition at TT, while
+the tree builder holds its nets only to the Liberty limits. Two steps after
+the tree build keep the registers' pins well inside the sign-off limit:
+
+* The tree builder can leave registers well outside its cluster diameter of
+  40 um. In run r34, one leaf buffer of the RLS engine's clock drove twelve
+  flops between x = 126 and 213 um, and the three furthest, 52 um from it,
+  reached 61.9 ps at TT once routed. A register further than 35 um
+  (``CTS_LEAF_REACH``) from its leaf buffer therefore moves, in groups no
+  wider than 40 um, to a buffer of the same cell beside it. The new buffer
+  is driven from the net that drives the leaf buffer, so the register keeps
+  the same number of stages.
+* A register hung on an upper net of the tree, beside that net's buffers,
+  sees the net's whole load. In run r34, one such register reached 56.9 ps
+  at TT once routed, against an estimate of 51.9 ps after the tree; routed
+  figures were about 1.12 times the estimate. A register whose estimated
+  transition at TT exceeds 48 ps (``CTS_CLOCK_SLEW_TT``) moves in the same
+  way.
+
+The stage's log lists each move and the five slowest register clock pins at
+TT as estimated afterwards.
+
 The ``aclk`` tree alone arrives about 400 ps before ``clk`` (103 against
 506 ps at SS in run r08). ``BUFx4`` cells are added at the ``aclk`` root in a
 few rounds, each sized from the delay that a buffer was seen to add, until

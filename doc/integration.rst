@@ -115,9 +115,9 @@ pin's transition.
    * - transition at ``clk`` and ``aclk`` (ps)
      - 10, 20, 40, 60, 80
    * - transition at a data input (ps)
-     - 10, 20, 30, 40, 50, 60, 80, 120, 140, 160
+     - 10, 20, 30, 40, 50, 60, 80, 90, 110, 120, 140, 160
    * - load on an output (fF)
-     - 2, 5, 8, 11, 15, 20, 22.5, 25, 30, 40
+     - 2, 5, 8, 11, 15, 20, 22.5, 25, 26.5, 28.5, 30, 40
 
 The pin limits close the tables, so a parent that meets them never reads a
 view beyond its range: ``max_transition`` is 80 ps on ``clk`` and ``aclk`` and

@@ -126,3 +126,35 @@ proc fill_rows {} {
   check_supplies
   if {[catch {check_placement -verbose} message]} { fail "placement is not legal after fill: $message" }
 }
+
+# clock pin transitions at TT
+# Sign-off holds register clock pins to 60 ps at TT. The slew property takes the
+# worst corner, so a pin's TT figure is read from report_slews.
+proc tt_clock_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes TT -digits 2 $pin
+  set text [sta::redirect_string_end]
+  set figures [regexp -all -inline {([-0-9.]+):([-0-9.]+)} $text]
+  if {[llength $figures] != 6} { fail "no rising and falling slew at TT in: $text" }
+  set worst 0.0
+  foreach {all low high} $figures {
+    set worst [expr {max($worst, $high)}]
+  }
+  return $worst
+}
+proc worst_tt_clock_slews {count} {
+  # the slew of every corner bounds that of TT
+  set rows {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 40.0} continue
+    lappend rows [list [tt_clock_slew $pin] [get_full_name $pin]]
+  }
+  return [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
+}
+proc report_tt_clock_slews {count} {
+  set rows [worst_tt_clock_slews $count]
+  if {![llength $rows]} { puts "register clock pin slew at TT, estimated: none over 40 ps at any corner" }
+  foreach row $rows {
+    puts [format "register clock pin slew at TT, estimated: %.1f ps at %s" {*}$row]
+  }
+}

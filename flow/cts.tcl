@@ -28,6 +28,102 @@ clock_tree_synthesis -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
   -sink_clustering_max_diameter 40 -repair_clock_nets
 
+# registers far from their leaf buffer
+# The tree builder can leave a leaf buffer with registers well outside the cluster
+# diameter: in r34, clknet_leaf_139_u_rls.engine_clk_regs drove twelve flops from
+# x = 126 to 213 um, 52 um from its buffer at the furthest, whose clock pins reached
+# 61.9 ps at TT once routed, over sign-off's 60 ps. Registers further than
+# CTS_LEAF_REACH from their leaf buffer move, in groups no wider than the cluster
+# diameter, to buffers of the same cell beside them, driven from the net that drives
+# the leaf buffer, so that they keep the same number of stages.
+proc is_register {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match SDF* $master] || [string match DFF* $master]}]
+}
+
+# a tree buffer that the tree builder placed, whose input net can take a sibling
+proc tree_buffer {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# Moves register clock pins, each given as {distance iterm x y} with the furthest
+# first, from the net of the tree buffer leaf to buffers of its cell beside them.
+# The buffers are made in the database, since the resizer's insert_buffer stops on
+# estimated parasitics (EST-0104), and the stage's detailed placement legalises them.
+proc move_to_siblings {leaf entries diameter suffix unit} {
+  set block [ord::get_db_block]
+  set parent [[$leaf findITerm A] getNet]
+  set net [[$leaf findITerm Y] getNet]
+  set index 0
+  set buffers 0
+  while {[llength $entries]} {
+    # the furthest register left and every register left within the diameter of it
+    lassign [lindex $entries 0] distance seed sx sy
+    set group {}
+    set rest {}
+    foreach entry $entries {
+      lassign $entry distance iterm x y
+      if {abs($x - $sx) + abs($y - $sy) <= $diameter * 1000} { lappend group $entry } else { lappend rest $entry }
+    }
+    set entries $rest
+    set name [$leaf getName]_$suffix$index
+    while {[$block findInst $name] ne "NULL"} {
+      incr index
+      set name [$leaf getName]_$suffix$index
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+    set output [odb::dbNet_create $block [string map {clkbuf_ clknet_} $name]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $output
+    set cx 0
+    set cy 0
+    foreach entry $group {
+      lassign $entry distance iterm x y
+      $iterm disconnect
+      $iterm connect $output
+      incr cx $x
+      incr cy $y
+    }
+    set cx [expr {$cx / [llength $group]}]
+    set cy [expr {$cy / [llength $group]}]
+    $buffer setLocation $cx $cy
+    $buffer setPlacementStatus PLACED
+    puts [format "%s: %d registers up to %.1f %s move to %s at (%.1f, %.1f)" \
+      [$net getName] [llength $group] [lindex $group 0 0] $unit $name [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+    incr buffers
+    incr index
+  }
+  return $buffers
+}
+
+proc split_far_leaves {reach diameter} {
+  set block [ord::get_db_block]
+  set moved 0
+  set buffers 0
+  foreach net [$block getNets] {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![tree_buffer $driver]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![is_register [$iterm getInst]]} continue
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}]
+      if {$distance > $reach} { lappend far [list $distance $iterm $x $y] }
+    }
+    if {![llength $far]} continue
+    incr moved [llength $far]
+    incr buffers [move_to_siblings [$driver getInst] [lsort -real -decreasing -index 0 $far] $diameter far um]
+  }
+  puts "registers far from their leaf buffer: $moved moved to $buffers buffers"
+}
+split_far_leaves $::env(CTS_LEAF_REACH) 40
+
 # leaves of one clock net, through tree buffers and not through clock gates
 proc leaf_nets {root} {
   set leaves {}
@@ -98,6 +194,46 @@ dict for {name pins} $memory_pins {
 # propagated clocks and port budgets against the built tree
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers slow at TT
+# Sign-off holds register clock pins to 60 ps at TT, and the tree builder to the
+# Liberty limits alone. A register hung on an upper net of the tree beside its
+# buffers (r34: u_fracdelay.partial_carry_q[26], 51.9 ps at TT here and 56.9 ps
+# routed, about 1.12 times the estimate) moves to a buffer of its own beside it
+# when its estimate at TT exceeds CTS_CLOCK_SLEW_TT, driven as the leaf's buffer is.
+proc move_slow_registers {target diameter} {
+  set block [ord::get_db_block]
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    # the slew of every corner bounds that of TT
+    if {[get_property $pin slew_max] <= $target} continue
+    set slew [tt_clock_slew $pin]
+    if {$slew <= $target} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    if {$inst eq "NULL"} { fail "no instance for [get_full_name $pin]" }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq "NULL" || ![tree_buffer $driver]} {
+      puts [format "%s at %.1f ps at TT has no tree buffer to take a sibling" [get_full_name $pin] $slew]
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend slow [[$driver getInst] getName] [list $slew $iterm $x $y]
+  }
+  set moved 0
+  dict for {name entries} $slow {
+    incr moved [llength $entries]
+    move_to_siblings [$block findInst $name] [lsort -real -decreasing -index 0 $entries] $diameter slow ps
+  }
+  puts "registers over $target ps at TT: $moved moved"
+}
+move_slow_registers $::env(CTS_CLOCK_SLEW_TT) 40
+# This session's timing does not follow the moves made in the database, so the
+# slowest pins after them are reported by the next stages, which read it anew.
 estimate_parasitics -placement
 
 # aclk balanced to clk

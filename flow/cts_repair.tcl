@@ -61,6 +61,7 @@ file rename -force $::env(BUILD)/5_cts.odb.tmp $::env(BUILD)/5_cts.odb
 estimate_parasitics -placement
 report_corner_slack
 report_clock_skew
+report_tt_clock_slews 5
 report_checks -corner SS -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/5_cts_setup.rpt
 report_checks -corner FF -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_cts_hold.rpt
 report_design_area

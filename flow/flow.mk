@@ -26,6 +26,10 @@ ROUTE_ITERATIONS ?= 64
 CTS_SETUP_PASSES ?= 4
 CTS_SETUP_MARGIN ?= 40
 CTS_HOLD_MARGIN ?= 25
+# registers further than this from their leaf buffer, um, get a buffer of their own
+CTS_LEAF_REACH ?= 35
+# register clock pins slower than this at TT, ps, estimated after the tree, get a buffer of their own
+CTS_CLOCK_SLEW_TT ?= 48
 # repair on the global routes
 GROUTE_SETUP_PASSES ?= 10
 GROUTE_SETUP_MARGIN ?= 15
@@ -35,7 +39,7 @@ ECO_SETUP_PASSES ?= 4
 # the repair stages without changing their results. It is fixed, since the router's
 # result depends on it and a call with another count would route again.
 ROUTE_THREADS ?= 12
-export ROUTE_ITERATIONS CTS_SETUP_PASSES CTS_SETUP_MARGIN CTS_HOLD_MARGIN GROUTE_SETUP_PASSES GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN \
+export ROUTE_ITERATIONS CTS_LEAF_REACH CTS_CLOCK_SLEW_TT CTS_SETUP_PASSES CTS_SETUP_MARGIN CTS_HOLD_MARGIN GROUTE_SETUP_PASSES GROUTE_SETUP_MARGIN GROUTE_HOLD_MARGIN \
   ECO_SETUP_PASSES ROUTE_THREADS
 
 .PHONY: synth synth-units floorplan grid place cts groute groute-repair route eco final gds views flow-ci check-floorplan clean-flow FORCE
@@ -100,7 +104,7 @@ $(BUILD)/4_place.odb: $(BUILD)/stamps/4_place
 	$(OPENROAD) -log $(BUILD)/logs/4_place.log flow/place.tcl
 
 $(BUILD)/stamps/5_1_tree: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$< $(FLOW_TCL) flow/cts.tcl $(FUNC_SDC),$(THREADS))
+	$(call stamp,$< $(FLOW_TCL) flow/cts.tcl $(FUNC_SDC),$(THREADS) $(CTS_LEAF_REACH) $(CTS_CLOCK_SLEW_TT))
 
 $(BUILD)/5_1_tree.odb: $(BUILD)/stamps/5_1_tree
 	$(OPENROAD) -log $(BUILD)/logs/5_1_tree.log flow/cts.tcl

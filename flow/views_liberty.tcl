@@ -49,11 +49,14 @@ if {$mode eq "shift"} {
 # The kit's cells bend at loads of 5.76, 11.52 and 23.04 fF, which the wire of an
 # output's net moves a little lower, so the loads have points just below each bend.
 # A net whose bend fell between 22.5 and 30 fF left its transition 2.46 ps off at
-# 27.5 fF (r28, scan_out[0]), so 25 fF is a point as well, and the data transitions
-# take 50 ps to keep the two indexes of the sweep equal in length.
+# 27.5 fF (r28, scan_out[0]), so 25 fF became a point as well. With a bend between
+# 25 and 30 fF the transition was still 2.28 ps off there (r34, scan_out[12]: slopes
+# of 5.7 and 7.5 ps/fF either side of 27.5 fF), so the loads step by 1.5 fF from 25 to
+# 30 fF, where a board's scan and bus loads lie. The data transitions take 90 and 110 ps
+# to keep the two indexes of the sweep equal in length.
 set clock_slews {10 20 40 60 80}
-set data_slews {10 20 30 40 50 60 80 120 140 160}
-set loads {2 5 8 11 15 20 22.5 25 30 40}
+set data_slews {10 20 30 40 50 60 80 90 110 120 140 160}
+set loads {2 5 8 11 15 20 22.5 25 26.5 28.5 30 40}
 # one sweep steps both indexes together
 if {[llength $data_slews] != [llength $loads]} {
   error "views: [llength $data_slews] data transitions against [llength $loads] loads"
