@@ -487,12 +487,14 @@ ready outputs rise again at B + 4 at the earliest, so that a transfer
 presented in the first aclk cycle after the reset is accepted at B + 6.
 
 A request issued at or before edge A is performed on ``clk`` as usual. A
-response that has not been taken before edge A is lost. A transfer that the
-front end has accepted at or before edge A and not issued by then is dropped
-without effect. The request to the register file is a level that the AXI
-reset clears, and the register file acts only on a request that rises while
-its acknowledge is low, so a cleared request is never acted on later. The
-front end issues again only after it has seen the acknowledge low.
+response that has not been taken before edge A is lost. ``s_axi_rdata`` can
+take the data of such a read at edge A, with ``s_axi_rvalid`` low, and is
+cleared from edge A + 2. A transfer that the front end has accepted at or
+before edge A and not issued by then is dropped without effect. The request to
+the register file is a level that the AXI reset clears, and the register file
+acts only on a request that rises while its acknowledge is low, so a cleared
+request is never acted on later. The front end issues again only after it has
+seen the acknowledge low.
 
 The minimum length of the AXI reset is one aclk cycle at the pin. The port
 register passes it unchanged, one aclk edge clears every front-end flop, and
