@@ -543,6 +543,6 @@ Limits
   through a ``D`` pin, whose value is unknown in the simulation, or through a
   net with two drivers, which the check reports.
 * The memory clock pins are reported and not judged. On the routed database
-  of run r34 with its SPEF the mean of ``aclk`` was +17.2, +17.4 and
-  +12.5 ps from that of ``clk`` at SS, TT and FF, and the skew of ``clk``
-  over its 16,913 registers 123.8, 102.9 and 92.5 ps.
+  of run r40 with its SPEF the mean of ``aclk`` was +18.7, +18.5 and
+  +13.4 ps from that of ``clk`` at SS, TT and FF, and the skew of ``clk``
+  over its 16,913 registers 151.1, 120.1 and 107.5 ps.

@@ -49,8 +49,8 @@ gave the same outline. The locked goal on the die area (33,800 to
 34,520 um²) holds the die there since. The RLS cap of commit c9ffd6d added
 389 um² of cells, which at 52% would have grown the die to 237.600 x
 148.500 um (35,284 um², run r28), so ``flow/floorplan.tcl`` now draws the
-outline above as fixed sizes. The netlist of release 1.5 (commit de2e36f)
-starts at 53.8% on it and is 55.0% placed (run r34). The floorplan check accepts 51 to 54%.
+outline above as fixed sizes. The netlist of release 1.5 (commit 0f6802a)
+starts at 53.8% on it and is 55.0% placed (run r40). The floorplan check accepts 51 to 54%.
 
 Memories
 --------
@@ -270,7 +270,14 @@ the tree build keep the registers' pins well inside the sign-off limit:
   way.
 
 The stage's log lists each move and the five slowest register clock pins at
-TT as estimated afterwards.
+TT as estimated afterwards. In run r40, 28 registers moved to 11 new buffers
+for their distance and one for its transition, and the slowest register
+clock pin at TT is 29.4 ps at sign-off. The new buffer of a register that
+moves for its transition hangs from an upper net, so that register is
+clocked early: ``u_fracdelay.partial_carry_q[26]`` is clocked 38 ps before
+any other register of ``clk`` at SS, so the skew of ``clk`` over its
+registers is 151.1 ps at SS, and 112.8 ps without that register (123.8 ps
+in run r34).
 
 The ``aclk`` tree alone arrives about 400 ps before ``clk`` (103 against
 506 ps at SS in run r08). ``BUFx4`` cells are added at the ``aclk`` root in a

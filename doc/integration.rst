@@ -13,14 +13,13 @@ Every figure in this document names the run that produced it and the file
 that it was read from. Figures that include the memories rest on the kit's
 typical-only abstract memory views and are estimates.
 
-Release 1.4 delivers the views of run r27. The design of release 1.5
-(commit de2e36f), which is not yet signed off, has the views of run r34,
-and the skew allowances and readback below are that run's. The boundary
+Release 1.5 (commit 0f6802a) delivers the views of run r40, and the skew
+allowances and readback below are that run's. The boundary
 timing, output arrivals and clock pins' capacitance ranges are those of run
 r26 (release 1.3), and the clock insertion, IR drop and pin tables those of
 run r24 (release 1.2). Release 1.5 changes the RLS engine and the reset of
 the AXI valid and ready outputs, whose registers now also take ``aresetn``
-itself, so r34's boundary figures of ``aresetn`` and those outputs differ
+itself, so r40's boundary figures of ``aresetn`` and those outputs differ
 from r26's, and the layout does not repeat exactly from run to run (see the
 README). A parent reads its figures from the views that it receives.
 
@@ -337,7 +336,7 @@ of both pins included. The timing views carry the allowance as
 views-readback`` moves ``aclk`` by each and finds every such path with slack
 left.
 
-.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r34, commit de2e36f, the timing views)
+.. list-table:: Skew allowance of ``aclk`` against ``clk`` at the pins in ps (run r40, commit 0f6802a, the timing views)
    :header-rows: 1
 
    * - Mode
@@ -348,38 +347,39 @@ left.
      - Bound by
    * - func
      - SS
-     - 49.1
+     - 52.7
      - hold, ``clk`` to ``aclk``
-     - 72.5
+     - 86.2
      - hold, ``aclk`` to ``clk``
    * - func
      - FF
-     - 25.1
+     - 27.3
      - hold, ``clk`` to ``aclk``
-     - 18.1
+     - 29.1
      - hold, ``aclk`` to ``clk``
    * - shift
      - SS
-     - 49.1
+     - 52.7
      - hold, ``clk`` to ``aclk``
-     - 72.5
+     - 86.2
      - hold, ``aclk`` to ``clk``
    * - shift
      - FF
-     - 25.1
+     - 27.3
      - hold, ``clk`` to ``aclk``
-     - 18.1
+     - 29.1
      - hold, ``aclk`` to ``clk``
 
 Hold binds both ways, so the allowance is set by the fast corner: ``aclk``
-may reach its pin at most 25.1 ps after ``clk`` and at most 18.1 ps before
+may reach its pin at most 27.3 ps after ``clk`` and at most 29.1 ps before
 it. The two modes share their hold paths between the clocks. The allowance
 follows the layout of each run, since the layout does not repeat exactly
-(see the README): the views of run r27 (release 1.4) give 30.7 ps late and
-77.0 ps early at SS and 16.8 and 29.8 ps at FF, those of run r26 (release
-1.3) 30.5, 74.7, 17.2 and 29.2 ps, and those of run r24 (release 1.2) 30.4,
-77.9, 16.5 and 29.9 ps. A parent applies the figures of the views that it
-receives.
+(see the README): the views of run r34 (commit de2e36f) gave 49.1 ps late
+and 72.5 ps early at SS and 25.1 and 18.1 ps at FF, those of run r27
+(release 1.4) 30.7 ps late and 77.0 ps early at SS and 16.8 and 29.8 ps at
+FF, those of run r26 (release 1.3) 30.5, 74.7, 17.2 and 29.2 ps, and those
+of run r24 (release 1.2) 30.4, 77.9, 16.5 and 29.9 ps. A parent applies the
+figures of the views that it receives.
 
 Inside the block each clock has its own tree. The port budgets count from the mean arrival of
 each clock at its registers, so the parent's own clock must reach the logic
@@ -742,7 +742,7 @@ when the load on the port changes (in run r23's database ``s_axi_awready`` read
 again), so both the views and the readback read the parasitics again at every
 load.
 
-.. list-table:: Readback of the views of run r34 (commit de2e36f), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
+.. list-table:: Readback of the views of run r40 (commit 0f6802a), worst optimism and pessimism over the ports, both transitions and the five points, in ps (input capacitance in fF)
    :header-rows: 1
 
    * - Mode
@@ -755,72 +755,71 @@ load.
      - Result
    * - func
      - SS
-     - 0.12 and 0.09
-     - 0.66 and 0.73
-     - 2.28 and 2.31
-     - 0.12 and 0.01
+     - 0.11 and 0.09
+     - 0.58 and 0.64
+     - 1.62 and 1.62
+     - 0.11 and 0.04
      - 0.00 and 0.00
-     - FAIL
+     - PASS
    * - func
      - FF
-     - 0.08 and 0.11
-     - 0.66 and 0.73
-     - 1.25 and 1.26
-     - 0.07 and 0.00
+     - 0.07 and 0.06
+     - 0.58 and 0.64
+     - 1.10 and 1.09
+     - 0.06 and 0.01
      - 0.00 and 0.00
      - PASS
    * - shift
      - SS
-     - 0.12 and 0.09
-     - 0.66 and 0.73
-     - 2.28 and 2.31
-     - 0.12 and 0.01
+     - 0.11 and 0.09
+     - 0.58 and 0.64
+     - 1.62 and 1.62
+     - 0.11 and 0.04
      - 0.00 and 0.00
-     - FAIL
+     - PASS
    * - shift
      - FF
-     - 0.08 and 0.10
-     - 0.66 and 0.73
-     - 1.25 and 1.26
-     - 0.07 and 0.00
+     - 0.07 and 0.06
+     - 0.58 and 0.64
+     - 1.10 and 1.09
+     - 0.06 and 0.01
      - 0.00 and 0.00
      - PASS
 
 Every figure of 249 ports in func and 250 in shift was judged, 1,630 and
 1,640 input figures, 860 output figures and 185 input capacitances, each at
-its late and early end, at each corner. The readback of r34 fails at SS in
-both modes on one figure: the early transition of ``scan_out[12]`` at the
-inner point (30 ps at the clock, 100 ps at the data pins, 27.5 fF) is
-175.95 ps in the view against 173.66 ps in the netlist, 2.28 ps optimistic
-against the limit of 2.0 ps, where the table interpolates between its load
-points of 25 and 40 fF. Every other figure is within 1.26 ps at FF and
-2.31 ps pessimistic at SS, and the input capacitances agree to the 0.001 fF
-that the views give. With ``aclk`` moved by the late allowance the worst
-hold slack from ``clk`` to ``aclk`` was +0.05 ps at SS and +0.10 ps at FF,
-and with the early allowance the worst hold slack from ``aclk`` to ``clk``
-+0.01 and +0.09 ps. No other slack between the clocks came near zero. The
-views of run r27 (release 1.4) passed the same readback with output
-transitions within 1.73 ps.
+its late and early end, at each corner. The readback of r40 passes in both
+modes at both corners. The largest optimism is the early transition of
+``s_axi_rdata[15]`` at the inner point (30 ps at the clock, 100 ps at the
+data pins, 27.5 fF), 1.62 ps at SS against the limit of 2.0 ps, and the
+input capacitances agree to the 0.001 fF that the views give. With ``aclk``
+moved by the late allowance the worst hold slack from ``clk`` to ``aclk``
+was +0.02 ps at SS and +0.06 ps at FF, and with the early allowance the
+worst hold slack from ``aclk`` to ``clk`` +0.10 ps at both. No other
+slack between the clocks came near zero. The views of run r34 (commit
+de2e36f) failed the same readback on one figure, the early transition of
+``scan_out[12]`` at the inner point, 2.28 ps optimistic where the table
+interpolated between load points of 25 and 40 fF, which the load points at
+26.5 and 28.5 fF now close.
 
 ``make views-faults`` (``scripts/views_faults.sh``) puts four faults into
 copies of the views and requires the readback to fail on each. It runs only
 the sessions that a fault needs.
 
-.. list-table:: Faults put into the views of run r34 (commit de2e36f, ``make views-faults`` in ``make signoff``)
+.. list-table:: Faults put into the views of run r40 (commit 0f6802a, ``make views-faults`` in ``make signoff``)
    :header-rows: 1
 
    * - Fault
      - Readback
    * - func SS views written without the derates (``VIEW_DERATE=0``)
-     - FAIL, 5,001 faults, ``obs_valid`` setup optimistic by 26.94 ps
+     - FAIL, 5,000 faults, ``obs_valid`` setup optimistic by 27.20 ps
    * - hold tables of ``aresetn`` 5 ps lower in ``sic_func_SS_early.lib``
-     - FAIL, 11 faults, hold optimistic by 5.00 ps
+     - FAIL, 10 faults, hold optimistic by 5.00 ps
    * - ``aclk_late_allowance`` 10 ps wider in ``sic_func_SS_late.lib``
-     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.95 ps with ``aclk`` moved
+     - FAIL, 2 faults, ``clk`` to ``aclk`` hold slack -9.98 ps with ``aclk`` moved
    * - every capacitance figure of ``tx_q[1]``, the timed input of largest
        capacitance, halved in both views of func SS
-     - FAIL, 3 faults, capacitance optimistic by 1.676 fF at the high end
-       (and pessimistic at the low end)
+     - FAIL, 2 faults, capacitance optimistic by 1.676 fF at the high end
 
 What was not checked
 --------------------

@@ -102,3 +102,4 @@ r36-eco,"ECO of r34's routed database with the leaf clock buffer clkbuf_leaf_139
 r37,make signoff --release of 3488cd1 from a clean checkout: every item of the sign-off passed but the pending row sic:clocks with nothing left under it (SIGNOFF FAIL); every own check passed; worst register clock slew at TT 29.7 ps,sign-off,20.9,0.0,1.7,0,0,19039,r37-release.rst
 r38-views,"views and readback of r34's final database with the table points of 3488cd1 (loads 26.5 and 28.5 fF, data transitions 90 and 110 ps)","views-readback PASS in both modes at SS and FF: worst output transition 1.71 ps optimistic at SS (s_axi_rdata[14]), where r34's views gave 2.28 ps (scan_out[12]); skew allowance 25.1 ps late and 18.1 ps early at FF as in r34",,,,,,,r37-release.rst
 r39-tree,"tree stage of 3488cd1 on r34's placement","28 registers further than 35 um from their leaf buffer moved to 11 buffers beside them and one register over 48 ps at TT to a buffer of its own; slowest register clock pin at TT after the stage 35.3 ps estimated (u_cov0.u_macro/rclk), where r34's tree gave 56.2 ps (u_rls.u_scalar.t_shift[0]_reg/CLK)",,,,,,,r37-release.rst
+r40,make signoff --release of 0f6802a from a clean checkout: SIGNOFF PASS in both modes at every corner and every own check passed (release 1.5); worst register clock slew at TT 29.4 ps; views readback worst 1.62 ps optimistic,sign-off,23.1,0.0,1.8,0,0,19039,r40-release.rst

@@ -10,37 +10,28 @@ four memory macros. The specification is in [doc/](doc/index.rst).
 
 ![placed block, cells coloured by unit](runs/layout.png)
 
-The picture is the placed block of run r34 (commit de2e36f): the standard
+The picture is the placed block of run r40 (commit 0f6802a): the standard
 cells coloured by unit, the four memories on the west and south edges, and
 the port pins on the west, north and east edges. Synthesis flattens the
 design, so only registers, clock gates and macros keep their unit's name;
 every other cell takes the unit of its nearest named neighbours in the
-netlist. runs/congestion.png is r34's global-route usage before the repair
+netlist. runs/congestion.png is r40's global-route usage before the repair
 on the global routes (tracks taken by wires and those removed by blockages
 and layer adjustments, so a gcell without wires shows 30 to 40%), and
-runs/routed.png its routed wires by layer.
+runs/routed.png its routed wires by layer. `make pictures BUILD=<build
+folder>` (mk/pictures.mk) draws the three from that run's databases.
 
-## Release 1.5, not yet signed off
+## Release 1.5
 
-The design of release 1.5 is commit de2e36f. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of de2e36f with an empty home
-folder (run r34, 3 h 28 min on 15 cores) gives SIGNOFF FAIL on one check:
-three register clock pins on one leaf of the RLS engine's clock reach
-61.9 ps at TT against the clock slew limit of 60 ps (row `sic:clocks` in
-[signoff/pending](signoff/pending)). Every other check of the sign-off
-passed, with the record compared, and so did the benches of every length
-and every own check but one: the views' readback finds the early output
-transition of `scan_out[12]` at the inner point of its table 2.28 ps
-optimistic at SS, against its limit of 2.0 ps (row `views-readback`)
-(runs/r34-release.rst). The buffer of
-that leaf in its faster flavour, the only change that keeps every wire,
-brings the pins to 60.7 ps on r34's routed database (run r36-eco), still
-over. Release 1.5 is therefore not named, and release 1.4 (commit a291608)
-stays the last signed-off release. Commit 4701801 re-tunes a segment of the
-bench run `saturation` so that the mutant check catches two mutants that
-r34 left (runs/r35-function.rst); it changes no RTL and no flow.
+Release 1.5 is commit 0f6802a. `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of 0f6802a with an empty home folder (run r40, 3 h 14 min on 15
+cores) gives SIGNOFF PASS in both modes at every corner, and every own check
+passes, the views' readback and the faults put into the views among them
+(runs/r40-release.rst). The one row left in
+[signoff/pending](signoff/pending) is the RLS engine's tracking rule (row
+`rls-tracking`), which the model's tests judge (see "Open" below).
 
-Release 1.5 changes the RTL for four findings and the flow for one:
+Release 1.5 changes the RTL for four findings and the flow for three:
 
 - The RLS engine's covariance cap (design review rows K1 and M1 to M11).
   A row of P stops growing when its diagonal lies 2^14 above the smallest
@@ -63,6 +54,15 @@ Release 1.5 changes the RTL for four findings and the flow for one:
 - `make signoff` times the clock arrival check on the routed block with its
   extracted parasitics, and the check fails on a routed database given
   without them (doc/checks.rst, "Clock arrival").
+- The clock tree stage moves a register further than 35 um from its leaf
+  buffer, or with an estimated clock transition over 48 ps at TT, to a new
+  buffer beside it, so that no register clock pin passes the sign-off's
+  60 ps at TT (run r34 had three at 61.9 ps; doc/implementation.rst,
+  "Clocking").
+- The timing views' tables take load points at 26.5 and 28.5 fF and data
+  transition points at 90 and 110 ps, so that an output transition between
+  grid points follows the netlist's within the readback's 2.0 ps (r34 had
+  `scan_out[12]` 2.28 ps optimistic; doc/integration.rst, "Views").
 
 The model's tests hold the engine to floating-point exponentially weighted
 RLS within 1.25 times its coefficient error plus 0.002 through the basis
@@ -80,13 +80,13 @@ open (the order of a read and a write to one address, the restart in cycle
 14, the latching of `RLS_DELTA`, the cycles of `STATUS.rls_busy` and
 `rls_reload`, `UPDATE_CYCLES` and a restart against a reload).
 
-At sign-off r34 gives setup +19.4 ps at SS and hold +2.8/+5.4/+3.3 ps at
+At sign-off r40 gives setup +23.1 ps at SS and hold +6.0/+6.7/+1.8 ps at
 SS/TT/FF in both modes, 118,167 cells after synthesis (2.8% above the plan)
-and 133,786 in the final netlist, 53.8% starting utilisation on the locked
-outline, 68.04 mW at TT for the workload with the memories and IR drops of
-1.27% and 1.06%. The clock check, now on the extracted parasitics, puts the
-mean of `aclk` +17.2 ps from that of `clk` at SS (release 1.4: +22.9 ps on
-placement estimates). The table below gives the rest.
+and 133,806 in the final netlist, 53.8% starting utilisation on the locked
+outline, 68.10 mW at TT for the workload with the memories and IR drops of
+1.28% and 1.07%. The slowest register clock pin at TT is 29.4 ps, and the
+clock check on the extracted parasitics puts the mean of `aclk` +18.7 ps
+from that of `clk` at SS. The table below gives the rest.
 
 The hand-off views are measured on the routed netlist with its parasitics
 and the block's derates, by mode (functional and scan shift) and corner (SS
@@ -118,6 +118,25 @@ tables, and run r29 (runs/r29-record.rst) renewed the record in
 runs/signoff.csv (commit 3bc01a3). The release run of ece7a4f (r30) ended
 with the machine before a verdict, and the cap of c9ffd6d was then found to
 miss the tracking rule, so no release was named on it.
+
+Commit de2e36f carries the RTL of release 1.5 and the clock check on the
+extracted parasitics. Its release run r34 (runs/r34-release.rst) failed on
+two items: three register clock pins on one leaf of the RLS engine's clock
+reached 61.9 ps at TT, and the views' readback found the early transition
+of `scan_out[12]` at the inner point of its table 2.28 ps optimistic at SS.
+That leaf buffer in its faster flavour, the only change that kept every
+wire, brought the pins to 60.7 ps (run r36-eco). Its ECO stays in
+eco/clock-driver-flavour.patch, outside the build and CI: applied to commit
+de2e36f, it adds a TT session to the ECO stage that gives the driver of a
+register clock pin over 58 ps a faster flavour, and `make` then redoes the
+ECO stage and what follows on a copy of r34's build folder. Commit 4701801 re-tunes a
+segment of the bench run `saturation` so that the mutant check catches two
+mutants that r34 left (runs/r35-function.rst). Commit 3488cd1 adds the two
+steps of the tree stage and the views' new table points. Its release run
+r37 (runs/r37-release.rst) passed every item of the sign-off and every own
+check, and failed only because the pending rows of the two misses were
+still listed. Commit 0f6802a removes them and adds a sentence on
+`s_axi_rdata` at an AXI reset to doc/interface.rst.
 
 Commit 7f9d64e adds `make sizes`, which synthesizes the design at 12, 16 and
 32 taps and gives the cells per unit, the size check and the SS setup slack
@@ -173,7 +192,10 @@ r24 differ from r23's as the table in runs/r24-release.rst shows. Runs
 r25 to r27 went the same way: placement gave r23's database, the tree and
 port stages gave r24's, and the repair after the tree gave a database of
 its own each time; the routed setup at SS was +21.8, +21.4 and +21.6 ps,
-against +10.2 in r24 (runs/r27-release.rst).
+against +10.2 in r24 (runs/r27-release.rst). Runs r37 and r40 of the same
+design files placed differently with the same wire length, equalled each
+other's timing to 0.1 ps up to the repair on the global routes, and routed
+to SS setup +20.9 and +23.1 ps (runs/r40-release.rst).
 
 The RTL was frozen at commit ce19169. Changes since, each for a finding:
 commit b3371e7 holds tap writes off during a commit at 32 taps and stops
@@ -184,34 +206,33 @@ outputs' reset and the assertions' guard. The die is 235.008 x 146.880 um
 of the core's free area at the floorplan in release 1.4 and 53.8% in
 release 1.5, where the locked die-area goal holds the outline.
 
-The table gives the figures of release 1.5's design (run r34, commit
-de2e36f), apart from the function check after 4701801.
+The table gives the figures of release 1.5 (run r40, commit 0f6802a).
 
 | Target | Specification | Measured | Run and commit |
 |---|---|---|---|
-| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r34, de2e36f |
+| throughput, core cycles per receive sample | at most 16 | 16 | bench `workload`, r40, 0f6802a |
 | RLS update, cycles | at most 256 | 238 | same run |
 | receive latency, cycles pin to pin | at most 4 | 4 | same run |
-| line and branch coverage | 90% | 98.6% and 97.8% (r34: 97.3% of branches) | r35-function, 4701801 |
-| mutants caught | 85% and 70% | 30 of 30, 19 of 20 (r34: 28 of 30) | r35-function, 4701801 |
-| standard cells | 115,000 planned (first estimate 52,000) | 118,167 after synthesis (102.8%); 133,786 in the final netlist | r34, de2e36f; `make check-cells` |
-| leakage FIR length | 12 to 32 taps | benches pass at 12, 16 and 32 taps; elaboration stops at 11 and 33; 122,821 and 140,656 cells after synthesis at 16 and 32 taps | r34, de2e36f; r33-sizes |
-| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps | SS setup +36.0 ps; hold +26.6/+25.4/+11.6 ps at SS/TT/FF | r34, de2e36f |
-| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +11.6 ps; hold +13.0/+15.9/+10.3 ps; no overflow | r34, de2e36f |
-| setup and hold at sign-off, both modes, three corners | not negative | setup +19.4 ps (func, SS); hold +2.8/+5.4/+3.3 ps at SS/TT/FF | r34, de2e36f |
-| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 18.2/18.6/18.1 ps at SS/TT/FF; aclk 2.1/1.9/1.9 ps | r34, de2e36f |
-| clock slew at the registers, TT | at most 60 ps | missed: 61.9 ps at 3 of 17,029 pins | r34, de2e36f; signoff/pending |
-| data slew at SS | at most 320 ps | none over (worst 297.2 ps) | r34, de2e36f |
-| static IR drop per rail | at most 2% | VDD 1.27% (8.9 mV), VSS 1.06% (7.45 mV) | r34, de2e36f |
-| SLVT share | at most 28% | 18.1% of 133,786 cells in the final netlist | `make check-cells`, r34 |
-| idle power against full load | at most 15% | 11.6% (5.52 of 47.40 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r34 |
-| partial-load power against full load | at most 60% | 40.5% (19.19 mW) | same run |
-| `aclk` mean from `clk` mean at the registers, routed | at most 30 ps | +17.2/+17.4/+12.5 ps at SS/TT/FF | `make check-clocks` on `final.spef`, r34 |
-| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r34 |
-| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r34 |
-| starting utilisation | 52% | 53.8% on the locked outline (55.0% placed) | `make check-floorplan`, r34 |
-| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | missed at SS: the early transition of `scan_out[12]` at the inner point 2.28 ps optimistic; otherwise optimistic by at most 0.12 ps on setup and hold, 0.66 ps on arrivals and 1.42 ps on output transitions, pessimistic by at most 2.31 ps; `aclk` within 25.1 ps late and 18.1 ps early of `clk` (FF; 49.1 and 72.5 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r34, de2e36f |
-| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r34, de2e36f |
+| line and branch coverage | 90% | 98.6% and 97.8% | r40, 0f6802a |
+| mutants caught | 85% and 70% | 30 of 30, 19 of 20 | r40, 0f6802a |
+| standard cells | 115,000 planned (first estimate 52,000) | 118,167 after synthesis (102.8%); 133,806 in the final netlist | r40, 0f6802a; `make check-cells` |
+| leakage FIR length | 12 to 32 taps | benches pass at 12, 16 and 32 taps; elaboration stops at 11 and 33; 122,821 and 140,656 cells after synthesis at 16 and 32 taps | r40, 0f6802a; r33-sizes |
+| setup and hold after the tree and repair (placement estimates) | margins 40 ps and 25 ps (the flow's aims) | SS setup +36.8 ps; hold +12.7/+2.2/-0.7 ps at SS/TT/FF, below the aim (the hold step ends at +25.0 ps, and the stage's closing placement loses the rest) | r40, 0f6802a |
+| setup and hold on the global routes after their repair | setup at least +10 ps, hold met, no overflow | SS setup +15.1 ps; hold +13.2/+16.0/+10.0 ps; no overflow | r40, 0f6802a |
+| setup and hold at sign-off, both modes, three corners | not negative | setup +23.1 ps (func, SS); hold +6.0/+6.7/+1.8 ps at SS/TT/FF | r40, 0f6802a |
+| port registers from the clock mean | within 5% of the period (50.9 ps) | clk 22.1/19.0/17.7 ps at SS/TT/FF; aclk 1.9/1.8/1.7 ps | r40, 0f6802a |
+| clock slew at the registers, TT | at most 60 ps | 29.4 ps, none of 17,029 pins over | r40, 0f6802a |
+| data slew at SS | at most 320 ps | none over (worst 304.7 ps) | r40, 0f6802a |
+| static IR drop per rail | at most 2% | VDD 1.28% (8.9 mV), VSS 1.07% (7.5 mV) | r40, 0f6802a |
+| SLVT share | at most 28% | 18.1% of 133,806 cells in the final netlist | `make check-cells`, r40 |
+| idle power against full load | at most 15% | 11.7% (5.54 of 47.45 mW, TT, simulated on the final netlist with its parasitics) | `make check-power`, r40 |
+| partial-load power against full load | at most 60% | 40.4% (19.19 mW) | same run |
+| `aclk` mean from `clk` mean at the registers, routed | at most 30 ps | +18.7/+18.5/+13.4 ps at SS/TT/FF | `make check-clocks` on `final.spef`, r40 |
+| die area (locked goal) | 33,800 to 34,520 um² | 34,518 um² (235.008 x 146.880 um) | `signoff` goals, r40 |
+| die aspect, west to east over height | 1.59 to 1.61 | 1.600 | `signoff` goals, r40 |
+| starting utilisation | 52% | 53.8% on the locked outline (55.0% placed) | `make check-floorplan`, r40 |
+| hand-off timing views against the netlist | within 2.0 ps optimistic and 5.0 ps pessimistic | optimistic by at most 0.11 ps on setup and hold, 0.58 ps on arrivals and 1.62 ps on output transitions (`s_axi_rdata[15]` at the inner point, SS), pessimistic by at most 1.62 ps; `aclk` within 27.3 ps late and 29.1 ps early of `clk` (FF; 52.7 and 86.2 ps at SS) leaves every path between the clocks with slack | `make views-readback`, r40, 0f6802a |
+| hand-off views' input capacitance against the netlist's nets | within 0.05 fF | equal to the 0.001 fF that the views give, 185 inputs at both ends of their ranges, both modes and corners | `make views-readback`, r40, 0f6802a |
 
 Closed: the specification with the planned size and its derivation, the
 reference model, the RTL of every unit at full size and its freeze, the block
@@ -245,11 +266,12 @@ updates at s = 4, 8 and 12). C5 (a single tone at s = 11 and 12 leaves q at
 while unexcited rows hold the shared exponent) is accepted, since the
 24-bit shared format of the covariance is kept; under a single tone at
 s = 12 and δ = 2^12 the engine reloads P 5 times in 10,000 updates.
-The clock slew at TT, the views' output transition at the inner point and
-the tracking rule stand in [signoff/pending](signoff/pending) (rows
-`sic:clocks`, `views-readback` and `rls-tracking`).
-Setup on the global routes after their repair was +11.6 ps in r34, above
-the +10 ps that the flow aims for before detailed routing. Coverage, mutants and the netlist
+The tracking rule stands in [signoff/pending](signoff/pending) (row
+`rls-tracking`). After the tree's repair hold was +2.2 ps at TT and -0.7 ps
+at FF in r40, below the flow's aim of 25 ps, which the repair on the
+global routes made good; why the stage's closing placement lost more than
+in r34 was not traced. Hold at sign-off is +1.8 ps at FF, on a scan link
+(`u_leakfir.tree_sum[27]` to `u_frame.frame_cycle[33]`). Coverage, mutants and the netlist
 simulations run at 12 taps only, and no layout of 16 or 32 taps has been
 built; at 32 taps the `collisions` run's read just past the last tap word
 lands on the first coefficient word, so no unmapped word of the tap page is
@@ -264,10 +286,12 @@ the rounding carries of q, γ and c, pass E saturation) are not reached
 Weaknesses found and listed: from a random or all-ones start the RTL
 simulation stops on an assertion before the first reset, since the flops
 that enable the assertions are not reset (the netlists pass from such
-starts); 7 of 51,991 equivalence points rest on 20,000 random cycles (r34);
+starts); 7 of 51,991 equivalence points rest on 20,000 random cycles (r40);
 mutant 90 survives (argued in doc/verification.rst). The timing views are judged at five points of their tables, and
-between grid points the output transitions are up to 2.28 ps (r34) from the
-netlist's at the inner point; OpenSTA's handling of clock gates in shift and
+between grid points the output transitions are up to 1.62 ps (r40) from the
+netlist's at the inner point; the register that the tree stage moves for its
+clock transition is clocked 38 ps before every other register of `clk` at
+SS, so the skew of `clk` is 151.1 ps there (112.8 ps without it); OpenSTA's handling of clock gates in shift and
 of output loads on nets with parasitics is worked round in the views and
 the readback (doc/integration.rst, "Readback"). `duplicates` finds 140
 pairs: the RTL's repeated pipeline shapes, which stay as frozen, the port
@@ -302,17 +326,12 @@ an unmatched constraint, an illegal macro or an unconnected supply), holds
 the placement to the floorplan and scan targets, runs `signoff run --early`
 on the placed database and runs the four-state reset simulation.
 
-From a clean checkout of commit a291608 with an empty home folder, `bash
-.ci/run` (which calls `make ci`) passed in 23.4 minutes on 15 cores, at low
-priority beside the first part of run r27, and from a clean checkout of
-c138b5d in 22.9 minutes beside r27's detailed routing and checks. On the
-idle machine a clean checkout of 31694a4 passed in 22.1 minutes, against
-21 minutes for df48108 before the range check and the 32-tap bench were
-added. Clean checkouts of c9ffd6d and fa6aea4 passed in 15.8 and 15.1
-minutes and of 3463f26 in 16.4, and of 17327b7 in 20.3, each at low
-priority beside a layout run, and of 172a10f (the code and tests of this
-README's head) in 18.2 minutes on the idle machine, within the aim of 20 or
-at it.
+From a clean checkout with an empty home folder, `bash .ci/run` (which
+calls `make ci`) passed for commit 0f6802a (release 1.5) in 24.1 minutes on
+15 cores, at low priority beside the first part of run r40, and for 3488cd1
+in 23.4 minutes beside r37. On the idle machine a clean checkout of 172a10f
+passed in 18.2 minutes, within the aim of 20; beside a layout run it takes
+up to a third longer.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
@@ -327,16 +346,14 @@ project's own checks (`check-floorplan`, `check-cells`, `check-power`,
 `check-reset-x`, `check-scan` and `check-clocks`), each with its log in
 `signoff-parts/` of the build folder.
 Each part runs even when an earlier one fails, and the target fails if any
-did. In run r34 it took 3 h 28 min on 15 cores (detailed routing 72 minutes,
-the checks side by side 59), and in run r27 3 h 41 min: the tools, model, bench,
-length and mutant checks 9 minutes, synthesis to placement 14, the tree,
-the port branches and their repair 32, the global routes and their repair
-15, detailed routing 74 on 12 threads (40.4 GB at its peak, so nothing heavy
-should run beside it), extraction, ECO and GDS 14, and the checks side by
-side 64: the views two sessions at a time and their readback 58, the
-sign-off run 30, the power check 39 (its testbench build 27), the view
-without derates 18 and the faults 6. In run r25 the views ran four sessions at a time and the power
-check's build beside them was stopped at its limit.
+did. In run r40 it took 3 h 14 min on 15 cores: the tools, model, bench,
+length and mutant checks and synthesis 16 minutes (beside a CI run),
+floorplan to placement 7, the tree, the port branches and their repair 29,
+the global routes and their repair 12, detailed routing 60 on 12 threads
+(40.6 GB at its peak, so nothing heavy should run beside it), extraction,
+ECO and GDS 9, and the checks side by side 60: the views two sessions at a
+time and their readback 55, the sign-off run 22, the power check 27, the
+view without derates 18 and the faults 4.
 
 `make views-faults` puts four faults into copies of the views (a view
 written without derates, a hold table lowered by 5 ps, an allowance widened
