@@ -329,9 +329,9 @@ on the placed database and runs the four-state reset simulation.
 From a clean checkout with an empty home folder, `bash .ci/run` (which
 calls `make ci`) passed for commit 0f6802a (release 1.5) in 24.1 minutes on
 15 cores, at low priority beside the first part of run r40, and for 3488cd1
-in 23.4 minutes beside r37. On the idle machine a clean checkout of 172a10f
-passed in 18.2 minutes, within the aim of 20; beside a layout run it takes
-up to a third longer.
+in 23.4 minutes beside r37. On the idle machine a clean checkout of b46362f
+(the code and tests of this README's head) passed in 19.2 minutes, within
+the aim of 20; beside a layout run it takes up to a quarter longer.
 
 `make signoff` rebuilds every result from a clean checkout and needs nothing
 installed beyond the tools below, since it starts with `make tools`. It runs
